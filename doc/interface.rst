@@ -1,0 +1,386 @@
+Echo synthesizer interface specification
+========================================
+
+The block has four functional interfaces: an AHB-Lite slave and a terrain tile stream on
+``fabric_clk`` at the west edge, and a ramp descriptor input and an echo sample output on
+``core_clk`` at the east edge. Formats and the computation behind them are in the plan
+(``plan.rst``). This document gives what is seen at the ports and registers, fully enough to
+verify from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - west
+     - 62.5 MHz fabric clock
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - fabric reset, active low
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - east
+     - 81.92 MHz core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - core reset, active low
+   * - ``hsel``
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - AHB-Lite slave select
+   * - ``haddr``
+     - in
+     - 12
+     - fabric_clk
+     - west
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - fabric_clk
+     - west
+     - transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - write
+   * - ``hsize``
+     - in
+     - 3
+     - fabric_clk
+     - west
+     - transfer size, only 3'b010 (word) is performed
+   * - ``hwdata``
+     - in
+     - 32
+     - fabric_clk
+     - west
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - previous transfer complete
+   * - ``hreadyout``
+     - out
+     - 1
+     - fabric_clk
+     - west
+     - transfer done
+   * - ``hresp``
+     - out
+     - 1
+     - fabric_clk
+     - west
+     - ERROR response
+   * - ``hrdata``
+     - out
+     - 32
+     - fabric_clk
+     - west
+     - read data
+   * - ``tile_valid``
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - tile word valid
+   * - ``tile_ready``
+     - out
+     - 1
+     - fabric_clk
+     - west
+     - tile word accepted
+   * - ``tile_data``
+     - in
+     - 32
+     - fabric_clk
+     - west
+     - two terrain cells
+   * - ``tile_last``
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - last word of a tile
+   * - ``ramp_valid``
+     - in
+     - 1
+     - core_clk
+     - east
+     - descriptor valid
+   * - ``ramp_ready``
+     - out
+     - 1
+     - core_clk
+     - east
+     - descriptor accepted
+   * - ``ramp_data``
+     - in
+     - 64
+     - core_clk
+     - east
+     - ramp descriptor
+   * - ``echo_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - echo sample valid
+   * - ``echo_ready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - echo sample taken
+   * - ``echo_data``
+     - out
+     - 32
+     - core_clk
+     - east
+     - I in 31:16, Q in 15:0
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - reset bypass and SRAM deselect, 0 in function
+   * - ``scan_in``
+     - in
+     - 10
+     -
+     - east 0-7, west 8-9
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     -
+     - east 0-7, west 8-9
+     - chain outputs
+
+The slave answers every transfer the same way whatever its burst, protection or lock, so
+HBURST, HPROT and HMASTLOCK are not ports.
+
+Handshakes
+----------
+
+- Tile stream, ramp descriptor and echo stream are valid/ready interfaces. A transfer happens
+  on a rising edge of the interface clock where both are high. The source keeps data stable
+  while valid is high and ready is low. The block keeps ``echo_data`` stable while
+  ``echo_valid`` is high and ``echo_ready`` is low, and never drops ``echo_valid`` without a
+  transfer.
+- ``ramp_ready`` is high when the front end is free, which is from the end of the previous
+  ramp's spectrum pass, and after a core reset from the end of the histogram clear (256 core
+  cycles after release).
+- ``tile_ready`` is low while the tile FIFO is full or the fabric side is in reset or cleared.
+- AHB-Lite: fabric-side registers answer without wait states. Core-side registers add wait
+  states while the access crosses to the core and back (about eight fabric cycles).
+
+Register map
+------------
+
+Only word transfers (``hsize`` = 3'b010, ``haddr[1:0]`` = 0) to a listed address are
+performed. Any other NONSEQ or SEQ transfer gets the two-cycle ERROR response. IDLE and BUSY
+transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - fabric
+     - RO
+     - 0x4543_4831
+     - identification
+   * - 0x004
+     - FABRIC_STATUS
+     - fabric
+     - RO
+     - 
+     - [0] core_ready: the core side is out of reset and its crossing is open; [1] fifo_empty
+   * - 0x010
+     - CELL_SIZE
+     - core
+     - RW
+     - 80
+     - [7:0] cell pitch in du (80 = 10 m)
+   * - 0x014
+     - AMP_SHIFT
+     - core
+     - RW
+     - 8
+     - [4:0] right shift of a bin sum before the amplitude clamp
+   * - 0x018
+     - SPECKLE_SEED
+     - core
+     - RW
+     - 0xACE1
+     - [15:0] LFSR seed, loaded at the start of the next spectrum pass
+   * - 0x020
+     - STATUS
+     - core
+     - RO, W1C
+     - 0
+     - [0] tile_complete (RO); [1] tile_error (W1C); [2] step_error (W1C); [3] skip (W1C);
+       [4] busy, a ramp in flight (RO); [11:8] last_exponent (RO)
+   * - 0x024
+     - RAMP_COUNT
+     - core
+     - RO
+     - 0
+     - [15:0] descriptors accepted since the core reset, wrapping
+   * - 0x028
+     - LAST_SKIP
+     - core
+     - RO
+     - 0
+     - [9:0] samples skipped in the ramp whose playout started last; [31:16] total skipped,
+       saturating at 65,535
+   * - 0x02C
+     - STALL_COUNT
+     - core
+     - RO
+     - 0
+     - [15:0] cycles the last completed scan was stalled by the histogram, saturating
+   * - 0x100 + 4c
+     - REFLECTIVITY[c]
+     - core
+     - RW
+     - 0
+     - [15:0] reflectivity of class c, c = 0 to 15
+   * - 0x200 + 4i
+     - GAIN[i]
+     - core
+     - RW
+     - 0
+     - [15:0] gain of incidence bucket i, i = 0 to 63
+
+The gain table is held in recoded form (see "Implementation of Parallel MAC Unit in 8*8
+Pre-Encoded NR4SD Multipliers", section II.B) and reads back as the value written.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - histogram bin
+     - two lanes, or successive updates, to one bin
+     - every weight is added exactly once; updates of one bin run back to back without a
+       stall, and the order of accumulation is free because the sum is exact
+   * - histogram bank
+     - two cells of one word in different bins of one bank
+     - both updates are queued; the lanes stall only when a queue is full
+       (``STALL_COUNT``), and the result is the same as without contention
+   * - terrain buffer
+     - tile word and scan
+     - the writer takes no word while a scan runs; the scan always sees one whole tile
+   * - terrain buffer
+     - next tile while the stored tile is complete and unused
+     - the writer takes no word until a scan has used the stored tile, so the first queued
+       tile after each scan is the one the next ramp uses
+   * - terrain buffer
+     - descriptor while a tile is partly loaded
+     - the descriptor is accepted when ``ramp_ready`` allows, and its scan waits until the
+       tile is complete
+   * - terrain buffer
+     - descriptor with no new tile
+     - the scan reuses the stored tile, as long as no word of a new tile has arrived
+   * - terrain buffer
+     - first tile after a reset
+     - stored and used as any other tile; the word count starts at 0 after either reset
+   * - register bridge
+     - AHB access and a reset of either domain
+     - an access pending at the reset ends with ERROR and changes no register; an access in
+       the first cycle after a reset ends is performed normally once the core side is open
+       (``FABRIC_STATUS.core_ready``), and gets ERROR before that
+   * - tables
+     - table write during a ramp
+     - order free: the write may affect any cells of the ramp in flight; write tables only
+       between ramps
+   * - CELL_SIZE, AMP_SHIFT
+     - write during a ramp
+     - the ramp uses the values captured at its acceptance
+   * - SPECKLE_SEED
+     - write during a spectrum pass
+     - the register takes the value at once; the LFSR is reloaded at the start of the next
+       spectrum pass that begins after the write completes
+   * - STATUS
+     - W1C write and a new event in one cycle
+     - the event wins and the bit stays set
+   * - echo stream
+     - back-pressure inside a ramp
+     - no sample is lost; the stream waits
+   * - echo stream
+     - ramp not ready at its slot
+     - leading samples are skipped (``LAST_SKIP``) so that the next ramp starts on time
+   * - each SRAM port
+     - two clients
+     - never: the control gives each port of each bank one client per cycle, and never reads
+       and writes one address of one bank in the same cycle
+
+Resets
+------
+
+Each reset must be held low for at least 256 ns with both clocks running. Its effect is in
+the plan, section Resets. Summary for the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Tile stream
+     - AHB-Lite
+     - Ramp and echo
+   * - core reset alone
+     - ``tile_ready`` low within three fabric cycles, FIFO content discarded
+     - core-side registers give ERROR until the core side is open again; fabric-side
+       registers work
+     - ``ramp_ready`` and ``echo_valid`` low; ramps in flight are dropped
+   * - fabric reset alone
+     - ``tile_ready`` low, FIFO content discarded
+     - slave in reset (``hreadyout`` high)
+     - unaffected
+   * - after release
+     - the next word starts a tile at word 0
+     - normal
+     - ``ramp_ready`` rises after the histogram clear

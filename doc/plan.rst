@@ -1,0 +1,528 @@
+Echo synthesizer plan
+=====================
+
+The echo synthesizer turns one ramp descriptor into 512 complex echo samples for the
+playback block of a radio-altimeter test set. For every FMCW ramp it scans a 2,048-cell
+terrain tile, computes each cell's slant range and incidence, weights the cell by its class
+reflectivity and an incidence gain, accumulates the weights into a 512-bin slant-range
+histogram, turns the histogram into a speckled beat-frequency spectrum and runs a 512-point
+inverse FFT. The samples of one ramp are played out at 10.24 MSa/s while the next ramp is
+computed.
+
+The block is one flat level on sky130hd with ten 256x32 dual-port SRAM macros
+(sky130_sram_1kbyte_1rw1r_32x256_8). It replaces a frozen plan built on five 512x32 macros,
+which the SRAM release withdrew. Every memory latency of that plan is kept.
+
+This document is the specification. The ports, the register map and the ordering rules at
+shared resources are in the interface specification (``interface.rst``). The bit-exact
+reference model is ``model/echo_model_pkg.sv``.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Use
+   * - ``core_clk``
+     - 81.92 MHz
+     - 12.207 ns
+     - engine, eight cycles per echo sample
+   * - ``fabric_clk``
+     - 62.5 MHz
+     - 16.0 ns
+     - AHB-Lite slave and tile stream, asynchronous to ``core_clk``
+   * - scan shift
+     - 20 MHz
+     - 50 ns
+     - both clocks in mode ``shift``
+
+Number formats
+--------------
+
+Distances inside the block are integers in units of 1/8 m (written du below). Terrain
+elevation arrives in metres, so an elevation ``e`` counts as ``8 e`` du.
+
+The tile is 64 columns by 32 rows. Cell ``c = 64 row + col`` has its centre at the integer
+coordinates (col, row). Word ``w`` of the terrain buffer (0 to 1,023) holds cell ``2w`` in
+bits 15:0 and cell ``2w+1`` in bits 31:16, so a word covers row ``w[9:5]`` and columns
+``2 w[4:0]`` and ``2 w[4:0] + 1``. A cell holds a 12-bit elevation in bits 11:0 and a 4-bit
+class in bits 15:12.
+
+Ramp descriptor
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 15:0
+     - altitude
+     - unsigned, du (up to 8,191.875 m)
+   * - 25:16
+     - nadir_x
+     - unsigned 6.4, column coordinate of the nadir
+   * - 34:26
+     - nadir_y
+     - unsigned 5.4, row coordinate of the nadir
+   * - 51:35
+     - origin
+     - unsigned 17 bits, du, lower edge of bin 0
+   * - 63:52
+     - step
+     - unsigned 8.4, du per bin; zero is an error
+
+At acceptance the block also captures ``CELL_SIZE`` and ``AMP_SHIFT``, and the ramp uses the
+captured values. The reflectivity and gain tables are not captured, so software writes them
+between ramps.
+
+Function
+--------
+
+Geometry
+~~~~~~~~
+
+Every cell is processed independently with exact integer arithmetic:
+
+.. code-block:: text
+
+   ax     = |16 col - nadir_x|                  0 .. 1,023
+   ay     = |16 row - nadir_y|                  0 .. 511
+   hx     = floor(ax * cell_size / 16)          0 .. 16,304
+   hy     = floor(ay * cell_size / 16)          0 .. 8,145
+   dz     = altitude - 8 elevation              dropped if dz <= 0
+   S      = hx^2 + hy^2 + dz^2                  33 bits
+   R      = floor(sqrt(S))                      17 bits, R >= dz >= 1
+   N      = R - origin                          dropped if N < 0
+   Q      = floor(16 N / step)                  dropped if Q > 511 or step = 0
+   bin    = Q
+   bucket = min(63, floor(64 dz / R))
+   weight = floor(reflectivity[class] * gain[bucket] / 2^11)
+
+The nadir cell (``R = dz``) therefore takes gain entry 63, and a cell at or above the aircraft
+never reaches the dividers. The in-range test uses the full-width quotient, so a range far
+beyond bin 511 cannot alias into the histogram. A descriptor with ``step = 0`` drops every
+cell, sets ``STATUS.step_error`` and produces an all-zero echo.
+
+The weight is at most 2^21 - 1, so 2,048 cells in one bin cannot overflow a 32-bit sum, and
+accumulation order does not matter.
+
+Histogram
+~~~~~~~~~
+
+Each weight is added into bin ``bin`` of a 512-bin histogram of 32-bit sums. The spectrum
+pass reads the histogram and clears it, so every ramp starts from zeros.
+
+Spectrum
+~~~~~~~~
+
+A quarter-wave table ``T[k] = round(32767 cos(2 pi k / 512))`` for k = 0 to 128, rounded half
+away from zero, gives the cosine and sine of any angle ``2 pi p / 512``, p = 0 to 511. With
+``q = p[8:7]`` and ``k = p[6:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - T[k]
+     - T[128-k]
+   * - 1
+     - -T[128-k]
+     - T[k]
+   * - 2
+     - -T[k]
+     - -T[128-k]
+   * - 3
+     - T[128-k]
+     - -T[k]
+
+The speckle phase comes from a 16-bit Galois LFSR that shifts right and applies the mask
+0xB400 when the bit shifted out is one. It steps once per bin in bin order, and the phase of
+bin ``b`` is ``p = state[8:0]`` after that bin's step. The state carries over from ramp to
+ramp (512 steps per ramp). A core reset loads 0xACE1. A write to ``SPECKLE_SEED`` reloads
+the LFSR at the start of the next spectrum pass (a value of zero loads 0x0001).
+
+For each bin:
+
+.. code-block:: text
+
+   A    = min(32767, hist[b] >> amp_shift)
+   X.I  = (A cos(p) + 2^14) >>> 15
+   X.Q  = (A sin(p) + 2^14) >>> 15
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The 512-point radix-2 inverse transform uses decimation in frequency with natural-order
+input. Stage s (0 to 8) has span ``h = 256 >> s`` and runs a butterfly on points ``(i, i+h)``
+for every ``i`` with ``i & h = 0``. The twiddle index is ``t = (i mod h) << s`` and the
+twiddle is ``W = cos(t) + j sin(t)`` from the table above, with a positive angle.
+
+.. code-block:: text
+
+   sum  = a + b
+   diff = a - b
+   p.I  = diff.I C - diff.Q S
+   p.Q  = diff.I S + diff.Q C
+   unscaled stage:  x[i] = sat16(sum)               x[i+h] = sat16((p + 2^14) >>> 15)
+   scaled stage:    x[i] = sat16((sum + 1) >>> 1)   x[i+h] = sat16((p + 2^15) >>> 16)
+
+A stage is scaled when any component of any point at its input lies outside
+[-8,192, 8,191]. Stage 0 is judged on the spectrum's output. An unscaled stage therefore
+never saturates, and a scaled one saturates only for inputs beyond half of full scale. The
+exponent ``E`` is the number of scaled stages, and the true inverse DFT (without 1/N) is the
+output times 2^E. ``STATUS.last_exponent`` reports it.
+
+The output is in bit-reversed order, so echo sample ``n`` is the point at index
+``bitrev9(n)``. The echo word carries I in bits 31:16 and Q in bits 15:0.
+
+Playout and the echo slot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accepted descriptor gets a deadline ``D`` of 4,096 core cycles after its acceptance.
+Playout of a ramp starts only after the previous ramp's last sample has been accepted. If the
+cycle ``s`` in which playout takes the ramp's buffer is later than ``D``, the first
+``k = min(512, ceil((s - D) / 8))`` samples are skipped, so the ramp after it starts on time
+again. A ramp within its slot presents all 512 samples. ``LAST_SKIP`` and ``SKIP_COUNT`` report
+``k`` and the running total, and ``STATUS.skip`` is sticky.
+
+Without this rule one late ramp would delay every later echo by the same amount, because
+descriptors and playout both take 4,096 cycles and lost time is never made up.
+
+Ramp schedule
+-------------
+
+A ramp uses three resources in turn, and releases each as soon as it is done:
+
+- the front end (terrain buffer, footprint scan, geometry lanes, weight units, histogram),
+  which takes the next descriptor once the spectrum has read and cleared the histogram;
+- the spectrum and one of the two transform buffers, which must be free of playout;
+- the transform unit, one ramp at a time, then playout.
+
+The buffers alternate (A for the first ramp after a core reset, then B, then A).
+
+With ``L`` geometry lanes (parameter ``LANES``, set to 2) the cycle budget per ramp is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at L = 2
+   * - scan, 2,048 / L cells
+     - 1,024
+   * - lane and histogram drain
+     - at most 64
+   * - spectrum, two bins per cycle
+     - 256 + 16
+   * - transform, 9 stages of 256 butterflies
+     - 9 x (256 + 12)
+   * - handover to playout
+     - at most 16
+   * - total, descriptor to first echo sample
+     - at most 3,788
+
+This is within the requirement of 2,048 / L + 3,000 = 4,024 cycles without bank contention.
+The fixed part (2,764 cycles) fits in 3,000 for every L. Playout alone takes 512 x 8 = 4,096
+cycles, so no L supports a ramp shorter than 4,096 cycles, which is the shortest 50 us ramp.
+L = 1 needs 4,812 cycles and cannot sustain it. L = 3 gains little, because the two
+histogram banks retire at most two updates a cycle.
+
+Bank contention
+~~~~~~~~~~~~~~~
+
+When the two cells of a word fall in different bins of the same parity, both updates go to
+one histogram bank. An update queue in front of each bank lets the banks retire updates
+independently, and the lanes stall only when a queue is full. On flat 64 x 32 tiles at 100 to
+1,000 m about half of the words contend, and the scan then takes about 1,030 to 1,130 cycles.
+``STALL_COUNT`` reports the stalled cycles of the last scan.
+
+Memories
+--------
+
+Every SRAM read is captured in a register beside its macro on the rising edge after the
+address, and any bank mux takes the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macros
+     - Mapping
+     - Port 1 (read)
+     - Port 0 (read/write)
+   * - terrain
+     - T0 to T3
+     - word w in bank w[1:0], row w[9:2]
+     - unused, deselected
+     - scan reads, tile writes between scans
+   * - histogram
+     - H_even, H_odd
+     - bin b in bank b[0], row b[8:1]
+     - update reads, spectrum readout
+     - update writes, clear
+   * - transform A and B
+     - F0/F1 and F2/F3
+     - point n in bank parity(n), row n[8:1]
+     - butterfly reads, playout
+     - spectrum writes, butterfly writes
+
+Terrain
+~~~~~~~
+
+The terrain buffer holds exactly one tile. The terrain writer writes the k-th word after the
+last ``tile_last`` (or after a reset) to word address k. The first word of a tile clears the
+tile-complete flag, and ``tile_last`` on word 1,023 sets it. ``tile_last`` on any other count
+sets ``STATUS.tile_error`` and leaves the flag clear, and words beyond 1,023 are dropped. The
+writer takes no word while a scan runs, and none while a complete tile has not yet been used
+by a scan, so a queued tile never overwrites one that no ramp has seen. A scan starts only
+while the flag is set. A full-rate tile takes about 1,340 core cycles and fits between two
+scans.
+
+Histogram
+~~~~~~~~~
+
+Each bank performs one read and one write per cycle. The read-modify-write loop is: read
+address at edge 0, capture beside the macro at edge 1, add with forwarding in the channel at
+edge 2, write at edge 3. Every update whose write is not yet readable is forwarded, so
+updates of one bin run back to back without a stall. A read of the row being written in the
+same cycle is suppressed and served by forwarding. After a core reset both banks are cleared
+(256 cycles) before ``ramp_ready`` rises.
+
+Transform buffers
+~~~~~~~~~~~~~~~~~
+
+The two points of every butterfly differ in one index bit, so they lie in different banks
+of the pair. Each bank therefore performs one read and one write per butterfly. The 12-cycle
+gap between stages drains the pipeline, so a stage never reads a point the previous stage has
+not yet written.
+
+Clocks, resets and crossings
+----------------------------
+
+Crossings
+~~~~~~~~~
+
+The clocks are asynchronous. Three structures cross between them:
+
+- the tile FIFO, 16 words of 33 bits, with Gray pointers through two-stage synchronizers and
+  storage words read only where the synchronized pointer shows them written;
+- the register bridge, a toggle request and acknowledge through two-stage synchronizers, with
+  address and data held stable until acknowledged;
+- the reset peers described below.
+
+Every crossing path is bounded by ``set_max_delay`` and excluded from hold checks.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted asynchronously and
+released through a two-stage reset synchronizer in its own domain. ``test_mode`` bypasses the
+reset synchronizers so that scan controls every reset.
+
+The crossing logic is cleared by a synchronous crossing clear in each domain, which is high
+while either reset is asserted. Each domain sees its own reset and the other domain's reset
+through two-stage synchronizers, blocks every transfer at once, and clears the flip-flops that
+the other domain samples (Gray pointers, request and acknowledge toggles) four cycles later.
+The other domain has then already blocked, so it never takes the change for a new request or
+new words. Held address and data and the FIFO storage have no reset. A reset of one domain
+therefore never changes a table or register of the other, and never completes an access with
+OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - core alone
+     - engine and ramps in flight, tables (to 0), core registers (to reset values), counters,
+       LFSR, terrain word count, tile-complete flag, FIFO content
+     - AHB slave, fabric registers
+   * - fabric alone
+     - AHB slave, fabric registers, FIFO content, terrain word count
+     - core registers, tables, the stored tile and its flag, ramps in flight
+   * - both
+     - everything
+     -
+
+No port accepts a transfer while the logic behind it is in reset. ``tile_ready``,
+``ramp_ready`` and ``echo_valid`` stay low, and an AHB access to a core-side register ends
+with an ERROR response while the core side is in reset or its crossing is cleared, and so
+does an access that was pending when a reset arrived. An error is returned rather than wait
+states, because a wait would hold the fabric bus for as long as the core is held in reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 256 ns, with both clocks running. The slowest chain
+it must clear is the delayed clear of the crossing flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - fabric_clk cycles
+   * - raw reset into the own domain's clear synchronizer
+     - 2
+   * - delay before the crossing flip-flops clear
+     - 4
+   * - other domain's peer synchronizer (as fabric cycles, the slower clock)
+     - 3
+   * - reset synchronizer release margin
+     - 1
+   * - total
+     - 10 (160 ns)
+
+We round the 160 ns up to 16 fabric cycles (256 ns, 21 core cycles) to leave room for an
+asserting edge that just misses a clock edge in each synchronizer.
+
+Scan and clock gating
+---------------------
+
+- Full scan: ten chains of at most 1,250 flip-flops, one clock each. Chains 0 to 7 run on
+  ``core_clk``, chains 8 and 9 on ``fabric_clk``. Flip-flops are swapped to scan flip-flops
+  after the floorplan and stitched by location after the first global placement. No chain
+  ends on a synchronizer's first stage.
+- ``scan_en`` drives the test enable of every clock gate. ``test_mode`` bypasses the reset
+  synchronizers and holds every SRAM deselected.
+- Clock gating is used throughout: unit-level gates in the RTL (lanes, weight units, tables,
+  histogram, spectrum, transform) on ``sky130_fd_sc_hd__sdlclkp`` through the ``clock_gate``
+  wrapper, and register-level gates inferred by synthesis.
+
+Floorplan
+---------
+
+The outline is a 3:1 strip, long edges east-west, between the DMA engine (north) and the RF
+control block (south). The data flow runs west to east, so the ten macros stand in five
+columns of two.
+
+Sizing
+~~~~~~
+
+The core is sized so that standard cells, taps and macros fill 45% of it:
+
+.. code-block:: text
+
+   macro area   = 10 x 479.78 x 397.5 um        = 1.907 mm2
+   core area    = (cell area + tap area + macro area) / 0.45
+   core width   = sqrt(3 x core area),  core height = core width / 3
+
+At the plan's estimate of 0.42 mm2 of cells this gives a core of about 3,940 x 1,313 um. The
+outline is fixed at RTL freeze from the measured cell area (section Status).
+
+Columns
+~~~~~~~
+
+North-row macros are upright (R0) and south-row macros mirrored (MX), so the bottom face of
+every macro, which carries port 0 and ``addr1[7:4]``, faces the central channel. The top face
+(``dout1``, ``addr1[0]``, ``clk1``) faces a 60 um outer strip along the north or south edge,
+where ``dout1`` is captured and reaches the channel the next cycle through the column gap.
+Columns are at least 60 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone, west to east
+     - North row
+     - Channel
+     - South row
+   * - fabric
+     -
+     - AHB slave, FIFO write side, bridge fabric side
+     -
+   * - column 1
+     - T0
+     - capture, terrain writer
+     - T1
+   * - column 2
+     - T2
+     - capture, 4:1 mux, footprint scan
+     - T3
+   * - lanes
+     - geometry lanes, weight units and tables, full height
+     -
+     -
+   * - column 3
+     - H_even
+     - update queues, both update pipelines, forwarding
+     - H_odd
+   * - spectrum
+     -
+     - spectrum
+     -
+   * - column 4
+     - F0
+     - butterfly read side
+     - F1
+   * - column 5
+     - F2
+     - butterfly, twiddles, write side
+     - F3
+   * - east
+     -
+     - playout, ramp control, descriptor and echo port registers
+     -
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+- Signal pins are on met3, on the west edge (AHB-Lite, terrain stream, ``fabric_clk``,
+  ``fabric_rst_n``, ``scan_en``, ``test_mode``, chains 8 and 9) and on the east edge (ramp
+  descriptor, echo stream, ``core_clk``, ``core_rst_n``, chains 0 to 7). North and south have
+  no signal pins. The order is in ``pins/pin_order.cfg``.
+- Signals route on met1 to met4.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps. met5 crosses the
+macros and joins their met4 rings. The chip grid feeds the block at both ends of every met5
+strap, on the west and east edges. Static drop must stay within 3% on each rail with every
+SRAM taken at 8 mW, an estimate because the macros have no characterized power.
+
+Timing
+------
+
+Timing is closed at ss_100C_1v60 (setup and hold) and ff_n40C_1v95 (hold), with 5% OCV on
+cells and nets, 10% on the SRAMs (their view is typical only), setup uncertainty 0.37 ns
+(core) and 0.48 ns (fabric) and hold uncertainty 0.05 ns, in both modes.
+
+.. list-table:: Port budgets in mode func (input / output delay, ns)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+   * - AHB-Lite
+     - fabric_clk
+     - 8.0 / 8.0
+   * - terrain stream
+     - fabric_clk
+     - 7.2 / 7.2
+   * - ramp descriptor
+     - core_clk
+     - 4.9 / 4.9
+   * - echo stream
+     - core_clk
+     - 4.3 / 4.3
+   * - other ports
+     - its clock
+     - 4.3 / 4.3
+
+In mode ``shift`` both clocks run at 50 ns and every port has 10.0 / 10.0 ns. Every port is
+driven by ``sky130_fd_sc_hd__buf_2`` and loaded with 10 fF. The ramp and echo ports go
+straight into or out of a flip-flop, because their budgets leave about 7 ns of the period.
+
+Status
+------
+
+The RTL is not frozen yet. The measured cell area, the outline and the figures of each run
+are in ``runs/`` and in the README.
