@@ -1,4 +1,4 @@
-// Terrain tile store in four SRAM banks with registered read capture and bank mux.
+// Terrain tile store in four SRAM banks with read capture beside each bank.
 module terrain_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,8 +17,8 @@ module terrain_buffer (
   logic [31:0] unused_dout1 [4];  // port 1 stays deselected
   logic [31:0] capture [4];
   logic [3:0]  capture_pending;    // read issued last cycle, per bank
-  logic [1:0]  capture_bank;       // bank of the read now in capture
-  logic        capture_valid;
+  logic [1:0]  capture_bank;
+  logic [1:0]  select_bank;        // bank of the word now in capture
 
   // PORT 0 DECODE
   // Reads and writes never share a cycle, so one address mux serves both.
@@ -92,13 +92,13 @@ module terrain_buffer (
     if (!rst_n) begin
       capture_pending <= '0;
       capture_bank    <= '0;
-      capture_valid   <= 1'b0;
+      select_bank     <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         capture_pending[b] <= rd_valid && rd_addr[1:0] == 2'(b);
       end
       capture_bank  <= rd_addr[1:0];
-      capture_valid <= rd_valid;
+      select_bank   <= capture_bank;
     end
   end
 
@@ -112,16 +112,16 @@ module terrain_buffer (
   end
 
   // BANK MUX
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      rd_data <= capture[capture_bank];
-    end
-  end
+  // The mux is left open so that the reader's input register closes it at the
+  // second edge, which keeps the read latency at two cycles.
+  assign rd_data = capture[select_bank];
 
   // CHECKS
+  // Checked only once the reset is known, because a four-state start leaves
+  // the reset unknown until the first edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n === 1'b1) begin
       assert (!(wr_valid && rd_valid))
         else $error("terrain buffer read and write in one cycle");
     end
