@@ -204,7 +204,7 @@ Handshakes
   cycles after release).
 - ``tile_ready`` is low while the tile FIFO is full or the fabric side is in reset or cleared.
 - AHB-Lite: fabric-side registers answer without wait states. Core-side registers add wait
-  states while the access crosses to the core and back (about eight fabric cycles).
+  states while the access crosses to the core and back (about ten fabric cycles).
 
 Register map
 ------------
@@ -382,5 +382,12 @@ the plan, section Resets. Summary for the ports:
      - unaffected
    * - after release
      - the next word starts a tile at word 0
-     - normal
+     - see below
      - ``ramp_ready`` rises after the histogram clear
+
+The fabric reset is released through a two-stage synchronizer, so the slave stays in reset for
+up to two fabric cycles after ``fabric_rst_n`` rises. A transfer whose address phase falls in
+those cycles gets the ERROR response, to a fabric-side register too, rather than an OKAY for
+an access that never took place. A core-side register also gets ERROR until the crossing is
+open again, three to four fabric cycles after the later of the two resets is released.
+``FABRIC_STATUS.core_ready`` shows when core-side accesses will be performed.
