@@ -219,6 +219,7 @@ module echo_synthesizer #(
     .tile_last          (tile_last),
     .fifo_empty         (fifo_empty),
     .core_clk           (core_clk),
+    .core_rst_n         (core_reset_n),
     .core_xclear        (core_xclear),
     .core_xclear_late   (core_xclear_late),
     .rd_valid           (fifo_valid),

@@ -30,23 +30,25 @@ module footprint_scan #(
 
   // With an even lane count the cells move in pairs, so bit 0 of the counts is
   // always zero and has no flip-flop.
-  localparam int PAIRED   = (LANES % 2 == 0) ? 1 : 0;
+  localparam int PAIRED     = (LANES % 2 == 0) ? 1 : 0;
+  localparam int COUNT_BITS = 4 - PAIRED;
+  localparam int HEAD_BITS  = 12 - PAIRED;
 
-  logic               running;
-  logic [10:0]        next_word;
-  logic [1:0]         returning;                 // requests one and two cycles old
-  logic [1:0]         write_slot;
-  logic [3-PAIRED:0]  count_units;
-  logic [11-PAIRED:0] head_units;
-  logic [3:0]         cell_count;
-  logic [11:0]        head_cell;
-  logic               done_q;
-  logic [31:0]        buffer [CAPACITY/2];
-  logic [1:0]         in_flight;
-  logic [3:0]         pop_count;
-  logic [3:0]         push_count;
-  logic [11:0]        head_next;
-  logic               last_pop;
+  logic                  running;
+  logic [10:0]           next_word;
+  logic [1:0]            returning;                 // requests one and two cycles old
+  logic [1:0]            write_slot;
+  logic [COUNT_BITS-1:0] count_units;
+  logic [HEAD_BITS-1:0]  head_units;
+  logic [3:0]            cell_count;
+  logic [11:0]           head_cell;
+  logic                  done_q;
+  logic [31:0]           buffer [CAPACITY/2];
+  logic [1:0]            in_flight;
+  logic [3:0]            pop_count;
+  logic [3:0]            push_count;
+  logic [11:0]           head_next;
+  logic                  last_pop;
 
   // READ REQUESTS
   assign in_flight = {1'b0, returning[0]} + {1'b0, returning[1]};
@@ -79,8 +81,8 @@ module footprint_scan #(
       done_q      <= 1'b0;
     end else begin
       returning   <= {returning[0], rd_valid};
-      count_units <= (4'(cell_count + push_count - pop_count)) >> PAIRED;
-      head_units  <= head_next >> PAIRED;
+      count_units <= COUNT_BITS'(4'(cell_count + push_count - pop_count) >> PAIRED);
+      head_units  <= HEAD_BITS'(head_next >> PAIRED);
       done_q      <= last_pop;
       if (rd_valid) begin
         next_word <= next_word + 11'd1;

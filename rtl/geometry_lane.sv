@@ -89,26 +89,26 @@ module geometry_lane (
 
   // STAGE 1: OFFSETS AND HEIGHT
   logic [10:0] east_offset;
-  logic [10:0] west_offset;
+  logic [9:0]  west_offset;
   logic [9:0]  north_offset;
-  logic [9:0]  south_offset;
+  logic [8:0]  south_offset;
   logic [16:0] height;
   logic [9:0]  across_q;
   logic [8:0]  along_q;
   logic [15:0] height_q1;
 
   assign east_offset  = {1'b0, in_col, 4'b0000} - {1'b0, nadir_x_q};
-  assign west_offset  = {1'b0, nadir_x_q} - {1'b0, in_col, 4'b0000};
+  assign west_offset  = nadir_x_q - {in_col, 4'b0000};
   assign north_offset = {1'b0, in_row, 4'b0000} - {1'b0, nadir_y_q};
-  assign south_offset = {1'b0, nadir_y_q} - {1'b0, in_row, 4'b0000};
+  assign south_offset = nadir_y_q - {in_row, 4'b0000};
   assign height       = {1'b0, altitude_q} - {2'b00, in_elev, 3'b000};
 
   // Terrain at or above the aircraft never reaches the dividers
   assign offsets_keep = ~height[16] & (height[15:0] != 16'd0);
 
   always_ff @(posedge pipe_clk) begin
-    across_q  <= east_offset[10] ? west_offset[9:0] : east_offset[9:0];
-    along_q   <= north_offset[9] ? south_offset[8:0] : north_offset[8:0];
+    across_q  <= east_offset[10] ? west_offset : east_offset[9:0];
+    along_q   <= north_offset[9] ? south_offset : north_offset[8:0];
     height_q1 <= height[15:0];
   end
 

@@ -19,8 +19,6 @@ module playout (
   output logic        first
 );
 
-  // Cycles from start to the first cycle in which echo_valid can be high
-  localparam int PRESENT_DELAY = 5;
   localparam int SLOT_CYCLES   = 4096;
   localparam int DEPTH         = 4;
 
@@ -46,8 +44,9 @@ module playout (
   logic              handshake;
 
   // LATENESS AT START
-  // k = min(512, ceil((s - D) / 8)) with s - D = age + PRESENT_DELAY - 4096.
-  assign lateness   = 16'(ramp_age) + 16'(PRESENT_DELAY) - 16'(SLOT_CYCLES);
+  // The buffer is taken at the edge that samples start, and ramp_age is the
+  // count of cycles from the handshake edge to that edge, so s - D = age - 4096.
+  assign lateness   = 16'(ramp_age) - 16'(SLOT_CYCLES);
   assign late_slots = 13'((lateness + 16'sd7) >>> 3);
 
   always_comb begin

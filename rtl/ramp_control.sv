@@ -73,6 +73,7 @@ module ramp_control (
   } front_state_t;
 
   localparam logic [13:0] AGE_MAX     = 14'h3FFF;
+  localparam logic [13:0] AGE_AT_LOAD = 14'd2;
   localparam logic [2:0]  DRAIN_QUIET = 3'd4;
 
   front_state_t front_state;
@@ -310,6 +311,8 @@ module ramp_control (
   end
 
   // RAMP AGES
+  // Each count holds the age at the next edge, where playout samples it. It
+  // loads at the first edge after the handshake edge, so it starts at 2.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
@@ -317,9 +320,8 @@ module ramp_control (
       end
     end else begin
       for (int s = 0; s < 3; s++) begin
-        // The transfer was two cycles before the first counted cycle
         if (accept && front_slot == 2'(s)) begin
-          slot_age[s] <= 14'd2;
+          slot_age[s] <= AGE_AT_LOAD;
         end else if (slot_busy[s] && slot_age[s] != AGE_MAX) begin
           slot_age[s] <= slot_age[s] + 14'd1;
         end

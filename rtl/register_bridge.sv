@@ -188,8 +188,8 @@ module register_bridge (
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) core_xclear |=> !req_valid);
-  assert property (@(posedge fabric_clk) fabric_xclear |=> !(acc_done & !acc_error));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) core_xclear |=> !req_valid);
+  assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n) fabric_xclear |=> !(acc_done & !acc_error));
   assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n) acknowledge_edge |-> busy);
 
 endmodule

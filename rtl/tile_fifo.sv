@@ -12,6 +12,7 @@ module tile_fifo (
   output logic        fifo_empty,      // write pointer equals synchronized read pointer
   // core side
   input  logic        core_clk,
+  input  logic        core_rst_n,      // checks only
   input  logic        core_xclear,
   input  logic        core_xclear_late,
   output logic        rd_valid,
@@ -132,14 +133,15 @@ module tile_fifo (
 
   // CHECKS
   // Each Gray pointer moves by exactly one bit per transfer and holds otherwise.
-  assert property (@(posedge fabric_clk) disable iff (fabric_xclear_late !== 1'b0)
+  assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1 || fabric_xclear_late !== 1'b0)
                    push & ~fabric_xclear_late |=> $countones(write_gray ^ $past(write_gray)) == 1);
-  assert property (@(posedge fabric_clk) disable iff (fabric_xclear_late !== 1'b0)
+  assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1 || fabric_xclear_late !== 1'b0)
                    ~push & ~fabric_xclear_late |=> $stable(write_gray));
-  assert property (@(posedge core_clk) disable iff (core_xclear_late !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_xclear_late !== 1'b0)
                    pop & ~core_xclear_late |=> $countones(read_gray ^ $past(read_gray)) == 1);
-  assert property (@(posedge core_clk) disable iff (core_xclear_late !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_xclear_late !== 1'b0)
                    ~pop & ~core_xclear_late |=> $stable(read_gray));
-  assert property (@(posedge core_clk) core_xclear === 1'b1 |-> !rd_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+                   core_xclear === 1'b1 |-> !rd_valid);
 
 endmodule

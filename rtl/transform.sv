@@ -88,10 +88,12 @@ module transform (
   // Point a is the butterfly count with a zero inserted at the span bit, point b sets that bit.
   function automatic logic [8:0] insert_zero(input logic [7:0] value, input logic [3:0] stage_number);
     logic [8:0] index;
+    logic [3:0] zero_position;
+    zero_position = 4'd8 - stage_number;
     for (int bit_position = 0; bit_position < 9; bit_position++) begin
-      if (bit_position > 8 - stage_number) begin
+      if (4'(bit_position) > zero_position) begin
         index[bit_position] = value[bit_position-1];
-      end else if (bit_position == 8 - stage_number) begin
+      end else if (4'(bit_position) == zero_position) begin
         index[bit_position] = 1'b0;
       end else begin
         index[bit_position] = value[bit_position];

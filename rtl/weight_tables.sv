@@ -99,12 +99,12 @@ module weight_tables #(
   logic [GAIN_CODE_BITS-1:0] read_code;
   logic [GAIN_CODE_BITS-1:0] read_positive;
   logic [GAIN_CODE_BITS-1:0] read_negative;
-  logic [GAIN_CODE_BITS-1:0] read_gain;
+  logic [15:0]               read_gain;
 
   assign read_code     = gain_code[rd_index*GAIN_CODE_BITS +: GAIN_CODE_BITS];
   assign read_positive = read_code & 17'h1_5555;
   assign read_negative = read_code & 17'h0_AAAA;
-  assign read_gain     = read_positive - read_negative;
-  assign rd_data       = rd_gain ? read_gain[15:0] : reflectivity[rd_index[3:0]*16 +: 16];
+  assign read_gain     = 16'(read_positive - read_negative);
+  assign rd_data       = rd_gain ? read_gain : reflectivity[rd_index[3:0]*16 +: 16];
 
 endmodule
