@@ -122,7 +122,13 @@ module ramp_control (
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  assign can_accept = front_state == FRONT_IDLE && hist_ready && !slot_busy[front_slot];
+  // Slot code 3 never occurs, but mapping it onto entry 2 keeps every array
+  // read defined, so the netlist and the RTL agree from any state.
+  function automatic logic [1:0] entry(input logic [1:0] slot);
+    return (slot == 2'd3) ? 2'd2 : slot;
+  endfunction
+
+  assign can_accept = front_state == FRONT_IDLE && hist_ready && !slot_busy[entry(front_slot)];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +158,7 @@ module ramp_control (
   logic [15:0] stall_cycles;
   logic       front_buffer;
 
-  assign front_buffer = slot_buffer[front_slot];
+  assign front_buffer = slot_buffer[entry(front_slot)];
   assign scan_start   = front_state == FRONT_WAIT_TILE && tile_complete;
   assign scan_active  = front_state == FRONT_SCAN;
   assign drained      = !scan_busy && !lanes_busy && hist_idle;
@@ -232,10 +238,10 @@ module ramp_control (
 
   assign transform_go = transform_waiting != 2'd0 && !transform_busy;
   assign playout_go   = playout_waiting != 2'd0 && !playout_busy;
-  assign xf_sel       = slot_buffer[transform_slot];
-  assign xf_scale     = slot_scale[transform_slot];
-  assign play_sel     = slot_buffer[playout_slot];
-  assign play_age     = slot_age[playout_slot];
+  assign xf_sel       = slot_buffer[entry(transform_slot)];
+  assign xf_scale     = slot_scale[entry(transform_slot)];
+  assign play_sel     = slot_buffer[entry(playout_slot)];
+  assign play_age     = slot_age[entry(playout_slot)];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,8 +268,8 @@ module ramp_control (
       play_start <= 1'b0;
 
       if (accept) begin
-        slot_busy[front_slot]   <= 1'b1;
-        slot_buffer[front_slot] <= next_buffer;
+        slot_busy[entry(front_slot)]   <= 1'b1;
+        slot_buffer[entry(front_slot)] <= next_buffer;
         next_buffer             <= !next_buffer;
       end
 
@@ -272,7 +278,7 @@ module ramp_control (
       end
 
       if (front_state == FRONT_SPECTRUM && spec_done) begin
-        slot_scale[front_slot] <= spec_scale;
+        slot_scale[entry(front_slot)] <= spec_scale;
         front_slot             <= next_slot(front_slot);
       end
 
@@ -286,7 +292,7 @@ module ramp_control (
       end
 
       if (transform_busy && xf_done) begin
-        slot_exponent[transform_slot] <= xf_exponent;
+        slot_exponent[entry(transform_slot)] <= xf_exponent;
         transform_slot                <= next_slot(transform_slot);
         transform_busy                <= 1'b0;
       end
@@ -298,12 +304,12 @@ module ramp_control (
       if (playout_go) begin
         play_start    <= 1'b1;
         playout_busy  <= 1'b1;
-        last_exponent <= slot_exponent[playout_slot];
+        last_exponent <= slot_exponent[entry(playout_slot)];
       end
 
       if (playout_busy && play_done) begin
         buffer_busy[play_sel]   <= 1'b0;
-        slot_busy[playout_slot] <= 1'b0;
+        slot_busy[entry(playout_slot)] <= 1'b0;
         playout_slot            <= next_slot(playout_slot);
         playout_busy            <= 1'b0;
       end

@@ -43,9 +43,16 @@ module echo_synthesizer_tb;
   logic fabric_rst_n = 1'b0;
   longint core_cycle = 0;
   longint fabric_cycle = 0;
+  bit clocks_held = 1'b0;
 
   initial begin
     real period;
+    string run_name;
+    // The random-start run keeps the clocks still until its first reset, so the design meets
+    // that reset in the state the simulator gave it rather than after running from it
+    if ($value$plusargs("test=%s", run_name) && run_name == "reset_both") begin
+      clocks_held = 1'b1;
+    end
     if (!$value$plusargs("period_ns=%f", period)) begin
       period = 12.207;
     end
@@ -54,6 +61,7 @@ module echo_synthesizer_tb;
       period = 16.0;
     end
     fabric_half_ps = 2 * int'(period * 1000.0 / 4.0);
+    wait (!clocks_held);
     fork
       forever begin
         #(core_half_ps * 1ps);
@@ -2223,16 +2231,21 @@ module echo_synthesizer_tb;
     endcase
 
     if (test_name == "reset_both") begin
-      // Both resets stay released from time 0, so the design starts from whatever state the
-      // simulator gave it. No output is judged until the resets have acted.
+      // Both resets stay released from time 0 with the clocks still, so the design starts
+      // from whatever state the simulator gave it. No output is judged until the resets have
+      // acted.
       core_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
       drive_idle();
       #(100ns);
-      @(posedge fabric_clk);
-      #(1ns);
       checks_on = 1'b1;
-      assert_both_resets();
+      fork
+        assert_both_resets();
+        begin
+          #(1ns);
+          clocks_held = 1'b0;
+        end
+      join
       wait_core_ready();
       wait_until_ramp_ready();
     end
