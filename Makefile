@@ -1,0 +1,206 @@
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP        := echo_synthesizer
+CONFIG     := signoff/$(TOP).toml
+KIT_DIR    := build/kit
+KIT        := $(KIT_DIR)/kit.tcl
+SYNTH_DIR  := build/synth
+FLOW_DIR   ?= build/flow
+STAMPS     ?= build/stamps
+THREADS    ?= 8
+SDC        := constraints/func.sdc
+NETLIST    := $(SYNTH_DIR)/$(TOP).v
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# design.json holds the one list of RTL files, in order, and the testbench's runs.
+design_field = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("design.json"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
+RTL         := $(call design_field,["files"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_TOP   := $(call design_field,["bench"]["top"])
+
+.PHONY: all kit synth floorplan pdn gpl place cts route finish equivalence bench early \
+        check-floorplan scan-shift reset-x check-512 signoff signoff-ci mutants ci tools-check \
+        clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
+# reruns on a change of content and not of dates.
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+
+# KIT
+$(eval $(call content_stamp,kit,scripts/setup_kit.sh scripts/check_no_512.sh))
+
+kit: $(KIT_DIR)/manifest.sha256
+
+$(KIT_DIR)/manifest.sha256: $(STAMPS)/kit.sha256
+	scripts/setup_kit.sh $(KIT_DIR)
+
+# SYNTHESIS
+$(eval $(call content_stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/cells_by_unit.tcl $(KIT_DIR)/manifest.sha256))
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/units
+	KIT=$(KIT) SDC=$(SDC) RTL="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_FLAT) > $(SYNTH_DIR)/flat.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/flat.log; exit 1; }
+	KIT=$(KIT) SDC=$(SDC) RTL="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_UNITS) > $(SYNTH_DIR)/units.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/units.log; exit 1; }
+	$(UNIT_TABLE) $(TOP) $(SYNTH_DIR)/units/usage.txt $(SYNTH_DIR)/units/$(TOP).v $(SYNTH_DIR)/cells_by_unit.txt
+	scripts/check_no_512.sh $@
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# LAYOUT STAGES
+# Each stage runs flow/STAGE.tcl from the repository root and reads the checkpoint before it.
+STAGES        := 1_floorplan 2_pdn 3_gpl 3_place 4_cts 5_route 6_finish
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
+FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*)
+FLOW_ENV       = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
+
+# The checkpoint that each stage starts from
+start_1_floorplan := $(NETLIST)
+start_2_pdn       := $(FLOW_DIR)/1_floorplan.odb
+start_3_gpl       := $(FLOW_DIR)/2_pdn.odb
+start_3_place     := $(FLOW_DIR)/3_gpl.odb
+start_4_cts       := $(FLOW_DIR)/3_place.odb
+start_5_route     := $(FLOW_DIR)/4_cts.odb
+start_6_finish    := $(FLOW_DIR)/5_route.odb
+
+define layout_stage
+$(eval $(call content_stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 $(start_$(1))))
+
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha256
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@test -f $(FLOW_DIR)/$(1).def || { echo "$(1) wrote no DEF"; exit 1; }
+	@touch $$@
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn:       $(FLOW_DIR)/2_pdn.odb
+gpl:       $(FLOW_DIR)/3_gpl.odb
+place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+finish:    $(FLOW_DIR)/6_finish.odb
+
+# NETLISTS OF THE LAYOUT
+# Written from a stage's DEF without taps and fill, for the equivalence proof and simulation.
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+	KIT=$(KIT) DEF=$(FLOW_DIR)/$*.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
+	  > $(FLOW_DIR)/logs/$*_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*_netlist.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, by default that of placement.
+EQ_STAGE ?= 3_place
+EQ_DIR   := build/equivalence
+
+equivalence: $(FLOW_DIR)/$(EQ_STAGE).v $(NETLIST)
+	$(EQUIV) $(EQ_DIR) $(FLOW_DIR)/$(EQ_STAGE).v $(SYNTH_DIR)/hints $(KIT_DIR) $(RTL)
+
+# TESTBENCH
+# Each run of design.json's bench, in the four-state simulator, must end with BENCH PASS.
+BENCH_DIR := build/bench
+
+bench: $(KIT_DIR)/manifest.sha256
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(BENCH_DIR)/$$name.log; start=$$(date +%s); \
+	  if $(SIM_RUN) $(BENCH_FILES) $(RTL) --top $(BENCH_TOP) $$plusargs > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench $$plusargs: pass ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "bench $$plusargs: FAIL ($$(( $$(date +%s) - start )) s), see $$log"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
+
+# SIGN-OFF
+# The configuration includes the feed points that the power grid step found at both ends of
+# every met5 strap. A run empties its output folder, so each partial run gets a folder of its own.
+POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
+SIGNOFF_CORES ?= 8
+SIGNOFF        = signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR)
+
+$(POWER_SOURCES): $(FLOW_DIR)/2_pdn.odb
+	@mkdir -p $(dir $@)
+	{ echo "[power]"; grep '^sources\.' $(FLOW_DIR)/reports/2_pdn/power_sources.txt; } > $@.new
+	@grep -q '^sources\.vccd1 = ' $@.new && grep -q '^sources\.vssd1 = ' $@.new \
+	  || { echo "no feed points for vccd1 and vssd1 in the power grid report"; exit 1; }
+	mv $@.new $@
+
+signoff-ci: $(POWER_SOURCES)
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+
+mutants: $(POWER_SOURCES)
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+early: $(FLOW_DIR)/3_place.odb $(POWER_SOURCES)
+	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+
+# The whole sign-off, then the project's own checks on the final netlist. Every part runs, and
+# the target fails if any part failed.
+signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES)
+	@failed=0; \
+	$(SIGNOFF) || failed=1; \
+	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=build/checks/scan_shift_final \
+	  scripts/run_scan_shift.sh $(FLOW_DIR)/6_finish.v $(FLOW_DIR)/reports/3_gpl/scan_chains.txt || failed=1; \
+	SIM="$(SIM_RUN)" scripts/run_reset_x.sh || failed=1; \
+	SIM="$(SIM_RUN)" scripts/run_reset_x.sh $(FLOW_DIR)/6_finish.v || failed=1; \
+	exit $$failed
+
+# OWN CHECKS
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(FLOW_ENV) $(PNR) -exit scripts/check_floorplan.tcl
+
+scan-shift: $(FLOW_DIR)/3_place.v
+	SIM="$(SIM_RUN)" scripts/run_scan_shift.sh $(FLOW_DIR)/3_place.v $(FLOW_DIR)/reports/3_gpl/scan_chains.txt
+
+reset-x: $(KIT_DIR)/manifest.sha256
+	SIM="$(SIM_RUN)" scripts/run_reset_x.sh
+
+check-512:
+	scripts/check_no_512.sh
+
+tools-check:
+	@missing=0; for tool in $(TOOL_COMMANDS) signoff openroad python3 tclsh perl sha256sum; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; done; exit $$missing
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the summary counts them. Mutants need a passing
+# testbench, so they are counted as failed without a run while the bench fails.
+CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift check-512
+CI_LOG   := build/ci_scratch/steps.txt
+
+ci:
+	@mkdir -p $(dir $(CI_LOG)); : > $(CI_LOG)
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if [[ $$step == mutants ]] && grep -q "^signoff-ci FAIL" $(CI_LOG); then \
+	    echo "ci: mutants not run, since the testbench fails"; result=FAIL; \
+	  elif $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CI_LOG); \
+	  echo "ci: $$step $$result"; \
+	done
+	@echo "ci: step result seconds"; cat $(CI_LOG)
+	@! grep -q " FAIL " $(CI_LOG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff
