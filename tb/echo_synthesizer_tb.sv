@@ -31,6 +31,7 @@ module echo_synthesizer_tb;
   localparam int SLOT_CYCLES = 4096;
   localparam int CONTENTION_FREE_BOUND = 2048 / 2 + 3000;
   localparam int FIFO_SLACK_WORDS = 20;         // 16 FIFO entries and the writer's own registers
+  localparam int OVERDUE_CYCLES = 16384 + 600;  // beyond a 14-bit count of core cycles
 
   // CLOCKS
   // Core edges fall on even picoseconds and fabric edges on odd ones, so an event placed one
@@ -657,6 +658,24 @@ module echo_synthesizer_tb;
   endfunction
 
   // DESCRIPTOR PORT
+  // Between transfers ramp_data carries unrelated values, so a descriptor taken at any edge
+  // but its handshake shows in the echo. The values come from a generator of their own and
+  // leave the stimulus of every test as it was.
+  int unsigned idle_descriptor_state = 32'h6A09_E667;
+
+  function automatic bit [31:0] idle_descriptor_word();
+    idle_descriptor_state = idle_descriptor_state ^ (idle_descriptor_state << 13);
+    idle_descriptor_state = idle_descriptor_state ^ (idle_descriptor_state >> 17);
+    idle_descriptor_state = idle_descriptor_state ^ (idle_descriptor_state << 5);
+    return idle_descriptor_state;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (ramp_valid !== 1'b1) begin
+      ramp_data = {idle_descriptor_word(), idle_descriptor_word()};
+    end
+  end
+
   task automatic send_ramp(bit [63:0] value, output longint accepted_at, output bit waited);
     if (core_clk === 1'b1) begin
       #(1ns);
@@ -1546,6 +1565,10 @@ module echo_synthesizer_tb;
     tile_job job;
     bit [31:0] value;
     bit [31:0] stalls;
+    ramp_record held;
+    ramp_record overdue;
+    ramp_record following;
+    int skip_before;
 
     normal_tile = flat_tile(2);
     one_bank = contention_tile(1'b1);
@@ -1609,9 +1632,47 @@ module echo_synthesizer_tb;
     write_register(ADDRESS_STATUS, 32'h8);
     read_status(value);
     check(value[3] == 1'b0, "STATUS.skip not cleared by a write of 1");
+
+    // ramp older than the age count
+    // The consumer stops during one ramp's playout until the ramp behind it is more than
+    // 16,384 cycles old, far past its whole slot, so that ramp presents none of its samples.
+    // The ramp after it is accepted once the consumer runs again and keeps its slot.
+    skip_before = ramps[1].skip + ramps[2].skip;
+    start_ramp(scene(normal_tile, 350, 80, 515, 260), normal_words, held);
+    wait_until_core_cycle(held.accept_cycle + SLOT_CYCLES);
+    start_ramp(scene(normal_tile, 650, 80, 505, 250), normal_words, overdue);
+    wait_ramp_started(held);
+    echo_mode = ECHO_STOPPED;
+    wait_until_core_cycle(overdue.accept_cycle + OVERDUE_CYCLES);
+    check(!held.done, "the held ramp finished while the consumer was stopped");
+    echo_mode = ECHO_ALWAYS;
+    start_ramp(scene(normal_tile, 250, 80, 520, 255), normal_words, following);
+    while (!held.done) begin
+      @(negedge core_clk);
+    end
+    wait_core_cycles(20);
+    read_register(ADDRESS_LAST_SKIP, value);
+    check(value[9:0] == 10'd512, $sformatf("LAST_SKIP %0d after a ramp %0d cycles old at playout, expected 512",
+                                           value[9:0], core_cycle - overdue.accept_cycle));
+    check(value[31:16] == 16'(skip_before + 512),
+          $sformatf("SKIP_COUNT %0d after the overdue ramp, expected %0d", value[31:16], skip_before + 512));
+    read_status(value);
+    check(value[3] == 1'b1, "STATUS.skip not set by the overdue ramp");
+    wait_echo_drained();
+    check(overdue.skip == 512, $sformatf("overdue ramp skipped %0d samples, expected all 512", overdue.skip));
+    check(following.skip == 0, $sformatf("ramp after the overdue one skipped %0d samples", following.skip));
+    read_register(ADDRESS_LAST_SKIP, value);
+    check(value == {16'(skip_before + 512), 16'd0},
+          $sformatf("LAST_SKIP %08h after the ramp behind the overdue one, expected %08h", value,
+                    {16'(skip_before + 512), 16'd0}));
   endtask
 
   // ARITHMETIC
+  localparam int LATE_CELLS = 6;
+  localparam int HEAVY_EVEN_BIN = 122;
+  localparam int HEAVY_ODD_BIN = 301;
+  localparam int HEAVY_BINS [2] = '{HEAVY_EVEN_BIN, HEAVY_ODD_BIN};
+
   int saturated_bins;
 
   task automatic arithmetic_case(string name, terrain_tile tile, bit [63:0] value, int cell_size,
@@ -1682,6 +1743,21 @@ module echo_synthesizer_tb;
     end
     arithmetic_case("dz <= 0", tile, tile.covering_descriptor(altitude, 500, 260, 80), 80, 8);
 
+    // in range only at the end of the scan
+    // Every cell but the last six lies above the aircraft, so the histogram has long been idle
+    // when the last word is read and those six cells are still on their way through the lanes.
+    tile = oblique_tile(0, 0);
+    for (int c = 0; c < 2048; c++) begin
+      tile.elevation[c] = 12'(GROUND + 200);
+    end
+    for (int c = 2048 - LATE_CELLS; c < 2048; c++) begin
+      tile.elevation[c] = 12'(GROUND + c % 3);
+    end
+    arithmetic_case("in range only at the end of the scan", tile,
+                    tile.covering_descriptor(altitude, 500, 260, 80), 80, 8);
+    check(model.cells_in_range == LATE_CELLS,
+          $sformatf("end-of-scan case: %0d cells in range, expected %0d", model.cells_in_range, LATE_CELLS));
+
     // ranges below the origin and beyond bin 511
     tile = oblique_tile(15, 15);
     tile.range_span(8 * (GROUND + 200), 300, 100, 80, minimum, maximum);
@@ -1727,6 +1803,24 @@ module echo_synthesizer_tb;
     tile.random_classes();
     arithmetic_case("full scale", tile, pattern_descriptor(), 0, 0);
     check(saturated_bins > 0 && model.stage_scaled[0], "full-scale case: no amplitude at full scale or no scaled first stage");
+
+    // bin sums above 2^29
+    // One word in three puts a cell of the largest weight into each of two heavy bins, one per
+    // bank, so each sum passes 2^29 while staying below 2^30. At shift 15 the amplitude is then
+    // below its clamp and every bit of those sums down to bit 15 shows in the echo.
+    tile = new();
+    for (int w = 0; w < 1024; w++) begin
+      pattern_bin(tile, 2 * w, (w % 3 == 0) ? HEAVY_EVEN_BIN : 2 * ((5 * w) % 256));
+      pattern_bin(tile, 2 * w + 1, (w % 3 == 1) ? HEAVY_ODD_BIN : 2 * ((7 * w) % 256) + 1);
+    end
+    tile.random_classes();
+    arithmetic_case("bin sums above 2^29", tile, pattern_descriptor(), 0, 15);
+    check(saturated_bins == 0, $sformatf("2^29 case: %0d bins clamped", saturated_bins));
+    foreach (HEAVY_BINS[n]) begin
+      check(model.histogram[HEAVY_BINS[n]] >= 32'h2000_0000 && model.histogram[HEAVY_BINS[n]] < 32'h4000_0000,
+            $sformatf("2^29 case: bin %0d sums to %08h, not between 2^29 and 2^30", HEAVY_BINS[n],
+                      model.histogram[HEAVY_BINS[n]]));
+    end
 
     tile = flat_tile(3);
     arithmetic_case("amplitude shift 31", tile, scene(tile, 200, 80), 80, 31);
@@ -2219,8 +2313,8 @@ module echo_synthesizer_tb;
       "registers":         watchdog_cycles = 30_000;
       "tiles":             watchdog_cycles = 90_000;
       "histogram":         watchdog_cycles = 25_000;
-      "late_ramp":         watchdog_cycles = 35_000;
-      "arithmetic":        watchdog_cycles = 80_000;
+      "late_ramp":         watchdog_cycles = 60_000;
+      "arithmetic":        watchdog_cycles = 95_000;
       "resets":            watchdog_cycles = 90_000;
       "reset_both":        watchdog_cycles = 30_000;
       "echo_backpressure": watchdog_cycles = 70_000;
