@@ -25,7 +25,7 @@ BENCH_TOP   := $(call design_field,["bench"]["top"])
 
 .PHONY: all kit synth floorplan pdn gpl place cts route finish equivalence bench early \
         check-floorplan scan-shift reset-x check-512 signoff signoff-ci mutants ci tools-check \
-        clean FORCE
+        views eco clean FORCE
 
 all: place
 
@@ -67,7 +67,9 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Each stage runs flow/STAGE.tcl from the repository root and reads the checkpoint before it.
 STAGES        := 1_floorplan 2_pdn 3_gpl 3_place 4_cts 5_route 6_finish
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*)
+AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl
+FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*) \
+                 scripts/clock_report.tcl
 FLOW_ENV       = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
 
 # The checkpoint that each stage starts from
@@ -83,8 +85,8 @@ define layout_stage
 $(eval $(call content_stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 $(start_$(1))))
 
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha256
-	@mkdir -p $(FLOW_DIR)/logs
-	$(FLOW_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null \
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/$(1)
+	$(FLOW_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log $(FLOW_DIR)/reports/$(1)/$(1).log > /dev/null \
 	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@test -f $(FLOW_DIR)/$(1).def || { echo "$(1) wrote no DEF"; exit 1; }
 	@touch $$@
@@ -105,6 +107,36 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
 	KIT=$(KIT) DEF=$(FLOW_DIR)/$*.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
 	  > $(FLOW_DIR)/logs/$*_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$*_netlist.log; exit 1; }
 	scripts/check_no_512.sh $@
+
+# HAND-OFF VIEWS
+# Each corner's timing model comes from a session with that corner alone.
+VIEW_DIR   := build/views
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .sdc _slow.lib _fast.lib _max.spef _min.spef)
+
+views: $(VIEW_DIR)/$(TOP)_fast.lib
+
+$(VIEW_DIR)/$(TOP)_fast.lib: $(FLOW_DIR)/6_finish.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/reports/views
+	for corner in slow fast; do \
+	  $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/reports/views/views_$$corner.log > /dev/null \
+	    || { tail -n 30 $(FLOW_DIR)/reports/views/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+# ECO
+# Repairs what sign-off still finds on the finished layout, from sign-off's own parasitics.
+SIGNOFF_OUT := build/signoff/$(TOP)
+ECO_SPEF    := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_finish.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_SPEF)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/7_eco
+	$(FLOW_ENV) SIGNOFF_DIR=$(SIGNOFF_OUT) $(PNR) -exit flow/eco.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/7_eco.log $(FLOW_DIR)/reports/7_eco/7_eco.log > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/logs/7_eco.log; exit 1; }
+	@test -f $(FLOW_DIR)/7_eco.def -a -f $(FLOW_DIR)/7_eco.gds || { echo "7_eco wrote no DEF or GDS"; exit 1; }
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, by default that of placement.
@@ -203,4 +235,4 @@ ci:
 	@! grep -q " FAIL " $(CI_LOG)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views

@@ -107,6 +107,21 @@ set candidates [lsort -integer -index 1 $candidates]
 set candidates [lsort -integer -index 0 $candidates]
 lassign [lindex $candidates 0] - - edge_miss margin_rows rows south_rows north_rows
 
+# CHANNEL EDGES
+# The mirrored south row faces the channel with its top edge, which the search above put on the
+# edge grid. The upright north row faces it with its bottom edge, which then stood 3.7 um above a
+# grid line, and global routing overflowed along it at the column gaps. The north row moves
+# toward the channel by whole rows until that edge is on the grid too; its outer strip only widens.
+set core_top [expr {$margin_rows * $row_height + $rows * $row_height}]
+set shift 0
+while {[edge_error [expr {$core_top - ($north_rows + $shift) * $row_height}]] > $sram_edge_tolerance} {
+  if {[incr shift] > $channel_edge_max_shift} {
+    utl::error FLW 19 "no north row within $channel_edge_max_shift rows puts its channel edge on the edge grid"
+  }
+}
+incr north_rows $shift
+set channel_edge_miss [edge_error [expr {$core_top - $north_rows * $row_height}]]
+
 set core_y0 [expr {$margin_rows * $row_height}]
 set core_x0 $core_side_margin
 set core_height [expr {$rows * $row_height}]
@@ -198,8 +213,9 @@ foreach label $labels {
 
 # KEEP-OUTS
 # A hard blockage covers each macro and its halo. Soft blockages keep the global placer out of the
-# column gaps, whose mouths otherwise fill with logic and overflow in global routing, while repair
-# buffers may still go there.
+# column gaps, and a little way into the channel beyond their mouths, where the side-face pins of
+# both neighbours are reached; logic packed there overflowed in global routing. Repair buffers
+# may still go there.
 set halo [dbu $macro_halo]
 foreach label $labels {
   set box [$macro_inst($label) getBBox]
@@ -214,7 +230,10 @@ foreach {zone kind width} $zones {
   foreach row {north south} {
     set west [$macro_inst($column_macro([lindex $zone_names $index-1],$row)) getBBox]
     set east [$macro_inst($column_macro([lindex $zone_names $index+1],$row)) getBBox]
-    set soft [odb::dbBlockage_create $block [expr {[$west xMax] + $halo}] [$west yMin] [expr {[$east xMin] - $halo}] [$west yMax]]
+    set mouth [dbu $gap_mouth]
+    set y0 [expr {$row eq "north" ? [$west yMin] - $mouth : [$west yMin]}]
+    set y1 [expr {$row eq "south" ? [$west yMax] + $mouth : [$west yMax]}]
+    set soft [odb::dbBlockage_create $block [expr {[$west xMax] + $halo}] $y0 [expr {[$east xMin] - $halo}] $y1]
     $soft setSoft
   }
 }
@@ -321,7 +340,11 @@ puts $file [format "%-44s %12.3f" "core aspect, width over height" [expr {$core_
 puts $file [format "%-44s %12.2f um" "north strip, core edge to macros" [expr {$core_y1 - $row_y(north) - $sram_height}]]
 puts $file [format "%-44s %12.2f um" "south strip, core edge to macros" [expr {$row_y(south) - $core_y0}]]
 puts $file [format "%-44s %12.2f um" "channel between macro rows" [expr {$row_y(north) - $row_y(south) - $sram_height}]]
-puts $file [format "%-44s %12.3f um" "SRAM top edges off the $sram_edge_pitch um grid line + $sram_edge_offset" $edge_miss]
+puts $file "Macro edges off the $sram_edge_pitch um grid line + $sram_edge_offset um"
+puts $file [format "%-44s %12.3f um" "  south row, top edge facing the channel" [edge_error [expr {$row_y(south) + $sram_height}]]]
+puts $file [format "%-44s %12.3f um" "  north row, bottom edge facing the channel" $channel_edge_miss]
+puts $file [format "%-44s %12.3f um" "  north row, top edge facing the outer strip" [edge_error [expr {$row_y(north) + $sram_height}]]]
+puts $file [format "%-44s %12d rows" "north row moved toward the channel" $shift]
 puts $file [format "%-44s %12.3f" "logic zone scale" $logic_scale]
 puts $file ""
 puts $file [format "%-10s %-40s %-6s %10s %10s" macro instance orient x y]

@@ -6,6 +6,15 @@ check_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR
+# Every port that switches gets a buffer of its own. Timing repair later took out the buffers of
+# the raw resets, whose loads stand beside their pins, so those two are kept untouched.
+buffer_ports -inputs -outputs
+foreach port_name $reset_ports {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 connect_supplies

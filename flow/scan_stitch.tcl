@@ -58,23 +58,174 @@ if {[llength $strays] > 0} {
   utl::error FLW 50 "[llength $strays] scan flops are not on a rising edge of core_clk or fabric_clk, such as [lrange $strays 0 4]"
 }
 
+# FLOPS KNOWN AFTER RESET
+# In functional mode scan_out shows the last flop of its chain, so that flop must never be unknown
+# in a four-state simulation once the resets have run. A flop is taken as known after reset when it
+# has an asynchronous reset or set from a reset net, and nothing in its fan-in, followed through
+# other flops and clock gates back to the ports, can hold an unknown value for ever: no SRAM output,
+# and no loop of flops without reset, since such a loop keeps whatever it powered up with. Flops
+# without reset outside loops take known values while the clocks run in reset. The scan input is
+# left out, because scan_en is low in functional mode. A fan-in found clean, or found to hold a
+# fault, is remembered for the next search.
+proc is_sequential {master_name} {
+  return [regexp {__(s?e?df[a-z]+|dl[xr][a-z]*|s?dlclkp)_} $master_name]
+}
+
+proc has_reset {inst} {
+  global tie_cells
+  set master_name [[$inst getMaster] getName]
+  if {![is_sequential $master_name] || [regexp {__s?dlclkp_} $master_name]} { return 0 }
+  foreach pin_name {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ni $tie_cells} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc known_after_reset {flop} {
+  global known_state
+  if {[info exists known_state($flop)]} { return $known_state($flop) }
+
+  # Fan-in closure; each cell other than a reset flop keeps its drivers for the loop search.
+  set fanin [dict create]
+  set reset_flops [dict create $flop 1]
+  set queue [list $flop]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set inst [lindex $queue $next]
+    if {[[$inst getMaster] getType] eq "BLOCK"} { return [set known_state($flop) 0] }
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+      if {[[$iterm getMTerm] getName] eq "SCD"} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { return [set known_state($flop) 0] }
+      if {[llength [$net getBTerms]] > 0} { continue }
+      set found 0
+      foreach driver_pin [$net getITerms] {
+        if {![$driver_pin isOutputSignal]} { continue }
+        set driver [$driver_pin getInst]
+        incr found
+        if {[info exists known_state($driver)]} {
+          if {!$known_state($driver)} { return [set known_state($flop) 0] }
+          continue
+        }
+        if {![dict exists $fanin $driver] && ![dict exists $reset_flops $driver]} {
+          if {[has_reset $driver]} {
+            dict set reset_flops $driver 1
+          } else {
+            dict set fanin $driver {}
+          }
+          lappend queue $driver
+        }
+        if {![dict exists $reset_flops $driver]} { lappend drivers $driver }
+      }
+      if {$found == 0} { return [set known_state($flop) 0] }
+    }
+    if {[dict exists $fanin $inst]} { dict set fanin $inst [lsort -unique $drivers] }
+  }
+
+  # Loops among the other cells: peel off every cell whose drivers are all peeled.
+  set waiting [dict create]
+  set loads [dict create]
+  set ready {}
+  dict for {inst drivers} $fanin {
+    dict set waiting $inst [llength $drivers]
+    foreach driver $drivers { dict lappend loads $driver $inst }
+    if {[llength $drivers] == 0} { lappend ready $inst }
+  }
+  for {set next 0} {$next < [llength $ready]} {incr next} {
+    set inst [lindex $ready $next]
+    if {![dict exists $loads $inst]} { continue }
+    foreach load [dict get $loads $inst] {
+      dict incr waiting $load -1
+      if {[dict get $waiting $load] == 0} { lappend ready $load }
+    }
+  }
+  if {[llength $ready] < [dict size $fanin]} { return [set known_state($flop) 0] }
+  foreach inst [concat [dict keys $fanin] [dict keys $reset_flops]] { set known_state($inst) 1 }
+  return 1
+}
+
+# CHAIN ENDS
+# Each chain takes the free flop nearest its scan output that is shown known after reset. Where
+# the domain has none left, the chain ends on the free flop with an asynchronous reset nearest its
+# scan output, and the four-state reset simulation of the netlist is the only proof.
+proc scan_out_point {chain} {
+  global block
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_first {flops point} {
+  lassign $point x y
+  set ranked [lmap flop $flops {list [lindex $flop 0] [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]}]
+  return [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
+}
+
+proc choose_tails {domain_flops chains} {
+  global scan_sync_pattern chain_tail
+  set candidates [lmap flop $domain_flops {
+    set inst [lindex $flop 0]
+    if {[string match $scan_sync_pattern [$inst getName]] || ![has_reset $inst]} { continue }
+    set flop
+  }]
+  set taken [dict create]
+  foreach chain $chains {
+    set tail ""
+    foreach inst [nearest_first $candidates [scan_out_point $chain]] {
+      if {![dict exists $taken $inst] && [known_after_reset $inst]} {
+        set tail $inst
+        set chain_tail($chain) [list $inst shown]
+        break
+      }
+    }
+    if {$tail eq ""} {
+      foreach inst [nearest_first $candidates [scan_out_point $chain]] {
+        if {![dict exists $taken $inst]} {
+          set tail $inst
+          set chain_tail($chain) [list $inst "reset only"]
+          break
+        }
+      }
+    }
+    if {$tail eq ""} {
+      utl::error FLW 52 "chain $chain has no flop with an asynchronous reset to end on"
+    }
+    dict set taken $tail $chain
+  }
+  return $taken
+}
+
 # ORDER BY LOCATION
 # The flops of a domain are cut into bands from north to south, one band a chain. Each chain
 # leaves its pin edge along the upper half of its band and comes back along the lower half, so
-# both ends lie near its ports.
+# both ends lie near its ports, and then goes to its chosen last flop.
 proc order_chains {domain_flops chains} {
-  global block die scan_chain_max scan_sync_pattern
+  global block die scan_chain_max
   set domain_flops [lsort -integer -decreasing -index 2 $domain_flops]
   set count [llength $domain_flops]
-  set order [dict create]
   set chain_count [llength $chains]
+  set bands [dict create]
   for {set index 0} {$index < $chain_count} {incr index} {
-    set chain [lindex $chains $index]
     set first [expr {$index * $count / $chain_count}]
     set last  [expr {($index + 1) * $count / $chain_count - 1}]
-    set band  [lrange $domain_flops $first $last]
-    if {[llength $band] > $scan_chain_max} {
-      utl::error FLW 51 "chain $chain would hold [llength $band] flops, over $scan_chain_max"
+    dict set bands [lindex $chains $index] [lrange $domain_flops $first $last]
+  }
+  set tails [choose_tails $domain_flops $chains]
+
+  set order [dict create]
+  dict for {chain band} $bands {
+    set band [lmap flop $band {
+      if {[dict exists $tails [lindex $flop 0]]} { continue }
+      set flop
+    }]
+    if {[llength $band] + 1 > $scan_chain_max} {
+      utl::error FLW 51 "chain $chain would hold [expr {[llength $band] + 1}] flops, over $scan_chain_max"
     }
     set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     set edge_x [expr {[$pin_box xMin] < ([$die xMin] + [$die xMax]) / 2 ? [$die xMin] : [$die xMax]}]
@@ -89,17 +240,7 @@ proc order_chains {domain_flops chains} {
     }
     set chain_order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
     set chain_order [lmap entry $chain_order {lindex $entry 0}]
-
-    # No chain may end on a synchronizer stage, so the last other flop moves to the end.
-    for {set k [expr {[llength $chain_order] - 1}]} {$k >= 0} {incr k -1} {
-      if {![string match $scan_sync_pattern [[lindex $chain_order $k] getName]]} { break }
-    }
-    if {$k < 0} {
-      utl::error FLW 52 "chain $chain holds only synchronizer flops"
-    }
-    set tail [lindex $chain_order $k]
-    set chain_order [lreplace $chain_order $k $k]
-    lappend chain_order $tail
+    lappend chain_order [lindex [dict keys [dict filter $tails value $chain]] 0]
     dict set order $chain $chain_order
   }
   return $order
@@ -178,11 +319,11 @@ proc plain_flop {inst} {
 }
 
 set file [open $report_root/3_gpl/scan_chains.txt w]
-puts $file [format "%-6s %-11s %6s  %-48s %s" chain clock flops first last]
+puts $file [format "%-6s %-11s %6s  %-48s %-48s %s" chain clock flops first last "last known after reset"]
 dict for {chain chain_order} $chains {
   set clock [expr {$chain in $scan_chains_core ? "core_clk" : "fabric_clk"}]
-  puts $file [format "%-6s %-11s %6d  %-48s %s" $chain $clock [llength $chain_order] \
-    [plain_flop [lindex $chain_order 0]] [plain_flop [lindex $chain_order end]]]
+  puts $file [format "%-6s %-11s %6d  %-48s %-48s %s" $chain $clock [llength $chain_order] \
+    [plain_flop [lindex $chain_order 0]] [plain_flop [lindex $chain_order end]] [lindex $chain_tail($chain) 1]]
 }
 dict for {chain chain_order} $chains {
   puts $file ""

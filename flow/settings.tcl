@@ -18,9 +18,11 @@ set core_row_margin  {1 5}   ;# rows searched for the die-to-core margin north a
 set outer_strip      60.0    ;# north and south, core edge to macro
 set macro_halo       10.0
 set column_gap_min   60.0
+set gap_mouth        20.0    ;# soft keep-out from a column gap into the channel
 set sram_edge_pitch  6.9     ;# SRAM top edges stand about 0.8 um above a multiple of 6.9 um, where columns
 set sram_edge_offset 0.8     ;# of these macros have routed; 2.5 and 3.6 um above overflowed
 set sram_edge_tolerance 0.4
+set channel_edge_max_shift 3 ;# rows the north macro row may move toward the channel
 set tap_distance     14.0
 set pin_layer        met3
 set pin_size         {2.0 0.3}
@@ -73,6 +75,8 @@ set feed_length   3.2        ;# supply pin at each met5 strap end
 
 # PLACEMENT
 set place_density 0.45       ;# no region packs denser than the block, which leaves room for the tree and repair
+set reset_ports   {core_rst_n fabric_rst_n}
+set reset_entry_inset 20.0   ;# from the core edge, for the cells that read a raw reset port
 set conb_padding  1          ;# sites each side of a tie cell
 set place_paths   20         ;# worst paths reported per clock
 set place_wns_target {core_clk -0.61 fabric_clk -0.80}
@@ -84,16 +88,57 @@ set scan_chain_max     1250
 set scan_enable_port   scan_en
 set scan_sync_pattern  *sync_stage*
 
+# CLOCK TREE
+# From the tree on, every stage times sign-off's modes at the slow and the fast corner, one scene
+# each, such as func_slow. Both corners take the SRAM's typical view, which the constraints derate.
+# The layout mode leaves the scan enable and test mode free: both sign-off modes hold them
+# constant, and repairs then shrink their buffer trees below the slew limit that sign-off still
+# checks. Each mode is an SDC and whether the scan ports stay free.
+set corners          {slow fast}
+set corner_cells     [dict create slow $kit(lib_slow) fast $kit(lib_fast)]
+set modes            [dict create func [list $::env(SDC) 0] shift {constraints/shift.sdc 0} \
+                                  layout [list $::env(SDC) 1]]
+set scenes           {}
+foreach mode [dict keys $modes] {
+  foreach corner $corners { lappend scenes ${mode}_$corner }
+}
+set main_scenes      [lsearch -all -inline $scenes func_*]
+set cts_cells        {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+                      sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
+                      sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set cts_max_skew     0.15
+set setup_margin     0.05
+set hold_margin      0.10
+set scan_enable_max_fanout 64
+
 # ROUTING
+# The layer adjustments are set in the route stage alone, so the placer never reads them. With
+# 0.45 and 0.35 on met1 and met2, single gcell edges in the lanes and at the column-gap mouths
+# overflowed by a track, so both take 0.3.
 set signal_layers        met1-met4
 set clock_layers         met3-met4
-set global_route_adjust  {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set global_route_adjust  {met1 0.3 met2 0.3 met3 0.1 met4 0.1}
+set route_wns_limit      -0.12   ;# setup at global route, 1% of the core period
+set route_hold_limit     0.0
+set diode_cell           sky130_fd_sc_hd__diode_2
+set antenna_margin       30      ;# percent below the antenna ratios
+set filler_cells         {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                          sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                          sky130_fd_sc_hd__fill_1}
+set route_iterations     64
+
+# ECO
+set signoff_corners      [dict create slow ss_100C_1v60 fast ff_n40C_1v95]   ;# names of sign-off's parasitics
+set eco_setup_margin     0.05
+set eco_hold_margin      0.05
+set eco_antenna_rounds   3
 
 # PROCEDURES
 
 proc stage_begin {stage} {
   global flow_dir report_root
   file mkdir $flow_dir $report_root/$stage
+  file delete $report_root/$stage/figures.txt
   return $report_root/$stage
 }
 
@@ -103,10 +148,27 @@ proc read_libraries {} {
   read_liberty $kit(sram_lib)
 }
 
-proc load_checkpoint {stage} {
-  global flow_dir
-  read_libraries
+# From the clock tree on, a stage loads every mode and corner as a scene of its own.
+proc load_checkpoint {stage {all_scenes 0}} {
+  global flow_dir kit modes corners corner_cells
+  if {!$all_scenes} {
+    read_libraries
+    read_db $flow_dir/$stage.odb
+    return
+  }
+  foreach corner $corners {
+    read_liberty [dict get $corner_cells $corner]
+  }
+  read_liberty $kit(sram_lib)
   read_db $flow_dir/$stage.odb
+  foreach mode [dict keys $modes] {
+    set_mode $mode
+  }
+  foreach mode [dict keys $modes] {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [list [dict get $corner_cells $corner] $kit(sram_lib)]
+    }
+  }
 }
 
 proc write_checkpoint {stage} {
@@ -116,28 +178,70 @@ proc write_checkpoint {stage} {
 }
 
 # Any warning while the SDC is read means a line named something that is not in the netlist.
-# The scan enable and test mode stay free in the layout, so that repairs also see the shift paths.
-proc read_constraints {} {
-  global dont_use
-  set ::scan_ports_free 1
-  utl::teeStringBegin
-  read_sdc $::env(SDC)
-  set log [utl::teeStringEnd]
+# Up to placement the scan enable and test mode stay free, so that repairs also see the shift
+# paths; -functional reads the functional mode as sign-off does. -modes reads every mode into its
+# own scenes, where the timer notes once per mode that commands naming no scene take the first
+# (STA-1556). Read -again once the tree is built, the SDC replaces its own port delays
+# (STA-9738), which is expected there.
+proc check_sdc_log {log expected} {
   set warnings [regexp -all -inline -line {^.*WARNING STA-.*$} $log]
+  foreach code $expected {
+    set warnings [lsearch -all -inline -not $warnings "*$code*"]
+  }
   if {[llength $warnings] > 0} {
     utl::error FLW 1 "constraints name objects that do not exist:\n[join $warnings \n]"
+  }
+}
+
+proc read_constraints {args} {
+  global dont_use modes
+  set expected [expr {"-again" in $args ? {STA-9738} : {}}]
+  if {"-modes" in $args} {
+    dict for {mode setting} $modes {
+      lassign $setting file_name ::scan_ports_free
+      utl::teeStringBegin
+      read_sdc -mode $mode $file_name
+      check_sdc_log [utl::teeStringEnd] [concat $expected STA-1556]
+    }
+  } else {
+    set ::scan_ports_free [expr {"-functional" ni $args}]
+    utl::teeStringBegin
+    read_sdc $::env(SDC)
+    check_sdc_log [utl::teeStringEnd] $expected
   }
   set_dont_use $dont_use
   source $::kit(rc_script)
 }
 
-# The check prints nothing when every endpoint is timed and every register clocked.
+# The check prints nothing when every endpoint is timed and every register clocked. Once the port
+# delays follow the tree, the timer also lists input ports that the netlist never reads; these are
+# written to unread_inputs.txt and counted as a figure, and anything else stops the flow.
 proc check_constraints {} {
+  global reports
   utl::teeStringBegin
   check_setup -unconstrained_endpoints -no_clock -verbose
   set log [utl::teeStringEnd]
-  if {[string trim $log] ne ""} {
+  set block [ord::get_db_block]
+  set unread {}
+  set other {}
+  foreach line [split $log \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} { continue }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      lappend unread $name
+    } else {
+      lappend other $line
+    }
+  }
+  if {[llength $other] > 0 || ([string trim $log] ne "" && [llength $unread] == 0)} {
     utl::error FLW 2 "timing is incomplete:\n$log"
+  }
+  if {[info exists reports]} {
+    set file [open $reports/unread_inputs.txt w]
+    puts $file [join $unread \n]
+    close $file
+    figure unread_inputs [llength $unread]
   }
 }
 
@@ -182,12 +286,16 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+proc is_filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap)_} [$master getName]]}]
+}
+
 proc block_utilization {} {
   set block [ord::get_db_block]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} { continue }
+    if {[is_filler $master]} { continue }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core [$block getCoreArea]
@@ -200,4 +308,219 @@ proc scan_master_name {name} {
     return ${prefix}s$base
   }
   return ""
+}
+
+# FILLERS
+# A tie cell abutting some cells breaks npc.2. The legalizer keeps its padding free, so a one-site
+# filler without poly goes there first, and decap and filler cells take the remaining gaps. The
+# guards are FIRM: the router swapped plain fillers beside two tie cells for antenna load gates.
+proc place_filler_cells {} {
+  global tie_cells filler_cells
+  set block [ord::get_db_block]
+  set spacer [[ord::get_db] findMaster [lindex $filler_cells end]]
+  set site_width [$spacer getWidth]
+  set ties [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_cells} { continue }
+    set inst
+  }]
+  set rows [dict create]
+  foreach inst $ties { dict set rows [lindex [$inst getLocation] 1] 1 }
+  set row_spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} { continue }
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} { dict set taken [$box yMin],$x 1 }
+  }
+  set guards 0
+  foreach inst $ties {
+    set box [$inst getBBox]
+    foreach x [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
+      if {[dict exists $taken [$box yMin],$x]} { continue }
+      set in_row 0
+      foreach span [dict get $row_spans [$box yMin]] {
+        if {$x >= [lindex $span 0] && $x + $site_width <= [lindex $span 1]} { set in_row 1 }
+      }
+      if {!$in_row} { continue }
+      set guard [odb::dbInst_create $block $spacer TIE_GUARD_$guards]
+      $guard setOrient [$inst getOrient]
+      $guard setLocation $x [$box yMin]
+      $guard setPlacementStatus FIRM
+      dict set taken [$box yMin],$x 1
+      incr guards
+    }
+  }
+  filler_placement $filler_cells
+  connect_supplies
+  return $guards
+}
+
+# Only fillers and taps may abut a tie cell.
+proc check_tie_neighbours {} {
+  global tie_cells filler_cells kit
+  set block [ord::get_db_block]
+  set starts [dict create]
+  set ends [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set starts [$box yMin],[$box xMin] $inst
+    dict set ends [$box yMin],[$box xMax] $inst
+  }
+  set allowed [concat $filler_cells $kit(tap_cell)]
+  set touching {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_cells} { continue }
+    set box [$inst getBBox]
+    set left [$box yMin],[$box xMin]
+    set right [$box yMin],[$box xMax]
+    set neighbours {}
+    if {[dict exists $ends $left]} { lappend neighbours [dict get $ends $left] }
+    if {[dict exists $starts $right]} { lappend neighbours [dict get $starts $right] }
+    foreach neighbour $neighbours {
+      if {[[$neighbour getMaster] getName] ni $allowed} {
+        lappend touching "[$inst getName] and [$neighbour getName]"
+      }
+    }
+  }
+  if {[llength $touching] > 0} {
+    utl::error FLW 5 "[llength $touching] cells abut a tie cell, such as [lrange $touching 0 2]"
+  }
+}
+
+proc route_in_detail {drc_report} {
+  global signal_layers route_iterations
+  lassign [split $signal_layers -] bottom top
+  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
+
+# Extraction writes STEM_slow.spef and STEM_fast.spef and times every mode on them. The slow
+# corner takes the maximum RC rules and the fast corner the minimum, as at sign-off.
+proc extract_corners {stem} {
+  global kit modes
+  foreach {corner rules} [list slow $kit(rcx_rules_max) fast $kit(rcx_rules_min)] {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef ${stem}_$corner.spef
+    foreach mode [dict keys $modes] {
+      read_spef -corner ${mode}_$corner ${stem}_$corner.spef
+    }
+  }
+}
+
+# The cells' and the SRAM's layouts merged into a GDS of the DEF, by KLayout.
+proc merge_gds {def_file gds_file} {
+  global kit design reports
+  exec $::env(PYTHON_EXE) flow/gds_merge.py --tech $kit(platform)/sky130hd.lyt \
+    --lef $kit(tech_lef) --lef $kit(cell_lef) --lef $kit(sram_lef) \
+    --gds $kit(platform)/gds/sky130_fd_sc_hd.gds --gds $kit(sram_gds) \
+    --def $def_file --top $design --out $gds_file > $reports/gds_merge.log 2>@1
+}
+
+proc remove_filler_cells {} {
+  global filler_cells
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} { odb::dbInst_destroy $inst }
+  }
+}
+
+# Stage figures go to reports/STAGE/figures.txt, one "name value" line each.
+proc figure {name value} {
+  global reports
+  set file [open $reports/figures.txt a]
+  puts $file [format "%-40s %s" $name $value]
+  close $file
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [is_filler $master] || [$master getName] eq $::kit(tap_cell)} { continue }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Worst slack, total negative slack and failing endpoints for each scene, check and path group,
+# as a table in FILE and, unless record is 0, as stage figures.
+proc timing_figures {file_name scenes {record 1}} {
+  set file [open $file_name w]
+  puts $file [format "%-11s %-6s %-16s %10s %12s %8s" scene check "path group" "WNS (ns)" "TNS (ns)" failing]
+  foreach scene $scenes {
+    foreach {check delay} {setup max hold min} {
+      foreach group [sta::path_group_names] {
+        set worst [find_timing_paths -path_group [list $group] -scenes $scene -path_delay $delay \
+          -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $worst] == 0} { continue }
+        set wns [get_property [lindex $worst 0] slack]
+        set failing [find_timing_paths -path_group [list $group] -scenes $scene -path_delay $delay \
+          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path_end $failing { set tns [expr {$tns + [get_property $path_end slack]}] }
+        puts $file [format "%-11s %-6s %-16s %10.3f %12.3f %8d" $scene $check $group $wns $tns [llength $failing]]
+        if {$record} {
+          set key [string map {" " _} $group]
+          figure "${check}_wns_${scene}_$key" [format %.3f $wns]
+          figure "${check}_tns_${scene}_$key" [format %.3f $tns]
+        }
+      }
+    }
+  }
+  close $file
+}
+
+proc worst_slack_of {delay} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+proc timing_reports {scenes} {
+  global reports
+  foreach scene $scenes {
+    foreach delay {max min} {
+      report_checks -scenes $scene -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $reports/paths_${scene}_$delay.rpt
+    }
+    report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators \
+      > $reports/limits_$scene.rpt
+  }
+}
+
+proc area_figures {} {
+  figure cell_area_um2 [format %.0f [cell_area]]
+  figure utilization_pct [format %.2f [expr {100 * [block_utilization]}]]
+  figure instances [llength [[ord::get_db_block] getInsts]]
+}
+
+# Largest fanout behind the scan enable port, which must reach its thousands of pins through a
+# buffer tree.
+proc scan_enable_fanout {} {
+  global scan_enable_port
+  set block [ord::get_db_block]
+  set largest 0
+  set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+  for {set next 0} {$next < [llength $nets]} {incr next} {
+    set net [lindex $nets $next]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+    set largest [expr {max($largest, $loads)}]
+  }
+  return $largest
 }
