@@ -25,7 +25,7 @@ BENCH_TOP   := $(call design_field,["bench"]["top"])
 
 .PHONY: all kit synth floorplan pdn gpl place cts route finish equivalence bench early \
         check-floorplan scan-shift reset-x check-512 signoff signoff-ci mutants ci tools-check \
-        views eco clean FORCE
+        views eco picture clean FORCE
 
 all: place
 
@@ -137,6 +137,13 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_finish.odb flow/eco.tcl $(FLOW_COMMON) $(EC
 	  | tee $(FLOW_DIR)/logs/7_eco.log $(FLOW_DIR)/reports/7_eco/7_eco.log > /dev/null \
 	  || { tail -n 30 $(FLOW_DIR)/logs/7_eco.log; exit 1; }
 	@test -f $(FLOW_DIR)/7_eco.def -a -f $(FLOW_DIR)/7_eco.gds || { echo "7_eco wrote no DEF or GDS"; exit 1; }
+
+# LAYOUT PICTURE
+# The README's picture, drawn from the final DEF.
+picture: $(FLOW_DIR)/6_finish.odb
+	QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(FLOW_DIR)/6_finish.def IMAGE=runs/layout.png IMAGE_WIDTH=1200 \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, by default that of placement.

@@ -524,5 +524,33 @@ straight into or out of a flip-flop, because their budgets leave about 7 ns of t
 Status
 ------
 
-The RTL is not frozen yet. The measured cell area, the outline and the figures of each run
-are in ``runs/`` and in the README.
+The RTL is frozen at commit ``6a43cfb``, with LANES = 2. Later RTL changes need a reason from
+a report, a review or a failing test. The outline follows from the areas measured then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, synthesized, flip-flops counted as scan flip-flops
+     - 415,581 um2 (36,499 cells by unit, 34,271 flat including the macros)
+   * - macros, 10 x sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1,907,126 um2
+   * - taps, estimated from the tap pitch
+     - 52,432 um2
+   * - core at 45% utilization
+     - 3,968.42 x 1,330.08 um (5,278,316 um2, aspect 2.98)
+   * - die
+     - 3,988.66 x 1,335.52 um, die_area_um2 = 5,326,935
+   * - outer strips, north and south
+     - 64.9 and 62.6 um
+   * - channel between the macro rows
+     - 407.6 um
+   * - columns, west edge x
+     - 214.4, 754.4, 1,846.9, 2,530.9 and 3,090.7 um
+
+The core is three times as wide as it is high to within one row and the site grid. The north
+row stands one row closer to the channel than the outer strip alone would put it, so that its
+channel-facing edge lies on the 6.9 um routing grid (see ``runs/r03_routing.rst``). The layout
+scripts keep this outline for every later netlist and stop if the cell area grows by more than
+3%.

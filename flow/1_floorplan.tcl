@@ -67,7 +67,10 @@ set keepout_area [expr {$macro_count * ($sram_width + 2 * $macro_halo) * ($sram_
 
 # Each row holds a tap every two tap distances, in alternate phase, except beside the macros.
 set tap_density [expr {$tap_area / ($row_height * 2 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area - $tap_density * $keepout_area) / ($core_utilization - $tap_density)}]
+if {$cell_area > $frozen_cell_area * (1 + $frozen_cell_slack)} {
+  utl::error FLW 20 [format "cell area %.1f um2 outgrows the frozen outline's %.1f um2" $cell_area $frozen_cell_area]
+}
+set core_area [expr {($frozen_cell_area + $macro_area - $tap_density * $keepout_area) / ($core_utilization - $tap_density)}]
 set rows_target [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
 
 # OUTLINE AND MACRO ROWS
@@ -328,7 +331,8 @@ set utilization [block_utilization]
 set file [open $reports/floorplan.txt w]
 puts $file "Floorplan of $design"
 puts $file ""
-puts $file [format "%-44s %12.1f um2" "standard cells, flip-flops as scan flops" $cell_area]
+puts $file [format "%-44s %12.1f um2" "standard cells at RTL freeze, scan flops" $frozen_cell_area]
+puts $file [format "%-44s %12.1f um2" "standard cells now, flip-flops as scan flops" $cell_area]
 puts $file [format "%-44s %12.1f um2" "macros ($macro_count x $sram_master)" $macro_area]
 puts $file [format "%-44s %12.1f um2" "taps, estimated" [expr {$tap_density * ($core_area - $keepout_area)}]]
 puts $file [format "%-44s %12.1f um2" "core for [expr {100 * $core_utilization}]% utilization" $core_area]

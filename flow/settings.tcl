@@ -13,6 +13,10 @@ set dont_use    {*probe* *lpflow* *clkbufkapwr* *clkinvkapwr*}
 # FLOORPLAN
 set core_utilization 0.45    ;# cells, taps and macros over the core
 set core_aspect      3.0     ;# width over height
+# The outline was fixed at RTL freeze from the standard-cell area measured then (flip-flops as
+# scan flops). Later netlists keep that outline, and the floorplan stops if one outgrows it.
+set frozen_cell_area  415581.1 ;# um2
+set frozen_cell_slack 0.03     ;# growth allowed before the outline must be reopened
 set core_side_margin 10.12   ;# die to core, west and east (22 sites)
 set core_row_margin  {1 5}   ;# rows searched for the die-to-core margin north and south
 set outer_strip      60.0    ;# north and south, core edge to macro

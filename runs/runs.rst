@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that decided something. Slack is at ss_100C_1v60 for setup and at
+ff_n40C_1v95 for hold, in mode ``func``, on core_clk unless a clock is named. Runs before
+commit ``6f4a43a`` used the work tree of the day, so their netlists are named by date. Cell
+area counts standard cells without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1 first synthesis, 22:43
+     - synthesis
+     - +0.07 (estimate)
+     - 0
+     -
+     -
+     -
+     - 367,246
+     - ``r01_first_synthesis.rst``
+   * - R2 first placement
+     - detailed placement
+     - +0.483; test-mode paths -0.557
+     - -
+     -
+     - 7
+     -
+     - 411,834 (scan)
+     - ``r02_placement.rst``
+   * - R3 placement with layout-only test bounds
+     - detailed placement
+     - +0.355; fabric_clk +4.069
+     - 0
+     -
+     - 8
+     -
+     - 411,834 (scan)
+     - ``r02_placement.rst``
+   * - R4 first route
+     - global route
+     -
+     -
+     -
+     - 8, then 1
+     -
+     -
+     - ``r03_routing.rst``
+   * - R5 whole sign-off on a scratch layout
+     - GDS, sign-off
+     - -0.584 (reset recovery)
+     - -
+     - +0.086
+     - 0
+     - 0
+     - 463,640
+     - ``r04_first_signoff.rst``
+   * - R6 sign-off modes in the flow, reset placement
+     - GDS, slack and electrical
+     - +0.552
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 467,068
+     - ``r05_signoff_modes.rst``
