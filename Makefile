@@ -186,7 +186,7 @@ $(POWER_SOURCES): $(FLOW_DIR)/2_pdn.odb
 	mv $@.new $@
 
 signoff-ci: $(POWER_SOURCES)
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/ci
 
 mutants: $(POWER_SOURCES)
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
@@ -225,7 +225,7 @@ tools-check:
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the summary counts them. Mutants need a passing
 # testbench, so they are counted as failed without a run while the bench fails.
-CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift check-512
+CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift reset-x check-512
 CI_LOG   := build/ci_scratch/steps.txt
 
 ci:
