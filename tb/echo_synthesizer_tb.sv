@@ -1568,7 +1568,8 @@ module echo_synthesizer_tb;
     ramp_record held;
     ramp_record overdue;
     ramp_record following;
-    int skip_before;
+    ramp_record extra;
+    int skip_total;
 
     normal_tile = flat_tile(2);
     one_bank = contention_tile(1'b1);
@@ -1636,35 +1637,44 @@ module echo_synthesizer_tb;
     // ramp older than the age count
     // The consumer stops during one ramp's playout until the ramp behind it is more than
     // 16,384 cycles old, far past its whole slot, so that ramp presents none of its samples.
-    // The ramp after it is accepted once the consumer runs again and keeps its slot.
-    skip_before = ramps[1].skip + ramps[2].skip;
-    start_ramp(scene(normal_tile, 350, 80, 515, 260), normal_words, held);
-    wait_until_core_cycle(held.accept_cycle + SLOT_CYCLES);
-    start_ramp(scene(normal_tile, 650, 80, 505, 250), normal_words, overdue);
-    wait_ramp_started(held);
-    echo_mode = ECHO_STOPPED;
-    wait_until_core_cycle(overdue.accept_cycle + OVERDUE_CYCLES);
-    check(!held.done, "the held ramp finished while the consumer was stopped");
-    echo_mode = ECHO_ALWAYS;
-    start_ramp(scene(normal_tile, 250, 80, 520, 255), normal_words, following);
-    while (!held.done) begin
-      @(negedge core_clk);
+    // The ramp after it is accepted once the consumer runs again and keeps its slot. Each
+    // round ends with one more ramp, so the overdue ramp takes each of the three ramp slots.
+    skip_total = ramps[1].skip + ramps[2].skip;
+    for (int round = 0; round < 3; round++) begin
+      start_ramp(scene(normal_tile, 350, 80, 515, 260), normal_words, held);
+      wait_until_core_cycle(held.accept_cycle + SLOT_CYCLES);
+      start_ramp(scene(normal_tile, 650, 80, 505, 250), normal_words, overdue);
+      wait_ramp_started(held);
+      echo_mode = ECHO_STOPPED;
+      wait_until_core_cycle(overdue.accept_cycle + OVERDUE_CYCLES);
+      check(!held.done, $sformatf("round %0d: the held ramp finished while the consumer was stopped", round));
+      echo_mode = ECHO_ALWAYS;
+      start_ramp(scene(normal_tile, 250, 80, 520, 255), normal_words, following);
+      while (!held.done) begin
+        @(negedge core_clk);
+      end
+      wait_core_cycles(20);
+      skip_total += 512;
+      read_register(ADDRESS_LAST_SKIP, value);
+      check(value[9:0] == 10'd512, $sformatf("round %0d: LAST_SKIP %0d after a ramp %0d cycles old at playout, expected 512",
+                                             round, value[9:0], core_cycle - overdue.accept_cycle));
+      check(value[31:16] == 16'(skip_total),
+            $sformatf("round %0d: SKIP_COUNT %0d after the overdue ramp, expected %0d", round, value[31:16], skip_total));
+      read_status(value);
+      check(value[3] == 1'b1, $sformatf("round %0d: STATUS.skip not set by the overdue ramp", round));
+      wait_echo_drained();
+      check(overdue.skip == 512, $sformatf("round %0d: overdue ramp skipped %0d samples, expected all 512", round,
+                                           overdue.skip));
+      check(following.skip == 0, $sformatf("round %0d: ramp after the overdue one skipped %0d samples", round,
+                                           following.skip));
+      read_register(ADDRESS_LAST_SKIP, value);
+      check(value == {16'(skip_total), 16'd0},
+            $sformatf("round %0d: LAST_SKIP %08h after the ramp behind the overdue one, expected %08h", round, value,
+                      {16'(skip_total), 16'd0}));
+      start_ramp(scene(normal_tile, 300, 80), normal_words, extra);
+      wait_echo_drained();
+      check(extra.skip == 0, $sformatf("round %0d: closing ramp skipped %0d samples", round, extra.skip));
     end
-    wait_core_cycles(20);
-    read_register(ADDRESS_LAST_SKIP, value);
-    check(value[9:0] == 10'd512, $sformatf("LAST_SKIP %0d after a ramp %0d cycles old at playout, expected 512",
-                                           value[9:0], core_cycle - overdue.accept_cycle));
-    check(value[31:16] == 16'(skip_before + 512),
-          $sformatf("SKIP_COUNT %0d after the overdue ramp, expected %0d", value[31:16], skip_before + 512));
-    read_status(value);
-    check(value[3] == 1'b1, "STATUS.skip not set by the overdue ramp");
-    wait_echo_drained();
-    check(overdue.skip == 512, $sformatf("overdue ramp skipped %0d samples, expected all 512", overdue.skip));
-    check(following.skip == 0, $sformatf("ramp after the overdue one skipped %0d samples", following.skip));
-    read_register(ADDRESS_LAST_SKIP, value);
-    check(value == {16'(skip_before + 512), 16'd0},
-          $sformatf("LAST_SKIP %08h after the ramp behind the overdue one, expected %08h", value,
-                    {16'(skip_before + 512), 16'd0}));
   endtask
 
   // ARITHMETIC
@@ -2313,7 +2323,7 @@ module echo_synthesizer_tb;
       "registers":         watchdog_cycles = 30_000;
       "tiles":             watchdog_cycles = 90_000;
       "histogram":         watchdog_cycles = 25_000;
-      "late_ramp":         watchdog_cycles = 60_000;
+      "late_ramp":         watchdog_cycles = 140_000;
       "arithmetic":        watchdog_cycles = 95_000;
       "resets":            watchdog_cycles = 90_000;
       "reset_both":        watchdog_cycles = 30_000;
