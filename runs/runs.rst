@@ -72,3 +72,15 @@ area counts standard cells without fill and taps.
      - 0
      - 467,068
      - ``r05_signoff_modes.rst``
+   * - R7 whole sign-off, commits 4a9f8b0 and 48fc85a
+     - GDS, SIGNOFF PASS
+     - +0.552
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 467,068
+     - ``r06_signoff.rst``
+
+``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
+of R7. ``runs/layout.png`` is drawn by ``make picture`` from R7's final DEF.

@@ -1,0 +1,106 @@
+# Echo synthesizer
+
+The echo synthesizer is the terrain-profile echo generator of a radio-altimeter test set. For
+every FMCW ramp it takes a 64-bit descriptor, scans a 64 x 32 terrain tile, accumulates each
+cell's backscatter into a 512-bin slant-range histogram, turns the histogram into a speckled
+beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
+10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
+AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock.
+
+![Routed layout](runs/layout.png)
+
+The routed layout, 3,989 x 1,336 um, west edge on the left. Terrain banks T0 to T3 stand in the
+first two columns, the histogram banks in the middle and the transform buffers F0 to F3 in the
+last two; the geometry lanes fill the space between columns 2 and 3. The picture is drawn by
+`scripts/layout_picture.tcl` from the final DEF of the run below.
+
+## Status
+
+The design is signed off: the whole sign-off run (`make signoff`) of commit `48fc85a` ended in
+SIGNOFF PASS, and the project's own scan shift and four-state reset checks passed. The RTL and
+the outline are frozen (see `doc/plan.rst`, section Status). Every figure below comes from that
+run unless the row names another; the run records are in `runs/`.
+
+| Target | Requirement | Measured |
+|---|---|---|
+| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +0.552 ns (worst of all modes and corners) |
+| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above |
+| hold | 0.05 ns uncertainty, slow and fast corners | +0.100 ns at ff_n40C_1v95, +0.388 ns at ss_100C_1v60 |
+| scan shift | both clocks at 50 ns | setup +8.07 ns, hold +0.100 ns |
+| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port register skew 0.104 ns |
+| clock tree | | core_clk skew 0.100 ns over registers at the slow corner, insertion 4.62 ns; clock-pin slew 102 ps |
+| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) |
+| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) |
+| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles |
+| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% (11.5 mV), fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) |
+| outline | 3:1 strip, 45% starting utilization | die 3,988.66 x 1,335.52 um; 45.0% at the floorplan, 45.99% routed |
+| layers | signals met1 to met4, grid met4 and met5 | met |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,157 placed with taps and buffers |
+| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations |
+| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation |
+| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic |
+| power | | 147.8 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs) |
+
+Notes and open points:
+
+- Timing through the SRAMs rests on their typical-only view with a 10% derate, so slack on
+  paths that touch them is an estimate.
+- The design is one flat level, so flat timing across a hierarchy does not apply: the sign-off
+  times the whole block at once and there are no partition views whose budgets could differ.
+- One mutant survives the testbench: the saturation of `STALL_COUNT` at 65,535. One scan
+  stalls for at most about 1,024 cycles, so no input reaches it.
+- The sign-off's DRC does not check metal density, and LVS takes the SRAM macros as black
+  boxes.
+- The outline is stated in the plan; it is not in the locked limits file, which only the
+  specification's owner changes.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks and its mutants, the flow through
+placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the equivalence proof of the placed netlist against
+the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the scan shift
+simulation and the check that nothing refers to the withdrawn 512x32 macro. It takes about
+seven minutes.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist and cells by unit in `build/synth/` |
+| `make place`, `make finish` | layout stages in `build/flow/`, up to the GDS `6_final.gds` |
+| `make views` | hand-off views in `build/views/`: LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC |
+| `make eco` | the scripted ECO stage on the finished layout |
+| `make bench` | the nine testbench runs in the four-state simulator |
+| `make signoff` | the whole sign-off and the project's own checks on the final netlist |
+
+make redoes a stage when the content of its inputs changes. `build/` may be a link to a folder
+outside the checkout.
+
+The flow needs the machine's `signoff` command (the project's sign-off), OpenROAD and KLayout
+for pictures and the GDS merge, Verilator, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`. The sky130 kit is read from `$PDK_ROOT`; the
+kit set-up script `scripts/setup_kit.sh` builds the run-time views under `build/kit/` and
+leaves out the withdrawn 512x32 macro.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking testbench and the SRAM simulation model |
+| `tests/` | four-state reset check and scan shift simulation |
+| `constraints/` | timing constraints for modes `func` and `shift` |
+| `flow/` | layout scripts, one per stage, and their settings |
+| `pins/` | pin order |
+| `scripts/` | kit set-up and the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `doc/` | plan (the specification), interface specification, design review, integration notes |
+| `runs/` | run table, run records, sign-off figures and the layout picture |
