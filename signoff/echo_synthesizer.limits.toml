@@ -93,3 +93,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_ramp_cycles"     # FIGURE ramp_cycles from the sustained workload
 max = 4096                       # one ramp in the shortest 50 us ramp
+
+# Outline, fixed at RTL freeze: 45% utilization of the frozen standard-cell, tap and macro
+# area on a 3:1 core, 3,988.66 x 1,335.52 um die
+[[goal]]
+figure = "die_area_um2"
+min = 5326000
+max = 5327000
