@@ -8,12 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cells -left $conb_padding -right $conb_padding
 global_placement -timing_driven -density $place_density
 
-# RESET ENTRY
-# Each raw reset reaches the reset and peer synchronizers of both domains, and the placer put them
-# all at the west end, across the strip from the core reset port. That port's bound counts from
-# the core tree's mean arrival, over 4 ns into the cycle, which left about 3 ns for 3.8 mm. The
-# flops that sample a raw reset port, with the synchronizer stages behind them, are moved beside
-# that port, so that the long way runs inside the clock domains; the legalizer spreads them.
+# RESET SYNCHRONIZERS
+# Each raw reset reaches the reset and peer synchronizers of both domains. The placer pulls the
+# first stages toward the reset pin, so a fabric_clk stage can land at the east edge and stretch
+# the fabric tree across the strip for one sink. Every flop that samples a raw reset, with the
+# stages behind it, goes beside the root pin of its own clock, so each tree stays in its domain
+# and the raw reset crosses the strip as data, under the crossing bound of the constraints.
 proc raw_reset_loads {net} {
   global scan_sync_pattern
   set loads {}
@@ -51,19 +51,41 @@ proc next_sync_stage {flop} {
   return ""
 }
 
+# Clock port behind a flop's clock pin, through buffers and clock gates
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} { return [[lindex $bterms 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { break }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+    }
+    if {$input eq ""} { break }
+    set net [$input getNet]
+  }
+  utl::error FLW 20 "no clock port found behind [$inst getName]"
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set inset [dbu $reset_entry_inset]
 set file [open $reports/reset_entry.txt w]
-puts $file [format "%-14s %-70s %10s %10s" port cell x y]
+puts $file [format "%-14s %-12s %-62s %10s %10s" "reset port" clock cell x y]
 foreach port_name $reset_ports {
-  set bterm [$block findBTerm $port_name]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set inset [dbu $reset_entry_inset]
-  set x [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] + $inset : [$core xMax] - $inset}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  foreach inst [raw_reset_loads [$bterm getNet]] {
+  foreach inst [raw_reset_loads [[$block findBTerm $port_name] getNet]] {
+    set clock [clock_port_of $inst]
+    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+    set x [expr {$west ? [$core xMin] + $inset : [$core xMax] - $inset}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    puts $file [format "%-14s %-70s %10.2f %10.2f" $port_name [$inst getName] [um $x] [um $y]]
+    puts $file [format "%-14s %-12s %-62s %10.2f %10.2f" $port_name $clock [$inst getName] [um $x] [um $y]]
   }
 }
 close $file

@@ -32,6 +32,7 @@ extract_corners $flow_dir/6_final
 # TIMING ON EXTRACTED PARASITICS
 timing_figures $reports/timing_summary.txt $scenes
 timing_reports $scenes
+reset_checks $reports/reset_checks.txt [lsearch -all -inline -not $scenes layout_*]
 set unclocked [clock_report $reports/clock_report.txt $main_scenes [list $sram_master]]
 if {$unclocked > 0} {
   utl::error FLW 91 "$unclocked clock pins see no rising clock edge, see $reports/clock_report.txt"

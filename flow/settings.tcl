@@ -80,7 +80,7 @@ set feed_length   3.2        ;# supply pin at each met5 strap end
 # PLACEMENT
 set place_density 0.45       ;# no region packs denser than the block, which leaves room for the tree and repair
 set reset_ports   {core_rst_n fabric_rst_n}
-set reset_entry_inset 20.0   ;# from the core edge, for the cells that read a raw reset port
+set reset_entry_inset 20.0   ;# from the core edge, for the reset synchronizers beside their clock pin
 set conb_padding  1          ;# sites each side of a tie cell
 set place_paths   20         ;# worst paths reported per clock
 set place_wns_target {core_clk -0.61 fabric_clk -0.80}
@@ -111,6 +111,12 @@ set cts_cells        {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130
                       sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
                       sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_max_skew     0.15
+set sram_clock_pins  {clk0 clk1}
+set macro_leaf_cell  sky130_fd_sc_hd__clkbuf_8
+set macro_leaf_offset 4.0     ;# um from the macro edge to its clock pins' leaf buffers
+set clock_tree_style builder  ;# or trunk, a buffered trunk to the sinks' centroid (see the plan)
+set trunk_cell       sky130_fd_sc_hd__clkbuf_16
+set trunk_stage_length 1000.0  ;# um of trunk wire for each stage
 set setup_margin     0.05
 set hold_margin      0.10
 set scan_enable_max_fanout 64
@@ -484,6 +490,36 @@ proc worst_slack_of {delay} {
     set worst [expr {min($worst, [get_property $path_end slack])}]
   }
   return $worst
+}
+
+# Raw reset ports to the synchronizers they reach (max paths; the constraints declare no hold
+# relation for them), and the recovery and removal checks of the asynchronous path group.
+proc reset_checks {file_name scenes} {
+  global reset_ports
+  set file [open $file_name w]
+  puts $file [format "%-11s %-9s %-14s %-60s %9s" scene check from endpoint "slack"]
+  foreach scene $scenes {
+    foreach port $reset_ports {
+      foreach path_end [find_timing_paths -scenes $scene -from [get_ports $port] -path_delay max \
+                          -group_path_count 4 -endpoint_path_count 1] {
+        puts $file [format "%-11s %-9s %-14s %-60s %9.3f" $scene "port" $port \
+          [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+      }
+    }
+    foreach {check delay} {recovery max removal min} {
+      set worst [find_timing_paths -scenes $scene -path_group asynchronous -path_delay $delay \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $worst] == 0} {
+        puts $file [format "%-11s %-9s %-14s %-60s %9s" $scene $check - "no path" -]
+        continue
+      }
+      set path_end [lindex $worst 0]
+      puts $file [format "%-11s %-9s %-14s %-60s %9.3f" $scene $check \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+        [get_property $path_end slack]]
+    }
+  }
+  close $file
 }
 
 proc timing_reports {scenes} {

@@ -72,3 +72,38 @@ proc clock_report {file_name scenes macro_masters} {
   close $file
   return $failures
 }
+
+# Buffers and inverters of the clock networks, counted from the clock ports through clock gates,
+# and the power of the clock networks in the first scene.
+proc clock_network_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend nets [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  set cells 0
+  for {set next 0} {$next < [llength $nets]} {incr next} {
+    foreach iterm [[lindex $nets $next] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate)[a-z0-9]*_|dlclkp} $master]} { continue }
+      if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate)} $master]} { incr cells }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $cells
+}
+
+proc clock_figures {scenes} {
+  figure clock_buffers [clock_network_cells]
+  sta::with_output_to_variable text [list report_power -scene [lindex $scenes 0] -digits 6]
+  if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+    utl::error FLW 73 "the power report has no clock row:\n$text"
+  }
+  figure clock_power_mw [format %.2f [expr {$total * 1000}]]
+}
