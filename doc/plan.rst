@@ -327,6 +327,11 @@ Resets
 released through a two-stage reset synchronizer in its own domain. ``test_mode`` bypasses the
 reset synchronizers so that scan controls every reset.
 
+The reset and peer synchronizers of each domain are placed beside that domain's clock pin,
+``core_clk``'s on the east edge and ``fabric_clk``'s on the west. Each raw reset therefore
+crosses the strip once, into the other domain's peer synchronizer, as data bounded by the
+crossing bound of one core period less its setup uncertainty (11.837 ns).
+
 The crossing logic is cleared by a synchronous crossing clear in each domain, which is high
 while either reset is asserted. Each domain sees its own reset and the other domain's reset
 through two-stage synchronizers, blocks every transfer at once, and clears the flip-flops that
@@ -487,6 +492,70 @@ The grid has met1 rails, met4 vertical straps and met5 horizontal straps. met5 c
 macros and joins their met4 rings. The chip grid feeds the block at both ends of every met5
 strap, on the west and east edges. Static drop must stay within 3% on each rail with every
 SRAM taken at 8 mW, an estimate because the macros have no characterized power.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the east edge, in line with the channel, and
+``fabric_clk`` at the west edge beside the fabric zone. Both trees route on met3 along the
+strip and met4 across it. The clock-tree stage finds the sinks by query and writes them to its
+report ``clock_sinks.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Clock gates
+     - SRAM clock pins
+     - Centroid of the sinks (um)
+   * - core_clk
+     - 6,588, of which 5,200 behind gates
+     - 87: two lanes of 869, histogram 978, transform 490, spectrum 466, two weight units of
+       74, 80 table gates of 16 or 17
+     - 20
+     - x = 1,807 on the channel centre line y = 667
+   * - fabric_clk
+     - 679
+     - 1 (13 registers)
+     -
+     - (93, 475)
+
+Every SRAM clock pin has a leaf buffer of its own just outside the macro, so ``clk0`` is driven
+from the channel and ``clk1`` from the outer strip over a few microns of wire. Without it one
+leaf drove two ``clk1`` pins over 500 um of the outer strip, at 0.17 ns of slew at the typical
+corner against the 0.15 ns allowed. Every flip-flop that samples a raw reset stands beside the
+root pin of its own clock (section Resets), so the ``fabric_clk`` tree serves the fabric zone
+alone. Clock gates are sinks of the main tree, and the registers behind each gate form a tree
+of their own that is balanced with the rest.
+
+The insertion delay of ``core_clk`` is set by the way from the east pin to the far sinks. A
+``clkbuf_16`` stage with 700 um of trunk wire takes 0.48 ns at ss_100C_1v60, and the wire's own
+RC is small at that length, so the stage count matters and not the wire layer:
+
+.. code-block:: text
+
+   trunk, east pin to the centroid    2,150 um   root + 3 stages   about 1.8 ns
+   centroid to the clk1 pins of column 1 (x = 664, y = 65 um)
+                                       1,740 um   2 stages + leaf   about 1.3 ns
+   gated registers: gate 0.32 ns and two levels of 0.17 ns below a branch near the gate
+   balanced tree                                                    about 3.1 to 3.5 ns
+
+We built that tree as a buffered trunk along the channel centre line with double width and
+spacing, and let the tree builder balance everything below its last stage. It came out at
+4.99 ns with 0.26 ns of skew, against 4.22 ns and 0.07 ns for the builder's own tree from the
+pin on the same placement (``runs/r07_clock_trees.rst``). Below a trunk the builder can only
+balance against gate branches built before it, which cost 0.5 ns more than one pass, and its
+inverter pairs moved the edge 0.37 ns a stage against the trunk's 0.48 ns. We keep the
+builder's tree with the SRAM leaves (the trunk stays in ``flow/4_cts.tcl`` as the style
+``trunk``). The gated branches reach their last register 1.6 ns after the gate, so the
+builder pads the branches that have no gate up to them.
+
+``fabric_clk`` has 679 registers within 250 um of its pin and three levels of tree, about
+1.1 ns at ss_100C_1v60.
+
+The tree builder's skew limit is 0.15 ns. The insertion delays of the final layout are in the
+integration notes.
 
 Timing
 ------

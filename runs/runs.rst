@@ -82,5 +82,24 @@ area counts standard cells without fill and taps.
      - 467,068
      - ``r06_signoff.rst``
 
+   * - R8 reset synchronizers by domain, clock-tree trials A to M
+     - clock tree
+     - +0.755 (tree M, estimated wires)
+     - 0
+     - +0.102
+     -
+     -
+     - 462,735
+     - ``r07_clock_trees.rst``
+   * - R9 whole sign-off on the kept tree, commit ``cfa12ca``
+     - GDS, sign-off
+     - +1.192
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 472,885
+     - ``r08_closure.rst``
+
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R7. ``runs/layout.png`` is drawn by ``make picture`` from R7's final DEF.
