@@ -25,7 +25,7 @@ BENCH_TOP   := $(call design_field,["bench"]["top"])
 
 .PHONY: all kit synth floorplan pdn gpl place cts route finish equivalence bench early \
         check-floorplan scan-shift reset-x check-512 signoff signoff-ci mutants ci tools-check \
-        views eco picture clean FORCE
+        views eco picture worst-paths clean FORCE
 
 all: place
 
@@ -124,6 +124,34 @@ $(VIEW_DIR)/$(TOP)_fast.lib: $(FLOW_DIR)/6_finish.odb flow/views.tcl $(FLOW_COMM
 	done
 	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
 
+# HAND-OFF PACKAGE
+# One folder for the chip with the GDS, the views, the SDC of each mode, the kit set-up, the pin
+# order and the scan chains, listed with their hashes in a manifest. The shift SDC is written in a
+# session of its own, at the slow corner like the functional one.
+HANDOFF_DIR := build/handoff
+SHIFT_SDC   := $(VIEW_DIR)/$(TOP)_shift.sdc
+
+.PHONY: handoff read-back read-back-bad
+
+$(SHIFT_SDC): $(FLOW_DIR)/6_finish.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/reports/views
+	$(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_MODE=shift $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/reports/views/views_shift.log > /dev/null \
+	  || { tail -n 30 $(FLOW_DIR)/reports/views/views_shift.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+handoff: $(VIEW_DIR)/$(TOP)_fast.lib $(SHIFT_SDC) $(FLOW_DIR)/3_gpl.odb
+	FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) HANDOFF_TARGET="make $@" scripts/handoff.sh $(HANDOFF_DIR)
+
+# READ-BACK
+# Each view of the folder in the program that the chip reads it with. read-back-bad runs it on
+# spoiled copies and passes only if every copy fails at its fault.
+read-back: handoff
+	THREADS=$(THREADS) scripts/read_back.sh $(HANDOFF_DIR)
+
+read-back-bad: handoff
+	THREADS=$(THREADS) scripts/read_back_bad.sh $(HANDOFF_DIR)
+
 # ECO
 # Repairs what sign-off still finds on the finished layout, from sign-off's own parasitics.
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -176,7 +204,8 @@ bench: $(KIT_DIR)/manifest.sha256
 # every met5 strap. A run empties its output folder, so each partial run gets a folder of its own.
 POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
 SIGNOFF_CORES ?= 8
-SIGNOFF        = signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR)
+SIGNOFF_FLAGS ?=
+SIGNOFF        = signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS)
 
 $(POWER_SOURCES): $(FLOW_DIR)/2_pdn.odb
 	@mkdir -p $(dir $@)
@@ -203,7 +232,16 @@ signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES)
 	  scripts/run_scan_shift.sh $(FLOW_DIR)/6_finish.v $(FLOW_DIR)/reports/3_gpl/scan_chains.txt || failed=1; \
 	SIM="$(SIM_RUN)" scripts/run_reset_x.sh || failed=1; \
 	SIM="$(SIM_RUN)" scripts/run_reset_x.sh $(FLOW_DIR)/6_finish.v || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	THREADS=$(THREADS) scripts/read_back.sh $(HANDOFF_DIR) || failed=1; \
 	exit $$failed
+
+# WORST PATHS
+# The excerpt in runs/ comes from the last whole sign-off run's timing reports; RUN names it.
+worst-paths:
+	@test -n "$(RUN)" || { echo "worst-paths: give RUN, the name of the sign-off run"; exit 1; }
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --run "$(RUN)" > runs/worst_paths.rst.new
+	mv runs/worst_paths.rst.new runs/worst_paths.rst
 
 # OWN CHECKS
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -242,4 +280,5 @@ ci:
 	@! grep -q " FAIL " $(CI_LOG)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
+	  build/handoff build/read_back build/read_back_bad

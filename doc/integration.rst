@@ -3,75 +3,159 @@ Integration notes
 
 The echo synthesizer is delivered as a hardened block for the stimulator ASIC. It sits in a
 3:1 strip between the DMA engine (north) and the RF control block (south), with its fabric
-interfaces on the west edge and its core interfaces on the east edge.
+interfaces on the west edge and its core interfaces on the east edge. Figures below name the
+run that produced them (``runs/runs.rst``).
 
-Views
------
+Hand-off package
+----------------
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Use
+   * - ``echo_synthesizer.gds``
+     - layout, with pin shapes on the met3 pin and label datatypes
    * - ``echo_synthesizer.lef``
      - abstract for placement and routing at the chip level
-   * - ``echo_synthesizer_slow.lib``
-     - timing model at ss_100C_1v60, written in a session with that corner alone
-   * - ``echo_synthesizer_fast.lib``
-     - timing model at ff_n40C_1v95, written in a session with that corner alone
    * - ``echo_synthesizer.v``
-     - final netlist
+     - final netlist, without taps and fill
+   * - ``echo_synthesizer_ss_100C_1v60.lib``, ``echo_synthesizer_ff_n40C_1v95.lib``
+     - timing models, each written in a session with that corner alone
    * - ``echo_synthesizer_max.spef``, ``echo_synthesizer_min.spef``
-     - parasitics for flat timing
-   * - ``echo_synthesizer.sdc``
-     - the block's functional constraints
-   * - ``build/flow/6_final.gds``
-     - layout, with pin shapes on met3 pin and label datatypes
+     - parasitics at the maximum (slow) and minimum (fast) extraction corners
+   * - ``echo_synthesizer_func.sdc``, ``echo_synthesizer_shift.sdc``
+     - the block's constraints in modes ``func`` and ``shift``, as written by the timer
+   * - ``echo_synthesizer_scan_chains.json``
+     - scan chain order for the chip's test flow
+   * - ``setup_kit.sh``, ``pin_order.cfg``
+     - the kit set-up script and the pin order
+   * - ``manifest.txt``
+     - checksum, commit and producing run of every file
 
-The timing models come from a constraint set without ``set_driving_cell``, so the chip's own
-drivers are counted once. The SRAM timing in every view rests on the macro's typical-only view
-with a 10% derate, and is an estimate.
+The timing models come from constraints without ``set_driving_cell``, so the chip's own drivers
+are counted once. ``make signoff`` reads every view back into the program that uses it and
+compares the models with flat timing of the netlist (``runs/r09_handoff.rst``). Two points
+matter when the chip times the block by its models:
 
-Pins and outline
-----------------
+- The clock-to-output arcs of the models carry no on-chip variation derate, while their setup
+  and hold arcs include the block's own. The chip's 5% derate must therefore apply to the
+  block instance. A flow that exempts hard macros from derating would see the output slack
+  up to 0.44 ns too large at ss_100C_1v60, for setup and hold alike.
+- Flat timing launches and captures the ports at the late (setup) or early (hold) arrival of
+  the register nearest the mean, so at ss_100C_1v60 a model's slack is about 0.22 ns larger on
+  ``core_clk`` inputs and 0.22 ns smaller on its outputs than the flat figure, and 0.11 ns on
+  ``fabric_clk``.
 
+Outline, pins and blockages
+---------------------------
+
+- The die is 3,988.66 x 1,335.52 um (core 3,968.42 x 1,330.08 um), fixed at RTL freeze.
 - Signal pins are on met3, on the west and east edges only, in the order of
   ``pins/pin_order.cfg``. North and south carry no signal pins.
-- The outline was fixed at RTL freeze (see the plan, section Status). The chip floorplan must
-  leave the strip's long edges free of routing blockages that would cut the met5 supply straps.
-- Signals use met1 to met4 inside the block. The chip may route over the block on met5 only
-  where it does not conflict with the block's met5 straps.
+- The abstract blocks li1 to met5 over the whole outline, so the chip routes no signal or
+  supply across the block and places nothing inside it.
+- Signals use met1 to met4 inside the block, and the power grid met4 and met5.
+
+Clocks
+------
+
+``core_clk`` (81.92 MHz) enters at the middle of the east edge and ``fabric_clk`` (62.5 MHz)
+at the west edge. The clocks are asynchronous; every path between them inside the block is
+bounded. Insertion delay from the clock pin to the register clock pins, routed and extracted
+(R9, the flow's clock report on the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum (ns)
+     - Mean (ns)
+     - Maximum (ns)
+     - Skew (ns)
+     - SRAM pins against the mean (ns)
+   * - core_clk
+     - ss_100C_1v60
+     - 4.063
+     - 4.197
+     - 4.347
+     - 0.284
+     - -0.018
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.470
+     - 1.537
+     - 1.570
+     - 0.101
+     - -0.028
+   * - fabric_clk
+     - ss_100C_1v60
+     - 1.127
+     - 1.136
+     - 1.146
+     - 0.019
+     -
+   * - fabric_clk
+     - ff_n40C_1v95
+     - 0.416
+     - 0.441
+     - 0.446
+     - 0.030
+     -
+
+Every port delay of the block counts from the mean clock arrival at its registers. The
+sign-off run R9 measured that mean at 4.227 ns (ss_100C_1v60), 2.359 ns (tt_025C_1v80) and
+1.586 ns (ff_n40C_1v95) for ``core_clk``, and 1.138, 0.648 and 0.446 ns for ``fabric_clk``.
+The registers on each interface lie within 0.132 ns of it. The timing models carry this
+latency in their arcs. The chip's tree must therefore deliver the clock to its own ramp and
+echo registers about 4.2 ns later at ss than to the block's pin, or the difference comes out of
+the 4.9 ns and 4.3 ns budgets of those interfaces. The AHB-Lite and terrain stream registers
+need about 1.1 ns on ``fabric_clk``.
 
 Power
 -----
 
 - Supplies are ``vccd1`` and ``vssd1``, shared by the SRAMs and the standard cells.
-- The block's grid has met5 horizontal straps that end on the west and east edges. The chip
-  grid must feed both ends of every strap; the sign-off's static drop figure assumes exactly
+- Power on the sustained workload at tt_025C_1v80 is 147.3 mW (R9), of which 111.6 mW are the
+  SRAMs and 35.8 mW the logic, 11.7 mW of it the clock trees. The SRAM share is an estimate,
+  because the macros have no characterized power.
+- The block's met5 straps end on the west and east edges in supply pins of 1.6 x 3.2 um: 64
+  for ``vccd1`` and 66 for ``vssd1``. The chip grid must feed every one of them; the static
+  drop of the block, 0.64% on ``vccd1`` (11.5 mV) and 0.58% on ``vssd1`` (R9), assumes exactly
   these feed points.
-- The requirement allows 3% static drop per rail. Within a hierarchy the drops of the levels
-  add, so the chip must keep its own drop to the block's edges within 3% less the block's
-  figure in the README.
+- The requirement allows 3% static drop on each rail. The drops of the levels add, so the chip
+  must keep its own drop to the block's feed points within 2.36% on ``vccd1`` and 2.42% on
+  ``vssd1``.
 
-Clocks and resets
------------------
+SRAM caveats
+------------
 
-- ``core_clk`` (81.92 MHz) enters on the east edge and ``fabric_clk`` (62.5 MHz) on the west
-  edge. The clocks are asynchronous; every path between them inside the block is bounded.
-- The insertion delays of both trees are in ``build/flow/reports/4_cts/clock_report.txt``; the
-  chip's clock tree should balance its own registers on the ramp and echo interfaces against
-  the core tree's mean arrival, because the port budgets count from it.
-- ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and must be held for at
+- The SRAM's Liberty view is typical only. Every view of the block times the macros from it
+  with a 10% derate, so slack on paths through an SRAM pin is an estimate.
+- The view limits the slew on the address and mask pins to 0.04 ns, which no cell meets. The
+  block holds those pins to 1.0 ns under a listed exception.
+- The macros have no characterized power, so their power and the IR drop are estimates.
+- DRC and LVS take the macros as black boxes.
+- The SRAM arrays are not covered by scan. In ``shift`` they are held deselected.
+
+Layout checks left to the chip
+------------------------------
+
+The block carries no metal fill. Density is therefore checked after the chip's fill, on the
+chip's GDS.
+
+Resets and test
+---------------
+
+- ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low, and must be held for at
   least 256 ns with both clocks running. Either may be asserted alone.
-
-Test
-----
-
-- Ten scan chains: chains 0 to 7 on ``core_clk`` (east edge pins), 8 and 9 on ``fabric_clk``
-  (west edge pins). The order of each chain is in ``build/flow/reports/3_gpl/scan_chains.txt``.
+- Ten scan chains, of 824, 825, 824, 825, 816, 825, 824 and 825 flip-flops on ``core_clk``
+  (chains 0 to 7, east edge pins) and 338 and 341 on ``fabric_clk`` (chains 8 and 9, west edge
+  pins). Their order is in the hand-off package.
 - In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz. ``test_mode``
-  bypasses the reset synchronizers and deselects every SRAM; the SRAM arrays are not covered by
-  scan.
+  bypasses the reset synchronizers, so each reset port clears its own domain directly, and the
+  tester holds both resets still while shifting.
 - In function, ``scan_en`` and ``test_mode`` must be tied or driven to 0.

@@ -2,6 +2,7 @@ source flow/settings.tcl
 set reports [stage_begin views]
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 file mkdir $view_dir
 
 # ONE CORNER A SESSION
@@ -10,17 +11,29 @@ file mkdir $view_dir
 if {![dict exists $corner_cells $corner]} {
   utl::error FLW 100 "VIEW_CORNER is $corner, not one of [dict keys $corner_cells]"
 }
+if {$mode ni {func shift}} {
+  utl::error FLW 101 "VIEW_MODE is $mode, not func or shift"
+}
 read_liberty [dict get $corner_cells $corner]
 read_liberty $kit(sram_lib)
 read_db $flow_dir/6_finish.odb
 
 # CONSTRAINTS WITHOUT BOARD DRIVERS
 # The model would count the constraints' port driver into every arc, so set_driving_cell is made
-# a no-op before the functional constraints are read. The written SDC leaves it out too.
+# a no-op before the constraints are read. The written SDC leaves it out too.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
+set ::env(SDC) [lindex [dict get $modes $mode] 0]
 read_constraints -functional
+
+# SHIFT MODE
+# Only the constraints are handed off for shift, from the slow corner like the functional SDC.
+if {$mode eq "shift"} {
+  write_sdc -no_timestamp $view_dir/${design}_shift.sdc
+  exit
+}
+
 set spef $flow_dir/6_final_$corner.spef
 read_spef $spef
 

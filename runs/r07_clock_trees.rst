@@ -162,6 +162,58 @@ pins there. Trials A, C, F, H and K used versions of ``flow/4_cts.tcl`` between 
      - 34
      - +0.755
 
+.. list-table:: fabric_clk and cell area at the clock-tree stage
+   :header-rows: 1
+
+   * - Tree
+     - fabric_clk insertion ss / ff (ns)
+     - fabric_clk skew ss / ff (ns)
+     - Cell area (um2)
+   * - R7, builder (old placement)
+     - 2.348 / 0.991
+     - 0.044 / 0.029
+     - 464,363
+   * - S, builder
+     - 1.125 / 0.457
+     - 0.005 / 0.029
+     - 461,819
+   * - A
+     - 1.486 / 0.599
+     - 0.623 / 0.215
+     - 475,356
+   * - C
+     - 1.576 / 0.636
+     - 0.009 / 0.019
+     - 464,433
+   * - F
+     - 1.366 / 0.550
+     - 0.027 / 0.052
+     - 466,584
+   * - G
+     - 1.366 / 0.550
+     - 0.027 / 0.052
+     - 467,349
+   * - H
+     - 1.351 / 0.555
+     - 0.076 / 0.013
+     - 461,723
+   * - K
+     - 1.142 / 0.461
+     - 0.006 / 0.029
+     - 460,863
+   * - L
+     - 1.125 / 0.457
+     - 0.006 / 0.029
+     - 463,042
+   * - M (kept)
+     - 1.125 / 0.457
+     - 0.005 / 0.029
+     - 462,735
+
+No trial left a failing endpoint in any mode or corner, so TNS was 0 throughout. The trunk
+trials also gave ``fabric_clk`` a trunk of two stages, which only added delay to a tree of
+679 registers beside its pin.
+
 Causes, from the trials:
 
 - A trunk to the centroid loses 0.4 ns on the way there. Its ``clkbuf_16`` stages took 0.48 ns

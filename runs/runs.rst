@@ -81,7 +81,6 @@ area counts standard cells without fill and taps.
      - 0
      - 467,068
      - ``r06_signoff.rst``
-
    * - R8 reset synchronizers by domain, clock-tree trials A to M
      - clock tree
      - +0.755 (tree M, estimated wires)

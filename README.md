@@ -88,6 +88,40 @@ equivalence tools named in `tools/README.rst`. The sky130 kit is read from `$PDK
 kit set-up script `scripts/setup_kit.sh` builds the run-time views under `build/kit/` and
 leaves out the withdrawn 512x32 macro.
 
+## Hand-off
+
+`make handoff` builds whatever the layout still needs and collects the block's deliverables in
+`build/handoff/`. `scripts/handoff.sh` copies them, and `scripts/scan_chains.py` writes the scan
+chain file from the stitching report.
+
+| File | Contents |
+|---|---|
+| `echo_synthesizer.gds` | final layout, copied from `build/flow/6_final.gds` |
+| `echo_synthesizer.lef` | abstract |
+| `echo_synthesizer.v` | final netlist, without taps and fill |
+| `echo_synthesizer_ss_100C_1v60.lib`, `echo_synthesizer_ff_n40C_1v95.lib` | timing models, each written in a session with that corner alone |
+| `echo_synthesizer_max.spef`, `echo_synthesizer_min.spef` | parasitics at the maximum and minimum RC rules |
+| `echo_synthesizer_func.sdc`, `echo_synthesizer_shift.sdc` | the constraints of each mode as the timer wrote them on the final layout |
+| `echo_synthesizer_scan_chains.json` | ports, clock, length and flop order of each chain, with the values of `scan_en` and `test_mode` in shift |
+| `setup_kit.sh`, `check_no_512.sh` | kit set-up script and the check that it calls |
+| `pin_order.cfg` | pin order |
+| `manifest.txt` | SHA-256 of every file, the commit, and the log that wrote each file |
+
+`make read-back` loads each view of the folder in the program the chip reads it with, each in a
+fresh session (`scripts/read_back.sh`), and `make signoff` runs it after its other checks.
+`make read-back-bad` runs it on spoiled copies and passes only when each copy fails at its
+fault. The results are in `runs/r09_handoff.rst`.
+
+Two points matter when the chip times the block by its model:
+
+- The models' clock-to-output arcs carry no on-chip variation derate, while their setup and
+  hold arcs include the block's own. The chip's 5% derate must therefore apply to the block
+  instance.
+- The port budgets count from the mean clock arrival. Flat timing launches and captures the
+  ports at the reference register's late (setup) or early (hold) arrival, so at ss_100C_1v60
+  the model's slack is 0.22 ns larger on core_clk inputs and 0.22 ns smaller on core_clk
+  outputs than the flat figure, and 0.11 ns on fabric_clk.
+
 ## Repository
 
 | Folder | Contents |
