@@ -43,11 +43,11 @@ matter when the chip times the block by its models:
 - The clock-to-output arcs of the models carry no on-chip variation derate, while their setup
   and hold arcs include the block's own. The chip's 5% derate must therefore apply to the
   block instance. A flow that exempts hard macros from derating would see the output slack
-  up to 0.44 ns too large at ss_100C_1v60, for setup and hold alike.
+  up to 0.44 ns too large at ss_100C_1v60, for setup and hold alike (R10).
 - Flat timing launches and captures the ports at the late (setup) or early (hold) arrival of
-  the register nearest the mean, so at ss_100C_1v60 a model's slack is about 0.22 ns larger on
-  ``core_clk`` inputs and 0.22 ns smaller on its outputs than the flat figure, and 0.11 ns on
-  ``fabric_clk``.
+  the register nearest the mean, so at ss_100C_1v60 a model's slack is about 0.21 ns larger on
+  ``core_clk`` inputs and 0.21 ns smaller on its outputs than the flat figure, and 0.06 ns on
+  ``fabric_clk`` (R11).
 
 Outline, pins and blockages
 ---------------------------

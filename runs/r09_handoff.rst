@@ -206,3 +206,30 @@ Not checked
   simulation of ``make signoff`` reads the stitching report itself.
 - Timing through the SRAMs rests on their typical-only view, in the models as in the flat
   sessions.
+
+On the release layout
+---------------------
+
+The whole sign-off of R11 (commit ``21e4216``, the layout with the kept clock trees) ran the
+read-back again from a clean checkout::
+
+   read_back: PASS manifest: 13 files match their SHA-256
+   read_back: PASS kit: build/handoff/setup_kit.sh rebuilt the flow's kit, 17 files alike
+   read_back: PASS pins: 247 ports alike in the netlist, the LEF, both Liberty models and the pin order; LEF supplies vccd1 and vssd1
+   read_back: PASS timing: every interface within 20 ps of flat timing once the reference offset is taken out, at both corners
+   read_back: PASS gds: top cell echo_synthesizer, 249 labels equal to the LEF pins, 413 cells and none of the withdrawn shape
+   read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
+
+The residuals lay between -10 and +7 ps. The reference registers' spread around the mean was
+0.21 ns on core_clk and 0.06 ns on fabric_clk at ss_100C_1v60, and 0.08 and 0.02 ns at
+ff_n40C_1v95. The spread is about the 5% derate on the reference register's clock latency, so
+it fell on fabric_clk with that tree's insertion delay (2.19 to 1.14 ns). Some rows of that run at ss_100C_1v60::
+
+   corner       interface        path                check   flat (ns)  model (ns)  diff (ps)  ref (ps)  resid (ps)
+   ss_100C_1v60 AHB              input to register   setup       3.774       3.831        +57       +57          +1
+   ss_100C_1v60 ramp descriptor  register to output  setup       2.266       2.047       -219      -210          -9
+   ss_100C_1v60 echo stream      register to output  setup       4.648       4.430       -218      -210          -8
+   ss_100C_1v60 core scan        register to output  setup       3.389       3.169       -220      -210         -10
+   ff_n40C_1v95 AHB              input to register   hold        0.096       0.117        +22       +22          +0
+   ff_n40C_1v95 terrain stream   register to output  setup       7.141       7.122        -19       -22          +3
+

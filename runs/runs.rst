@@ -99,6 +99,26 @@ area counts standard cells without fill and taps.
      - 0
      - 472,885
      - ``r08_closure.rst``
+   * - R10 hand-off package and read-back, on R7's layout (commit ``1b94b44`` and the work tree)
+     - GDS, SIGNOFF PASS, read-back
+     - +0.552
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 467,068
+     - ``r09_handoff.rst``
+   * - R11 release candidate, clean clone of commit ``21e4216``
+     - GDS, SIGNOFF PASS, read-back
+     - +1.192
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 472,885
+     - ``r10_release.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
-of R7. ``runs/layout.png`` is drawn by ``make picture`` from R7's final DEF.
+of R11. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+``runs/worst_paths.rst`` is written by ``make worst-paths`` from R9's timing reports, which
+equal R11's.

@@ -1,15 +1,15 @@
 name,figure,value
 echo_synthesizer,bench_ramp_cycles,3795
-echo_synthesizer,cell_area_um2,467068
+echo_synthesizer,cell_area_um2,472885
 echo_synthesizer,core_area_um2,5.27832e+06
 echo_synthesizer,die_area_um2,5.32694e+06
 echo_synthesizer,excepted_endpoints,6030
 echo_synthesizer,exceptions,16
-echo_synthesizer,hold_slack_ns,0.100175
+echo_synthesizer,hold_slack_ns,0.095727
 echo_synthesizer,max_delays_ns,36.837
 echo_synthesizer,period_ns,12.207
-echo_synthesizer,power_mw,147.768
-echo_synthesizer,setup_slack_ns,0.552365
+echo_synthesizer,power_mw,147.33
+echo_synthesizer,setup_slack_ns,1.19164
 echo_synthesizer,synth_cells,34261
 echo_synthesizer,timed_endpoints,36484
-echo_synthesizer,wire_length_um,2.4482e+06
+echo_synthesizer,wire_length_um,2.43523e+06
