@@ -117,6 +117,15 @@ area counts standard cells without fill and taps.
      - 0
      - 472,885
      - ``r10_release.rst``
+   * - R12 release, clean clone of commit ``55402ad``: make signoff and ``--release``
+     - GDS, SIGNOFF PASS twice, read-back
+     - +1.192
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 472,885
+     - ``r10_release.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.

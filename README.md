@@ -16,17 +16,20 @@ last two; the geometry lanes fill the space between columns 2 and 3. The picture
 
 ## Release 1.0
 
-Release 1.0 is declared on the commit that adds this section. Its layout is the one of run
-R11 (commit `21e4216`, the same flow scripts, constraints and RTL), whose clean-checkout
-`make clean; make signoff` ended in SIGNOFF PASS with the scan shift, four-state reset and
-read-back checks passing. The RTL and the outline are frozen (`doc/plan.rst`, section
-Status). `make handoff` builds the hand-off package in `build/handoff/` (section Hand-off), and
-`doc/integration.rst` gives what the chip must provide and balance against.
+Release 1.0 is commit `55402ad`. A clean checkout of it passed `make clean; make signoff`
+and then `signoff run signoff/echo_synthesizer.toml --release` on the same layout, both with
+SIGNOFF PASS and nothing open, and the project's scan shift, four-state reset and read-back
+checks passed (run R12, `runs/r10_release.rst`). The RTL and the outline are frozen
+(`doc/plan.rst`, section Status). `make handoff` builds the hand-off package in
+`build/handoff/` (section Hand-off), and `doc/integration.rst` gives what the chip must provide
+and balance against. What the sign-off leaves as estimates or to the chip is listed under the
+status table.
 
 ## Status
 
-The design is signed off at its targets. Every figure below comes from R11 (commit `21e4216`) unless the row
-names another run; the run records are in `runs/`.
+The design is signed off at its targets. Every figure below comes from R11 (commit `21e4216`)
+and is equal in R12 (commit `55402ad`) unless the row names another run; the run records are
+in `runs/`.
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -53,7 +56,9 @@ names another run; the run records are in `runs/`.
 Notes and open points:
 
 - Timing through the SRAMs rests on their typical-only view with a 10% derate, so slack on
-  paths that touch them is an estimate. The worst setup path touches no SRAM pin.
+  paths that touch them is an estimate. The worst setup path touches no SRAM pin: core_clk is
+  limited by its own register-to-register group (+1.192 ns), then by reset recovery
+  (+2.514 ns), as `runs/worst_paths.rst` lists for every mode and corner.
 - The timing models' clock-to-output arcs carry no on-chip variation derate (see Hand-off),
   so the chip must derate the block instance.
 - The design is one flat level, so flat timing across a hierarchy does not apply: the sign-off
