@@ -172,7 +172,7 @@ each copy fails at its fault. Lines from its run::
    gds_label_removed: read_back: FAIL gds: LEF pin tile_last has no label in the top cell
    gds_withdrawn_cell: read_back: FAIL gds: cells of the withdrawn SRAM shape: spare_32x512
    slow_model_swapped: read_back: FAIL timing: slow AHB input setup: model 4.931 ns, flat 3.325 ns, +1497 ps beyond the reference offset
-   kit_helper_missing: read_back: FAIL kit: .../setup_kit.sh built no kit
+   kit_check_missing: read_back: FAIL kit: .../setup_kit.sh built no kit
    read_back_bad: 7 of 7 spoiled copies failed at their fault
 
 Where a run included it, the manifest check failed on the changed or missing file as well.
