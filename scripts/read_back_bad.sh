@@ -59,7 +59,7 @@ cases=(
     "gds_label_removed    manifest,gds    ^read_back: FAIL gds: LEF pin tile_last has no label in the top cell"
     "gds_withdrawn_cell   gds             ^read_back: FAIL gds: cells of the withdrawn SRAM shape: spare_32x512"
     "slow_model_swapped   timing          ^read_back: FAIL timing: slow .* beyond the reference offset"
-    "kit_check_missing   manifest        ^read_back: FAIL kit: .* built no kit"
+    "kit_check_missing    manifest        ^read_back: FAIL kit: .* built no kit"
 )
 missed=0
 for entry in "${cases[@]}"; do
