@@ -220,7 +220,9 @@ read-back again from a clean checkout::
    read_back: PASS gds: top cell echo_synthesizer, 249 labels equal to the LEF pins, 413 cells and none of the withdrawn shape
    read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
 
-The residuals lay between -10 and +7 ps. The reference registers' spread around the mean was
+``make read-back-bad`` on R12's package (commit ``55402ad`` with the case table as it now
+stands) again ended with ``7 of 7 spoiled copies failed at their fault``. The residuals of R11
+lay between -10 and +7 ps. The reference registers' spread around the mean was
 0.21 ns on core_clk and 0.06 ns on fabric_clk at ss_100C_1v60, and 0.08 and 0.02 ns at
 ff_n40C_1v95. The spread is about the 5% derate on the reference register's clock latency, so
 it fell on fabric_clk with that tree's insertion delay (2.19 to 1.14 ns). Some rows of that run at ss_100C_1v60::
