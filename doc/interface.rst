@@ -226,8 +226,8 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - ID
      - fabric
      - RO
-     - 0x4543_4831
-     - identification
+     - 0x4543_4832
+     - identification: 0x4543_4832 in release 1.1, 0x4543_4831 in release 1.0
    * - 0x004
      - FABRIC_STATUS
      - fabric
@@ -258,7 +258,8 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - RO, W1C
      - 0
      - [0] tile_complete (RO); [1] tile_error (W1C); [2] step_error (W1C); [3] skip (W1C);
-       [4] busy, a ramp in flight (RO); [11:8] last_exponent (RO)
+       [4] busy, a ramp in flight (RO); [5] table_write_busy (W1C, release 1.1);
+       [11:8] last_exponent (RO)
    * - 0x024
      - RAMP_COUNT
      - core
@@ -293,6 +294,22 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
 
 The gain table is held in recoded form (see "Implementation of Parallel MAC Unit in 8*8
 Pre-Encoded NR4SD Multipliers", section II.B) and reads back as the value written.
+
+Table write flag
+----------------
+
+Release 1.1 adds ``STATUS[5]``, ``table_write_busy``, so that software can tell when a table
+write may have changed a ramp in flight. The bit is set in each ``core_clk`` cycle in which a
+REFLECTIVITY or GAIN write is performed while ``STATUS.busy`` is 1. The write itself is
+performed as in release 1.0. Writing 1 to bit 5 clears the bit, and writing 0 leaves it. An
+event in the cycle of a clearing write leaves the bit set, as for the other sticky bits. The
+core reset clears it, and the fabric reset alone does not. Software that finds the bit set
+after loading tables should clear it and repeat the load between ramps.
+
+A table write counts as performed in the core cycle in which the register bridge presents it
+to the core-side registers. ``STATUS.busy`` is sampled in that same cycle, so a write that
+meets the cycle in which ``busy`` rises sets the bit, and one that meets the first cycle after
+``busy`` falls does not.
 
 Where requests meet
 -------------------
@@ -335,8 +352,9 @@ Where requests meet
        (``FABRIC_STATUS.core_ready``), and gets ERROR before that
    * - tables
      - table write during a ramp
-     - order free: the write may affect any cells of the ramp in flight; write tables only
-       between ramps
+     - order free: the write may affect any cells of the ramp in flight, so tables should be
+       written only between ramps. From release 1.1 such a write sets
+       ``STATUS.table_write_busy``
    * - CELL_SIZE, AMP_SHIFT
      - write during a ramp
      - the ramp uses the values captured at its acceptance
@@ -346,7 +364,9 @@ Where requests meet
        spectrum pass that begins after the write completes
    * - STATUS
      - W1C write and a new event in one cycle
-     - the event wins and the bit stays set
+     - the event wins and the bit stays set; for ``table_write_busy`` the event is a table
+       write during a ramp, which cannot meet a STATUS write in one cycle since the bridge
+       presents one access at a time
    * - echo stream
      - back-pressure inside a ramp
      - no sample is lost; the stream waits
