@@ -236,6 +236,100 @@ signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES)
 	THREADS=$(THREADS) scripts/read_back.sh $(HANDOFF_DIR) || failed=1; \
 	exit $$failed
 
+# FUNCTIONAL CHANGE 1 (RELEASE 1.1)
+# Release 1.0 stays as it is, so the rules above rebuild its database. The change is a set of
+# patches in eco/, applied to a copy of the release 1.0 sources under build/eco1/src, and a
+# layout stage on the 1.0 finished database.
+ECO1_NAME     := $(TOP)_eco1
+ECO1_CONFIG   := signoff/$(ECO1_NAME).toml
+ECO1_DIR      := build/eco1
+ECO1_SRC      := $(ECO1_DIR)/src
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_RTL      := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+ECO1_SYNTH    := $(ECO1_DIR)/synth
+ECO1_NETLIST  := $(ECO1_SYNTH)/$(TOP).v
+ECO1_SOURCES  := $(RTL) $(BENCH_FILES) $(wildcard tests/*/*.sv tests/*/*.f)
+
+.PHONY: eco1-src eco1-synth
+
+$(eval $(call content_stamp,eco1_src,$(ECO1_SOURCES) $(ECO1_PATCHES)))
+
+eco1-src: $(ECO1_SRC)/sources.sha256
+
+# The copy is made afresh and every patch must apply without fuzz or offset.
+$(ECO1_SRC)/sources.sha256: $(STAMPS)/eco1_src.sha256
+	rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO1_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO1_SRC)/patch.log; echo "eco1: $$patch does not apply"; exit 1; }; \
+	  ! grep -q -E "offset|fuzz" $(ECO1_SRC)/patch.log || { cat $(ECO1_SRC)/patch.log; echo "eco1: $$patch applies only loosely"; exit 1; }; \
+	done
+	cd $(ECO1_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
+
+$(eval $(call content_stamp,eco1_synth,$(ECO1_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl $(KIT_DIR)/manifest.sha256))
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.sha256
+	@mkdir -p $(ECO1_SYNTH)
+	rm -rf $(ECO1_SYNTH)/hints
+	KIT=$(KIT) SDC=$(SDC) RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_FLAT) > $(ECO1_SYNTH)/flat.log 2>&1 || { tail -n 20 $(ECO1_SYNTH)/flat.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# Each run of the change's bench on the patched copy, in the four-state simulator.
+ECO1_BENCH_DIR := $(ECO1_DIR)/bench
+eco1_field      = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("eco/design.json"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
+
+.PHONY: eco1-bench
+
+eco1-bench: $(KIT_DIR)/manifest.sha256 $(ECO1_SRC)/sources.sha256
+	@mkdir -p $(ECO1_BENCH_DIR)
+	@python3 -c 'import json; [print(p) for p in json.load(open("eco/design.json"))["bench"]["plusargs"]]' > $(ECO1_BENCH_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(ECO1_BENCH_DIR)/$$name.log; start=$$(date +%s); \
+	  if $(SIM_RUN) $(call eco1_field,["bench"]["files"]) $(call eco1_field,["files"]) --top $(call eco1_field,["bench"]["top"]) $$plusargs > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "eco1 bench $$plusargs: pass ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "eco1 bench $$plusargs: FAIL ($$(( $$(date +%s) - start )) s), see $$log"; failed=1; \
+	  fi; \
+	done < $(ECO1_BENCH_DIR)/runs.txt; exit $$failed
+
+# The change's layout stage, on the release 1.0 finished database once its checksums match.
+ECO1_FLOW  := $(ECO1_DIR)/flow
+ECO1_START := eco/start.sha256
+
+.PHONY: eco1 eco1-start-bad
+
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 \
+  $(ECO1_START) $(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v))
+
+eco1: $(ECO1_FLOW)/6_finish.odb
+
+$(ECO1_FLOW)/6_finish.odb: $(STAMPS)/eco1_layout.sha256 $(FLOW_DIR)/6_finish.odb
+	scripts/check_start.sh $(ECO1_START) $(FLOW_DIR)
+	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports/eco1
+	FLOW_DIR=$(ECO1_FLOW) START_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) \
+	  $(PNR) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1.log; exit 1; }
+	@test -f $(ECO1_FLOW)/6_finish.def -a -f $(ECO1_FLOW)/6_final.gds || { echo "eco1 wrote no DEF or GDS"; exit 1; }
+	@touch $@
+
+# The start check on a copy of the start whose DEF differs by one line: passes only if the
+# check fails.
+eco1-start-bad: $(FLOW_DIR)/6_finish.odb
+	rm -rf $(ECO1_DIR)/start_bad
+	@mkdir -p $(ECO1_DIR)/start_bad
+	cp $(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v $(ECO1_DIR)/start_bad/
+	echo "# a line that the release does not have" >> $(ECO1_DIR)/start_bad/6_finish.def
+	@if scripts/check_start.sh $(ECO1_START) $(ECO1_DIR)/start_bad; then \
+	  echo "eco1-start-bad: the start check passed a start that differs"; exit 1; \
+	else echo "eco1-start-bad: the start check failed on a start that differs, as it must"; fi
+
 # WORST PATHS
 # The excerpt in runs/ comes from the last whole sign-off run's timing reports; RUN names it.
 worst-paths:
