@@ -67,7 +67,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Each stage runs flow/STAGE.tcl from the repository root and reads the checkpoint before it.
 STAGES        := 1_floorplan 2_pdn 3_gpl 3_place 4_cts 5_route 6_finish
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl
+AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl)
 FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*) \
                  scripts/clock_report.tcl
 FLOW_ENV       = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
@@ -305,19 +305,33 @@ ECO1_START := eco/start.sha256
 
 .PHONY: eco1 eco1-start-bad
 
-$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 \
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/eco1_common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 \
   $(ECO1_START) $(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v))
 
 eco1: $(ECO1_FLOW)/6_finish.odb
 
-$(ECO1_FLOW)/6_finish.odb: $(STAMPS)/eco1_layout.sha256 $(FLOW_DIR)/6_finish.odb
+ECO1_ENV = FLOW_DIR=$(ECO1_FLOW) START_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
+
+# Edits and placement on the start, with the touched nets' wires removed
+$(ECO1_FLOW)/eco1_placed.odb: $(STAMPS)/eco1_layout.sha256 $(FLOW_DIR)/6_finish.odb
 	scripts/check_start.sh $(ECO1_START) $(FLOW_DIR)
 	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports/eco1
-	FLOW_DIR=$(ECO1_FLOW) START_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) \
-	  $(PNR) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1.log > /dev/null \
+	$(ECO1_ENV) $(PNR) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1.log > /dev/null \
 	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1.log; exit 1; }
+
+# The touched nets routed with every other wire held
+$(ECO1_FLOW)/eco1_routed.def: $(ECO1_FLOW)/eco1_placed.odb flow/eco1_route.tcl
+	$(ECO1_ENV) $(PNR) -exit flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1_route.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1_route.log; exit 1; }
+
+$(ECO1_FLOW)/eco1_spliced.def: $(ECO1_FLOW)/eco1_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(ECO1_FLOW)/eco1_placed.def $< $(ECO1_FLOW)/reports/eco1/touched_nets.txt $@
+
+# Checks, extraction, timing, the scan chain report and the GDS of the changed layout
+$(ECO1_FLOW)/6_finish.odb: $(ECO1_FLOW)/eco1_spliced.def flow/eco1_finish.tcl flow/eco1_common.tcl
+	$(ECO1_ENV) $(PNR) -exit flow/eco1_finish.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1_finish.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1_finish.log; exit 1; }
 	@test -f $(ECO1_FLOW)/6_finish.def -a -f $(ECO1_FLOW)/6_final.gds || { echo "eco1 wrote no DEF or GDS"; exit 1; }
-	@touch $@
 
 # The start check on a copy of the start whose DEF differs by one line: passes only if the
 # check fails.
