@@ -141,7 +141,7 @@ $(SHIFT_SDC): $(FLOW_DIR)/6_finish.odb flow/views.tcl $(FLOW_COMMON) constraints
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
 handoff: $(VIEW_DIR)/$(TOP)_fast.lib $(SHIFT_SDC) $(FLOW_DIR)/3_gpl.odb
-	FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) HANDOFF_TARGET="make $@" scripts/handoff.sh $(HANDOFF_DIR)
+	FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) RELEASE=1.0 HANDOFF_TARGET="make $@" scripts/handoff.sh $(HANDOFF_DIR)
 
 # READ-BACK
 # Each view of the folder in the program that the chip reads it with. read-back-bad runs it on
@@ -332,6 +332,45 @@ $(ECO1_FLOW)/6_finish.odb: $(ECO1_FLOW)/eco1_spliced.def flow/eco1_finish.tcl fl
 	$(ECO1_ENV) $(PNR) -exit flow/eco1_finish.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1_finish.log > /dev/null \
 	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1_finish.log; exit 1; }
 	@test -f $(ECO1_FLOW)/6_finish.def -a -f $(ECO1_FLOW)/6_final.gds || { echo "eco1 wrote no DEF or GDS"; exit 1; }
+
+# The changed layout's netlist against the patched RTL
+.PHONY: eco1-equivalence
+
+eco1-equivalence: $(ECO1_FLOW)/6_finish.odb $(ECO1_NETLIST)
+	$(EQUIV) $(ECO1_DIR)/equivalence $(ECO1_FLOW)/6_final.v $(ECO1_SYNTH)/hints $(KIT_DIR) $(ECO1_RTL)
+
+# Hand-off package of release 1.1, from the changed layout as the 1.0 package is built
+ECO1_VIEWS   := $(ECO1_DIR)/views
+ECO1_HANDOFF := $(ECO1_DIR)/handoff
+ECO1_VIEW_ENV = FLOW_DIR=$(ECO1_FLOW) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) VIEW_DIR=$(ECO1_VIEWS)
+
+.PHONY: eco1-views eco1-handoff eco1-read-back
+
+eco1-views: $(ECO1_VIEWS)/$(TOP)_fast.lib $(ECO1_VIEWS)/$(TOP)_shift.sdc
+
+$(ECO1_VIEWS)/$(TOP)_fast.lib: $(ECO1_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO1_VIEWS) $(ECO1_FLOW)/reports/views
+	for corner in slow fast; do \
+	  $(ECO1_VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(ECO1_FLOW)/reports/views/views_$$corner.log > /dev/null \
+	    || { tail -n 30 $(ECO1_FLOW)/reports/views/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(subst $(VIEW_DIR),$(ECO1_VIEWS),$(VIEW_FILES)); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+$(ECO1_VIEWS)/$(TOP)_shift.sdc: $(ECO1_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+	@mkdir -p $(ECO1_VIEWS) $(ECO1_FLOW)/reports/views
+	$(ECO1_VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(ECO1_FLOW)/reports/views/views_shift.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/reports/views/views_shift.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+eco1-handoff: eco1-views
+	FLOW_DIR=$(ECO1_FLOW) VIEW_DIR=$(ECO1_VIEWS) RELEASE=1.1 HANDOFF_TARGET="make $@" \
+	  CHAINS_REPORT=$(ECO1_FLOW)/reports/eco1_finish/scan_chains.txt CHAINS_LOG=$(ECO1_FLOW)/logs/eco1_finish.log \
+	  FINISH_LOG=$(ECO1_FLOW)/logs/eco1_finish.log scripts/handoff.sh $(ECO1_HANDOFF)
+
+eco1-read-back: eco1-handoff
+	READ_BACK_DIR=$(ECO1_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO1_HANDOFF)
 
 # The start check on a copy of the start whose DEF differs by one line: passes only if the
 # check fails.

@@ -623,3 +623,128 @@ row stands one row closer to the channel than the outer strip alone would put it
 channel-facing edge lies on the 6.9 um routing grid (see ``runs/r03_routing.rst``). The layout
 scripts keep this outline for every later netlist and stop if the cell area grows by more than
 3%.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds ``STATUS[5]`` (``table_write_busy``) and the ID value 0x4543_4832, as the
+interface specification gives them. The release 1.0 layout is with chip integration, so the
+change is made on its finished database. The 1.0 RTL and scripts stay as they are and rebuild
+that database, and the change is a set of patches in ``eco/`` and a layout stage on top.
+
+RTL
+~~~
+
+In ``control_registers`` a sticky flag takes ``(wr_en & busy) | (table_write_busy &
+~clear_table_write_busy)``, where the clear is ``write & hit_status & req_wdata[5]``, and the
+core reset clears it. ``read_value[5]`` shows it when STATUS is read. A table write and a STATUS
+write never reach the core in one cycle, since the register bridge presents one access at a
+time. In ``ahb_slave`` the ID constant changes. Nothing else changes.
+
+Cells
+~~~~~
+
+The flag's next state and bit 5 of the read path are built from nets that the 1.0 netlist
+already has. Each is named below with the cell that drives it there. The 1.0 synthesis decodes
+a REFLECTIVITY write and a GAIN write apart, and no net holds their OR, so one more gate joins
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Cell
+     - Master
+     - Function and inputs
+   * - ``u_control_registers.table_write_busy$_DFF_PP0_``
+     - sdfrtp_1
+     - the flag, a scan flop with the clock leaf (``clknet_leaf_76_core_clk``), reset buffer
+       (``net7356``) and scan enable buffer (``net5018``) of the skip flag beside it
+   * - ``eco1_table_write``
+     - nand2b_2
+     - table write: GAIN write ``_01643_`` (nor2_1 ``_30477_``) or REFLECTIVITY write, whose
+       complement is ``_01831_`` (or3_2 ``_30663_``)
+   * - ``eco1_table_clear``
+     - nand2_1
+     - clear, inverted: STATUS write ``_29371_`` (nor2_2 ``_56259_``, shared with the other
+       sticky bits) and ``req_wdata[5]``
+   * - ``eco1_table_next``
+     - a22o_1
+     - next state: the flag and the clear, or the table write and ``busy`` (``_02411_``, or3b_1
+       ``_31241_``)
+   * - ``eco1_status_bit5``
+     - a31o_1
+     - response bit 5: ``req_valid``, STATUS hit (``net3087``, inv_4 ``rebuffer3087``) and the
+       flag, ORed with the release's next state of ``resp_rdata[5]`` (``_02530_``). That next
+       state is 0 for a STATUS read, so the OR changes nothing else.
+   * - ``eco1_id_bit0``
+     - and3b_1
+     - ID bit 0 term: fabric read (``net5508`` low), ``haddr[2]`` (``net5575``) and
+       ``core_ready`` (``_00749_``); replaces a21oi_1 ``_30910_``
+   * - ``eco1_id_bit1_select``
+     - nand2b_1
+     - ``fifo_empty`` (``net2838``) or not ``haddr[2]``
+   * - ``eco1_id_bit1``
+     - a22oi_1
+     - ID bit 1 term: fabric read (``net5506``) and the select, or hold (``net6879``) and
+       ``hrdata[1]`` (``net6430``); replaces a32oi_1 ``_30914_``
+
+For an ID read bit 0 changes from 1 to 0 and bit 1 from 0 to 1, while the FABRIC_STATUS read
+keeps ``core_ready`` and ``fifo_empty`` in the same bits. The two release cells that formed
+those bits are removed, because their functions are gone. The stage checks every named net
+against its driver before it edits, and the equivalence checks prove the result against the
+patched RTL.
+
+Placement
+~~~~~~~~~
+
+The block has no spare cells, so every new cell takes sites that hold only fill. The stage
+finds them by query. Each new cell is pulled toward the nearest cell on each of its nets, where
+a new cell counts at its own target, and a few rounds of averaging settle cells that connect
+mainly to each other. The nearest run of fill sites is then taken, with a site left free beside
+any tie cell. A site under a start wire on li1 or met1, or under a via from those layers, is
+also taken, because the route stage holds those wires and a pin below one could not be
+reached. An input may take any copy of its net behind buffers or pairs of inverters, and takes
+the copy with the cell nearest to the new cell (``req_wdata[5]`` comes from ``net7034`` and
+``req_valid`` from ``net1300``). No start cell moves. The fill under the new cells is removed,
+and the gaps that are left are filled again under names of their own.
+
+Scan
+~~~~
+
+The flag joins chain 3 between ``u_control_registers.skip`` and ``u_ramp_control.ramp_count[2]``,
+the flop that the skip flag fed before. Chain 3 grows from 825 to 826 flops, and the other nine
+chains keep their length and order. Both links are between flops of one clock leaf region, so
+hold in shift mode is met without delay cells.
+
+Routes
+~~~~~~
+
+A net is rerouted when its pins change: 22 nets of the release and the 6 new ones, 28 in all.
+
+- New: ``u_control_registers.table_write_busy``, ``eco1_table_write_any``,
+  ``eco1_table_clear_n``, ``eco1_table_next_state``, ``eco1_status_bit5_next``,
+  ``eco1_id_bit1_term``.
+- Release nets that gain or lose a pin: ``_00749_``, ``_01643_``, ``_01831_``, ``_02079_``,
+  ``_02080_``, ``_02084_``, ``_02411_``, ``_02530_``, ``_29371_``, ``clknet_leaf_76_core_clk``,
+  ``net1300``, ``net2838``, ``net3087``, ``net5018``, ``net5506``, ``net5508``, ``net5575``,
+  ``net6430``, ``net6879``, ``net7034``, ``net7356``, ``u_control_registers.skip``.
+
+The router rips up and moves neighbouring wires to fit new ones, so the route stage runs in a
+scratch session in which every other wire is held as a special wire, routes the 28 nets alone,
+and hands only their wires back. The clock leaf is among them, because it gains a sink. Its
+buffer, the other nets of the tree and every other sink keep their place and wiring.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The change's sign-off configuration keeps ports, pins, pin order, outline, placement and clock
+tree frozen against the 1.0 finished DEF. The exceptions are the two replaced cells and the new
+flag, which is a new sink of its leaf. Its own goals are eight cells added, two removed, none
+moved and 28 nets rerouted. The change must meet every target of release 1.0 as well.
+
+Later changes
+~~~~~~~~~~~~~
+
+The block carries no spare cells, so any later functional fix needs new base layers, as this
+one does.

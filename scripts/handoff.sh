@@ -5,26 +5,29 @@ out=${1:-build/handoff}
 flow=${FLOW_DIR:-build/flow}
 views=${VIEW_DIR:-build/views}
 target=${HANDOFF_TARGET:-scripts/handoff.sh}
+release=${RELEASE:-}
+finish_log=${FINISH_LOG:-$flow/logs/6_finish.log}
 design=echo_synthesizer
 view_logs=$flow/reports/views
 
 # FILES
 # Name in the folder, where it is copied from, and the log of the session that wrote it
 items=(
-    "$design.gds                $flow/6_final.gds             $flow/logs/6_finish.log"
+    "$design.gds                $flow/6_final.gds             $finish_log"
     "$design.lef                $views/$design.lef            $view_logs/views_slow.log"
     "$design.v                  $views/$design.v              $view_logs/views_slow.log"
     "${design}_ss_100C_1v60.lib $views/${design}_slow.lib     $view_logs/views_slow.log"
     "${design}_ff_n40C_1v95.lib $views/${design}_fast.lib     $view_logs/views_fast.log"
-    "${design}_max.spef         $views/${design}_max.spef     $flow/logs/6_finish.log"
-    "${design}_min.spef         $views/${design}_min.spef     $flow/logs/6_finish.log"
+    "${design}_max.spef         $views/${design}_max.spef     $finish_log"
+    "${design}_min.spef         $views/${design}_min.spef     $finish_log"
     "${design}_func.sdc         $views/$design.sdc            $view_logs/views_slow.log"
     "${design}_shift.sdc        $views/${design}_shift.sdc    $view_logs/views_shift.log"
     "setup_kit.sh               scripts/setup_kit.sh          -"
     "check_no_512.sh            scripts/check_no_512.sh       -"
     "pin_order.cfg              pins/pin_order.cfg            -"
 )
-chains_report=$flow/reports/3_gpl/scan_chains.txt
+chains_report=${CHAINS_REPORT:-$flow/reports/3_gpl/scan_chains.txt}
+chains_log=${CHAINS_LOG:-$flow/logs/3_gpl.log}
 chains_file=${design}_scan_chains.json
 
 # STALE VIEWS
@@ -51,7 +54,7 @@ done
 
 # SCAN CHAINS
 python3 scripts/scan_chains.py "$chains_report" constraints/shift.sdc "$staging/$design.v" "$staging/$chains_file"
-items+=("$chains_file $chains_report $flow/logs/3_gpl.log")
+items+=("$chains_file $chains_report $chains_log")
 
 # NO TRACE OF THE WITHDRAWN SHAPE
 # The guard's own copy names the withdrawn macro and is the one file left out.
@@ -67,6 +70,7 @@ fi
 when() { date -u -r "$1" '+%Y-%m-%d %H:%M UTC'; }
 {
     echo "design   $design"
+    [[ -z $release ]] || echo "release  $release"
     echo "commit   $commit $state"
     echo "run      $target, $(date -u '+%Y-%m-%d %H:%M UTC')"
     echo "scan     $chains_file written by scripts/scan_chains.py"
