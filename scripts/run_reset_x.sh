@@ -18,11 +18,12 @@ fail() {
 files=()
 if [[ -z $netlist ]]; then
     view=rtl
-    [[ -f design.json ]] || fail "missing design.json"
-    rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-        || fail "cannot read the file list of design.json"
+    design=${DESIGN:-design.json}
+    [[ -f $design ]] || fail "missing $design"
+    rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+        || fail "cannot read the file list of $design"
     while read -r file; do
-        [[ -f $file ]] || fail "missing $file, listed in design.json"
+        [[ -f $file ]] || fail "missing $file, listed in $design"
         files+=("$file")
     done <<< "$rtl"
 else
