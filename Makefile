@@ -220,18 +220,174 @@ signoff-ci: $(POWER_SOURCES)
 mutants: $(POWER_SOURCES)
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
-# The change's configuration on the patched copy
-.PHONY: eco1-signoff-ci eco1-mutants
-
-eco1-signoff-ci: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
-	$(ECO1_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/eco1_ci
-
-eco1-mutants: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
-	$(ECO1_SIGNOFF) --only mutants --out build/signoff/eco1_mutants
-
 early: $(FLOW_DIR)/3_place.odb $(POWER_SOURCES)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
 
+# FUNCTIONAL CHANGE 1 (RELEASE 1.1)
+# Release 1.0 stays as it is, so the rules above rebuild its database. The change is a set of
+# patches in eco/, applied to a copy of the release 1.0 sources under build/eco1/src, and a
+# layout stage on the 1.0 finished database.
+ECO1_NAME     := $(TOP)_eco1
+ECO1_CONFIG   := signoff/$(ECO1_NAME).toml
+ECO1_DIR      := build/eco1
+ECO1_SRC      := $(ECO1_DIR)/src
+ECO1_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO1_RTL      := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+ECO1_SYNTH    := $(ECO1_DIR)/synth
+ECO1_NETLIST  := $(ECO1_SYNTH)/$(TOP).v
+ECO1_SOURCES  := $(RTL) $(BENCH_FILES) $(wildcard tests/*/*.sv tests/*/*.f)
+
+.PHONY: eco1-src eco1-synth
+
+$(eval $(call content_stamp,eco1_src,$(ECO1_SOURCES) $(ECO1_PATCHES)))
+
+eco1-src: $(ECO1_SRC)/sources.sha256
+
+# The copy is made afresh and every patch must apply without fuzz or offset.
+$(ECO1_SRC)/sources.sha256: $(STAMPS)/eco1_src.sha256
+	rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO1_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO1_SRC)/patch.log; echo "eco1: $$patch does not apply"; exit 1; }; \
+	  ! grep -q -E "offset|fuzz" $(ECO1_SRC)/patch.log || { cat $(ECO1_SRC)/patch.log; echo "eco1: $$patch applies only loosely"; exit 1; }; \
+	done
+	cd $(ECO1_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
+
+$(eval $(call content_stamp,eco1_synth,$(ECO1_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl $(KIT_DIR)/manifest.sha256))
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.sha256
+	@mkdir -p $(ECO1_SYNTH)
+	rm -rf $(ECO1_SYNTH)/hints
+	KIT=$(KIT) SDC=$(SDC) RTL="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_FLAT) > $(ECO1_SYNTH)/flat.log 2>&1 || { tail -n 20 $(ECO1_SYNTH)/flat.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# Each run of the change's bench on the patched copy, in the four-state simulator.
+ECO1_BENCH_DIR := $(ECO1_DIR)/bench
+eco1_field      = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("eco/design.json"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
+
+.PHONY: eco1-bench
+
+eco1-bench: $(KIT_DIR)/manifest.sha256 $(ECO1_SRC)/sources.sha256
+	@mkdir -p $(ECO1_BENCH_DIR)
+	@python3 -c 'import json; [print(p) for p in json.load(open("eco/design.json"))["bench"]["plusargs"]]' > $(ECO1_BENCH_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(ECO1_BENCH_DIR)/$$name.log; start=$$(date +%s); \
+	  if $(SIM_RUN) $(call eco1_field,["bench"]["files"]) $(call eco1_field,["files"]) --top $(call eco1_field,["bench"]["top"]) $$plusargs > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "eco1 bench $$plusargs: pass ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "eco1 bench $$plusargs: FAIL ($$(( $$(date +%s) - start )) s), see $$log"; failed=1; \
+	  fi; \
+	done < $(ECO1_BENCH_DIR)/runs.txt; exit $$failed
+
+# The change's layout stage, on the release 1.0 finished database once its checksums match.
+ECO1_FLOW  := $(ECO1_DIR)/flow
+ECO1_START := eco/start.sha256
+
+.PHONY: eco1 eco1-start-bad
+
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/eco1_common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 \
+  $(ECO1_START) $(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v))
+
+eco1: $(ECO1_FLOW)/6_finish.odb
+
+ECO1_ENV = FLOW_DIR=$(ECO1_FLOW) START_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
+
+# Edits and placement on the start, with the touched nets' wires removed
+$(ECO1_FLOW)/eco1_placed.odb: $(STAMPS)/eco1_layout.sha256 $(FLOW_DIR)/6_finish.odb
+	scripts/check_start.sh $(ECO1_START) $(FLOW_DIR)
+	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports/eco1
+	$(ECO1_ENV) $(PNR) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1.log; exit 1; }
+
+# The touched nets routed with every other wire held
+$(ECO1_FLOW)/eco1_routed.def: $(ECO1_FLOW)/eco1_placed.odb flow/eco1_route.tcl
+	$(ECO1_ENV) $(PNR) -exit flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1_route.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1_route.log; exit 1; }
+
+$(ECO1_FLOW)/eco1_spliced.def: $(ECO1_FLOW)/eco1_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(ECO1_FLOW)/eco1_placed.def $< $(ECO1_FLOW)/reports/eco1/touched_nets.txt $@
+
+# Checks, extraction, timing, the scan chain report and the GDS of the changed layout
+$(ECO1_FLOW)/6_finish.odb: $(ECO1_FLOW)/eco1_spliced.def flow/eco1_finish.tcl flow/eco1_common.tcl
+	$(ECO1_ENV) $(PNR) -exit flow/eco1_finish.tcl 2>&1 | tee $(ECO1_FLOW)/logs/eco1_finish.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/logs/eco1_finish.log; exit 1; }
+	@test -f $(ECO1_FLOW)/6_finish.def -a -f $(ECO1_FLOW)/6_final.gds || { echo "eco1 wrote no DEF or GDS"; exit 1; }
+
+# The changed layout's netlist against the patched RTL
+.PHONY: eco1-equivalence
+
+eco1-equivalence: $(ECO1_FLOW)/6_finish.odb $(ECO1_NETLIST)
+	$(EQUIV) $(ECO1_DIR)/equivalence $(ECO1_FLOW)/6_final.v $(ECO1_SYNTH)/hints $(KIT_DIR) $(ECO1_RTL)
+
+# Hand-off package of release 1.1, from the changed layout as the 1.0 package is built
+ECO1_VIEWS   := $(ECO1_DIR)/views
+ECO1_HANDOFF := $(ECO1_DIR)/handoff
+ECO1_VIEW_ENV = FLOW_DIR=$(ECO1_FLOW) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) VIEW_DIR=$(ECO1_VIEWS)
+
+.PHONY: eco1-views eco1-handoff eco1-read-back
+
+eco1-views: $(ECO1_VIEWS)/$(TOP)_fast.lib $(ECO1_VIEWS)/$(TOP)_shift.sdc
+
+$(ECO1_VIEWS)/$(TOP)_fast.lib: $(ECO1_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO1_VIEWS) $(ECO1_FLOW)/reports/views
+	for corner in slow fast; do \
+	  $(ECO1_VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(ECO1_FLOW)/reports/views/views_$$corner.log > /dev/null \
+	    || { tail -n 30 $(ECO1_FLOW)/reports/views/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(subst $(VIEW_DIR),$(ECO1_VIEWS),$(VIEW_FILES)); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+$(ECO1_VIEWS)/$(TOP)_shift.sdc: $(ECO1_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+	@mkdir -p $(ECO1_VIEWS) $(ECO1_FLOW)/reports/views
+	$(ECO1_VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(ECO1_FLOW)/reports/views/views_shift.log > /dev/null \
+	  || { tail -n 30 $(ECO1_FLOW)/reports/views/views_shift.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+eco1-handoff: eco1-views
+	FLOW_DIR=$(ECO1_FLOW) VIEW_DIR=$(ECO1_VIEWS) RELEASE=1.1 HANDOFF_TARGET="make $@" \
+	  CHAINS_REPORT=$(ECO1_FLOW)/reports/eco1_finish/scan_chains.txt CHAINS_LOG=$(ECO1_FLOW)/logs/eco1_finish.log \
+	  FINISH_LOG=$(ECO1_FLOW)/logs/eco1_finish.log scripts/handoff.sh $(ECO1_HANDOFF)
+
+eco1-read-back: eco1-handoff
+	READ_BACK_DIR=$(ECO1_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO1_HANDOFF)
+
+# The start check on a copy of the start whose DEF differs by one line: passes only if the
+# check fails.
+eco1-start-bad: $(FLOW_DIR)/6_finish.odb
+	rm -rf $(ECO1_DIR)/start_bad
+	@mkdir -p $(ECO1_DIR)/start_bad
+	cp $(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v $(ECO1_DIR)/start_bad/
+	echo "# a line that the release does not have" >> $(ECO1_DIR)/start_bad/6_finish.def
+	@if scripts/check_start.sh $(ECO1_START) $(ECO1_DIR)/start_bad; then \
+	  echo "eco1-start-bad: the start check passed a start that differs"; exit 1; \
+	else echo "eco1-start-bad: the start check failed on a start that differs, as it must"; fi
+
+# Pictures of the changed layout for runs/: the whole block, and the two regions of the change
+# with only the rerouted nets' wires drawn (the status logic near the skip flag and the ID logic
+# at the west edge, around the cells in reports/eco1/placed_cells.txt).
+.PHONY: eco1-pictures
+
+ECO1_PICTURE = QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(ECO1_FLOW)/6_finish.def \
+  openroad -no_init -no_splash -exit scripts/layout_picture.tcl >> $(ECO1_FLOW)/logs/pictures.log 2>&1 \
+  || { tail -n 20 $(ECO1_FLOW)/logs/pictures.log; exit 1; }
+
+eco1-pictures: $(ECO1_FLOW)/6_finish.odb
+	rm -f $(ECO1_FLOW)/logs/pictures.log
+	IMAGE=runs/eco1_layout.png IMAGE_WIDTH=1200 $(ECO1_PICTURE)
+	IMAGE=runs/eco1_status_region.png IMAGE_WIDTH=1000 AREA="1380 600 1780 760" \
+	  WIRES_OF=$(ECO1_FLOW)/reports/eco1/touched_nets.txt $(ECO1_PICTURE)
+	IMAGE=runs/eco1_id_region.png IMAGE_WIDTH=1000 AREA="10 580 210 700" \
+	  WIRES_OF=$(ECO1_FLOW)/reports/eco1/touched_nets.txt $(ECO1_PICTURE)
+
+# SIGN-OFF OF BOTH RELEASES
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
 # the same for the release 1.1 change on top of it. Every part runs, and the target fails if
 # any part failed.
@@ -261,6 +417,15 @@ $(ECO1_FLOW)/6_finish.v: $(ECO1_FLOW)/6_finish.odb
 	KIT=$(KIT) DEF=$(ECO1_FLOW)/6_finish.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
 	  > $(ECO1_FLOW)/logs/6_finish_netlist.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/logs/6_finish_netlist.log; exit 1; }
 	scripts/check_no_512.sh $@
+
+# The change's configuration on the patched copy
+.PHONY: eco1-signoff-ci eco1-mutants
+
+eco1-signoff-ci: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
+	$(ECO1_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/eco1_ci
+
+eco1-mutants: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
+	$(ECO1_SIGNOFF) --only mutants --out build/signoff/eco1_mutants
 
 # WORST PATHS
 # The excerpt in runs/ comes from the last whole sign-off run's timing reports; RUN names it.
