@@ -429,9 +429,12 @@ eco1-mutants: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
 
 # WORST PATHS
 # The excerpt in runs/ comes from the last whole sign-off run's timing reports; RUN names it.
+# WORST_PATHS_FROM picks the configuration's output folder, by default that of release 1.0.
+WORST_PATHS_FROM ?= $(SIGNOFF_OUT)
+
 worst-paths:
 	@test -n "$(RUN)" || { echo "worst-paths: give RUN, the name of the sign-off run"; exit 1; }
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --run "$(RUN)" > runs/worst_paths.rst.new
+	python3 scripts/worst_paths.py $(WORST_PATHS_FROM)/timing --run "$(RUN)" > runs/worst_paths.rst.new
 	mv runs/worst_paths.rst.new runs/worst_paths.rst
 
 # OWN CHECKS
