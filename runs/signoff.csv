@@ -13,3 +13,17 @@ echo_synthesizer,setup_slack_ns,1.19164
 echo_synthesizer,synth_cells,34261
 echo_synthesizer,timed_endpoints,36484
 echo_synthesizer,wire_length_um,2.43523e+06
+echo_synthesizer_eco1,bench_ramp_cycles,3795
+echo_synthesizer_eco1,cell_area_um2,472955
+echo_synthesizer_eco1,core_area_um2,5.27832e+06
+echo_synthesizer_eco1,die_area_um2,5.32694e+06
+echo_synthesizer_eco1,excepted_endpoints,6032
+echo_synthesizer_eco1,exceptions,16
+echo_synthesizer_eco1,hold_slack_ns,0.095934
+echo_synthesizer_eco1,max_delays_ns,36.837
+echo_synthesizer_eco1,period_ns,12.207
+echo_synthesizer_eco1,power_mw,147.342
+echo_synthesizer_eco1,setup_slack_ns,1.18974
+echo_synthesizer_eco1,synth_cells,34307
+echo_synthesizer_eco1,timed_endpoints,36490
+echo_synthesizer_eco1,wire_length_um,2.43628e+06
