@@ -126,8 +126,55 @@ area counts standard cells without fill and taps.
      - 0
      - 472,885
      - ``r10_release.rst``
+   * - R13 release 1.1 change, layout stage, placement by centroid (work tree on ``81b0cb5``)
+     - change routed, flow timing
+     - -0.153 (the new flag)
+     - -0.153
+     -
+     - 0
+     - 0
+     -
+     - ``r11_change_layout.rst``
+   * - R14 frozen and goals checks of the change
+     - frozen check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r11_change_layout.rst``
+   * - R15 whole sign-off of the change, before the held-wire route (layout inputs rebuilt under it)
+     - GDS, sign-off FAIL (equiv, rtl, gatesim, electrical)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``r11_change_layout.rst``
+   * - R16 release 1.1 change with held wires (commit ``7efee25``)
+     - change routed, flow timing
+     - +0.983 (flow extraction)
+     - 0
+     - +0.097 (flow extraction)
+     - 0
+     - 0
+     -
+     - ``r11_change_layout.rst``
+   * - R17 whole sign-off of the change on R16's layout
+     - GDS, sign-off, all passed but record
+     - +1.190
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 472,955
+     - ``r12_change_signoff.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
-of R11. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
-``runs/worst_paths.rst`` is written by ``make worst-paths`` from R9's timing reports, which
-equal R11's.
+of R11 for release 1.0 and of R17 for release 1.1 (a run of the checks that give them, on
+R17's layout, with ``--record``). ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
+``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
+``make eco1-pictures`` from R16's final DEF.
