@@ -6,6 +6,29 @@ The echo synthesizer is delivered as a hardened block for the stimulator ASIC. I
 interfaces on the west edge and its core interfaces on the east edge. Figures below name the
 run that produced them (``runs/runs.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS[5]`` (``table_write_busy``) and reads ID as 0x4543_4832, as the
+interface specification gives them. It is a change of the release 1.0 layout, so for the chip:
+
+- Pins, pin order, the outline and the abstract's blockages are those of release 1.0. The
+  chip's floorplan, pin order and routing around the block stay as they are.
+- Every other view is new: GDS, netlist, both timing models, both SPEF files and the SDC of
+  each mode. ``make eco1-handoff`` builds them into ``build/eco1/handoff/``, whose manifest names
+  release 1.1. The LEF is written again from the changed layout and has the same pins and
+  obstructions.
+- Scan chain 3 has one flip-flop more (826), with the table write flag after
+  ``u_control_registers.skip``. The scan chain file of the 1.1 package gives the new order. The
+  other nine chains are unchanged.
+- The clock trees, the power grid and its feed points are unchanged. The clock tree leaf
+  ``clknet_leaf_76_core_clk`` has one sink more.
+- Software tells the releases apart by ID.
+
+The block carries no spare cells, so a later functional fix needs new base layers, as this one
+did. The figures in the sections below are those of release 1.0; the README gives the release
+1.1 figures with their runs.
+
 Hand-off package
 ----------------
 

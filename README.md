@@ -5,14 +5,16 @@ every FMCW ramp it takes a 64-bit descriptor, scans a 64 x 32 terrain tile, accu
 cell's backscatter into a 512-bin slant-range histogram, turns the histogram into a speckled
 beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
 10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
-AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock.
+AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. The current release is
+1.1, a change of the release 1.0 layout that adds a table write flag to STATUS.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/eco1_layout.png)
 
-The routed layout, 3,989 x 1,336 um, west edge on the left. Terrain banks T0 to T3 stand in the
-first two columns, the histogram banks in the middle and the transform buffers F0 to F3 in the
-last two; the geometry lanes fill the space between columns 2 and 3. The picture is drawn by
-`scripts/layout_picture.tcl` from the final DEF of run R11.
+The routed layout of release 1.1, 3,989 x 1,336 um, west edge on the left. Terrain banks T0 to
+T3 stand in the first two columns, the histogram banks in the middle and the transform buffers
+F0 to F3 in the last two; the geometry lanes fill the space between columns 2 and 3. The
+picture is drawn by `make eco1-pictures` from the final DEF of run R17; release 1.0 looks the
+same at this scale (`runs/layout.png`, run R11).
 
 ## Release 1.0
 
@@ -25,33 +27,78 @@ checks passed (run R12, `runs/r10_release.rst`). The RTL and the outline are fro
 and balance against. What the sign-off leaves as estimates or to the chip is listed under the
 status table.
 
+The release 1.0 finished layout, which make rebuilds from the 1.0 sources and which release 1.1
+starts from, has these SHA-256 checksums (`eco/start.sha256`, checked before the change is
+made):
+
+| File | SHA-256 |
+|---|---|
+| `build/flow/6_finish.def` | `1666f14c6b01e73268016193467e09d8661c9b876a092d26c0bba62239b41712` |
+| `build/flow/6_final.v` (the hand-off netlist) | `879f526960896f33f1758405fc35a851f2bed2ee83d47536e11512c02cc3e6fe` |
+
+## Release 1.1
+
+Release 1.1 adds `STATUS[5]` (`table_write_busy`, W1C), set in each core cycle in which a
+REFLECTIVITY or GAIN write is performed while a ramp is in flight, and reads ID as
+0x4543_4832 (`doc/interface.rst`). It is made as a change of the release 1.0 layout: the 1.0
+RTL and scripts are unchanged and rebuild the 1.0 database, the RTL and testbench changes are
+patches in `eco/` that make applies to a copy under `build/eco1/src`, and the layout stages
+`flow/eco1*.tcl` place and route the change on the 1.0 finished database after checking its
+checksums. The plan of the change is in `doc/plan.rst`, section "Release 1.1 change", and its
+review in `doc/design_review.rst`.
+
+The change's whole sign-off on commit `7efee25` (R17) passed every check but the record, which
+had no figures of the change yet; they were recorded from the same layout in
+`runs/signoff.csv`. The release is declared once a clean checkout passes `make clean; make
+signoff` for both configurations.
+
+| Change from 1.0 | Release 1.1 |
+|---|---|
+| ID | 0x4543_4832 (1.0: 0x4543_4831) |
+| STATUS[5] | `table_write_busy`, W1C, cleared by the core reset |
+| cells added | 8: the flag (sdfrtp_1), its set and clear gates, bit 5 of the read path, three ID gates |
+| cells removed | 2: `_30910_` and `_30914_`, the ID bit 0 and 1 gates, replaced |
+| cells moved | none; placement, pins, outline and clock tree frozen apart from the listed cells |
+| nets rerouted | 28 (6 new, 22 of the release); every other wire as in 1.0 |
+| scan | chain 3 from 825 to 826 flops, the flag after the skip flag |
+| setup slack, worst | +1.192 ns (R11) to +1.190 ns (R17) |
+| hold slack, worst | +0.096 ns (R11) to +0.096 ns (R17) |
+
+The sign-off configuration of the change is `signoff/echo_synthesizer_eco1.toml`. It includes
+the specification's limits unchanged, names the patched RTL and bench, and holds ports, pins,
+pin order, outline, placement and clock tree frozen against the 1.0 finished DEF with its own
+goals on cells added, removed and moved and nets rerouted. `make eco1-handoff` builds the 1.1
+hand-off package in `build/eco1/handoff/`, with the same files as that of release 1.0 (section
+Hand-off) and the scan chain file of the lengthened chain; `make handoff` still builds the 1.0
+package.
+
 ## Status
 
-The design is signed off at its targets. Every figure below comes from R11 (commit `21e4216`)
-and is equal in R12 (commit `55402ad`) unless the row names another run; the run records are
-in `runs/`.
+Both releases are signed off at their targets. The figures of release 1.0 come from R11 (commit
+`21e4216`) and are equal in R12 (commit `55402ad`); those of release 1.1 come from R17 (commit
+`7efee25`). The run records are in `runs/`.
 
-| Target | Requirement | Measured |
-|---|---|---|
-| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin (`runs/worst_paths.rst`) |
-| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above |
-| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 |
-| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns |
-| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival |
-| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) |
-| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) |
-| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) |
-| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles |
-| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) |
-| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed |
-| layers | signals met1 to met4, grid met4 and met5 | met |
-| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers |
-| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations |
-| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation |
-| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic |
-| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) |
-| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) |
+|---|---|---|---|
+| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) |
+| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above |
+| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss |
+| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns |
+| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns |
+| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt |
+| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles |
+| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles |
+| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs |
+| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) |
+| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) |
+| layers | signals met1 to met4, grid met4 and met5 | met | met |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed |
+| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same |
+| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts |
+| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught |
+| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) |
+| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed |
 
 Notes and open points:
 
@@ -72,6 +119,12 @@ Notes and open points:
 - The clock trees are the tree builder's, with a leaf buffer at each SRAM clock pin. A trunk
   along the channel was scripted and judged against them, and lost on insertion delay and
   skew (`runs/r07_clock_trees.rst`).
+- Release 1.1: the testbench sees only the ports, so it cannot place a table write on the exact
+  core cycle in which `busy` rises or falls. Writes clearly inside and outside a ramp are
+  checked; those within a few cycles of either edge are run and printed, and either outcome is
+  accepted there. The RTL samples `busy` in the cycle in which the write is presented.
+- Release 1.1: the block carries no spare cells, so any later functional fix needs new base
+  layers, as this one did.
 
 ## Building and testing
 
@@ -83,8 +136,9 @@ It runs the sign-off command's lock, design and bench checks and its mutants, th
 placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed netlist against
 the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the scan shift
-simulation and the check that nothing refers to the withdrawn 512x32 macro. It takes about
-seven minutes.
+simulation and the check that nothing refers to the withdrawn 512x32 macro. For release 1.1 it
+then applies the change's patches to a copy and runs the change's lock, design, bench and
+coverage checks and its mutants on it. It takes about nine minutes.
 
 Other targets:
 
@@ -97,9 +151,15 @@ Other targets:
 | `make read-back`, `make read-back-bad` | the read-back of the package, and its run on spoiled copies |
 | `make eco` | the scripted ECO stage on the finished layout |
 | `make bench` | the nine testbench runs in the four-state simulator |
-| `make signoff` | the whole sign-off, then the scan shift, four-state reset and read-back checks; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for release 1.0 and then 1.1: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start check on a spoiled start; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make eco1-src`, `make eco1-bench` | the patched copy of the sources in `build/eco1/src/`, and the ten runs of the change's bench on it |
+| `make eco1` | the change's layout stages on the 1.0 finished database, in `build/eco1/flow/` |
+| `make eco1-equivalence` | the proof of the changed netlist against the patched RTL |
+| `make eco1-handoff`, `make eco1-read-back` | the 1.1 hand-off package in `build/eco1/handoff/` and its read-back |
+| `make eco1-start-bad` | the start check on a start whose DEF differs, which must fail |
+| `make eco1-pictures` | `runs/eco1_layout.png` and the two pictures of the change's regions |
 | `make picture` | `runs/layout.png` from the final DEF |
-| `make worst-paths RUN=name` | `runs/worst_paths.rst` from the last sign-off run |
+| `make worst-paths RUN=name` | `runs/worst_paths.rst` from the last sign-off run (`WORST_PATHS_FROM=build/signoff/echo_synthesizer_eco1` for release 1.1) |
 
 make redoes a stage when the content of its inputs changes. `build/` may be a link to a folder
 outside the checkout.
@@ -151,7 +211,8 @@ Two points matter when the chip times the block by its model:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench and the SRAM simulation model |
-| `tests/` | four-state reset check and scan shift simulation |
+| `tests/` | four-state reset check, scan shift simulation, and the fault patches of the release 1.1 change |
+| `eco/` | the release 1.1 change: patches on the 1.0 sources, its design description and the start checksums |
 | `constraints/` | timing constraints for modes `func` and `shift` |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `pins/` | pin order |
