@@ -134,3 +134,84 @@ banks, one read and one write per bank per cycle), the 12-cycle gap between tran
 buffer ownership at 4,096-cycle spacing, the SRAM read after the falling edge, clock insertion
 across the strip, pin counts, the port budgets and the static IR drop estimate with met5 straps
 fed at both ends.
+
+Release 1.1 change
+------------------
+
+The plan of the change (``plan.rst``, section "Release 1.1 change"), the requirements and the
+RTL patch were reviewed in the same way, by working the cases through the patched RTL, the
+changed netlist and its extracted timing: a clearing write against a new event, a table write
+at the edges of ``busy``, a reset of either domain during a table write, a shift through the
+lengthened chain, hold on the new flop at ff_n40C_1v95, and each new cell against the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With descriptors every 4,096 cycles, ``busy`` stays 1 from the first acceptance to the
+       last playout (7,800 cycles a ramp). A reload of GAIN[63] while the front end was idle
+       set the flag, and the recovery the specification gave (clear it and load again
+       between ramps) set it again every time, though no ramp read the changed entry.
+     - serious
+     - The definition on ``STATUS.busy`` is the one requested and stays. The interface
+       specification now says that every table write sets the flag while ramps run at the
+       full rate, and that a load that must be clean is made with the descriptor stream
+       held until ``busy`` reads 0.
+     - ``table_flag`` (writes with ``busy`` read as 0, and writes during a playout held at
+       its last sample, after the scan has ended)
+   * - E2
+     - "A write that meets the cycle in which busy rises sets the bit" has two readings, and
+       neither cycle shows at the ports: 18 of the 28 edge points of ``table_flag`` could
+       not be decided.
+     - moderate
+     - The rule is restated at the ports: before the descriptor handshake clear, after it
+       and before the last sample's handshake set, more than two core cycles after that
+       clear, free where the transfer spans a handshake.
+     - ``table_flag`` (the decided points on both edges are checked, the others printed)
+   * - E3
+     - A fabric reset 4 to 150 ns into a REFLECTIVITY write: the slave, in reset, holds
+       ``hreadyout`` high, so a master that is not reset sees OKAY, and the write is lost or
+       still performed with the flag set. The specification said such an access ends with
+       ERROR and changes no register. Release 1.0 behaves the same.
+     - moderate
+     - The release 1.0 RTL stays, as the change allows nothing else. The interface
+       specification and the plan now give the actual outcome for a fabric reset. Open
+       for a later change.
+     - not covered by a bench run: the bench resets its master with the slave; the review's
+       harness showed both outcomes
+   * - E4
+     - The plan said both scan links of the flag stay on one clock leaf. The second goes to
+       ``ramp_count[2]`` on leaf 72, 0.17 ns later at ff_n40C_1v95.
+     - minor
+     - Text corrected; hold in shift is +0.488 ns at ff_n40C_1v95 on that link.
+     - R17 (sign-off slack, shift at ff), ``reports/eco1_finish/new_cells.rpt``
+   * - E5
+     - The new net ``eco1_id_bit1_term`` is driven by ``eco1_id_bit1_select``, not by the
+       cell that the plan called the ID bit 1 term.
+     - minor
+     - The plan names each new net with the cell that drives it.
+     - R16 (``reports/eco1/change.txt``)
+   * - E6
+     - The record of R16 quoted hold and setup of the new paths from an earlier report, not
+       from the report it named.
+     - minor
+     - Figures taken from the named report (+0.597, +0.313, +0.488 ns hold; +3.909 ns
+       setup).
+     - R16
+
+The review found no fault in the following. A table write and a STATUS write never reach the
+core in one cycle, and a clear followed at once by a table write leaves the flag set. A core
+reset during a table write ends it with ERROR or clears what it wrote, flag included. Only
+chain 3 changes, by the flag between ``skip`` and ``ramp_count[2]``, with the skip flag's clock
+leaf, reset and scan enable buffers. Hold and setup on the new paths were met in both modes
+(OpenSTA with the changed layout's parasitics). Each new cell computes what the plan says
+(exhaustive or random evaluation of its cone), ID reads 0x4543_4832 and FABRIC_STATUS is
+unchanged, and no release net holds the OR of the two table writes. Eight cells were added,
+two removed and none moved, and exactly the 28 planned nets have new wires. The review did not
+run the sign-off command, DRC, LVS or the read-back, and did not check the tt corner.

@@ -303,13 +303,27 @@ write may have changed a ramp in flight. The bit is set in each ``core_clk`` cyc
 REFLECTIVITY or GAIN write is performed while ``STATUS.busy`` is 1. The write itself is
 performed as in release 1.0. Writing 1 to bit 5 clears the bit, and writing 0 leaves it. An
 event in the cycle of a clearing write leaves the bit set, as for the other sticky bits. The
-core reset clears it, and the fabric reset alone does not. Software that finds the bit set
-after loading tables should clear it and repeat the load between ramps.
+core reset clears it, and the fabric reset alone does not.
 
-A table write counts as performed in the core cycle in which the register bridge presents it
-to the core-side registers. ``STATUS.busy`` is sampled in that same cycle, so a write that
-meets the cycle in which ``busy`` rises sets the bit, and one that meets the first cycle after
-``busy`` falls does not.
+``STATUS.busy`` is 1 from the core cycle after a descriptor is accepted until its playout
+ends, about 7,800 core cycles later. With descriptors at the full rate of one per 4,096 cycles
+it therefore never falls between ramps, and every table write in that time sets the bit,
+whether or not the ramp that reads the tables is in its scan. A table load that software must
+know to be clean is made with the descriptor stream held, once ``STATUS.busy`` reads 0. If the
+bit is then found set, the load met a ramp and should be repeated.
+
+A write is performed in the core cycle in which the register bridge presents it, after the
+address phase of its AHB transfer and before the transfer completes. ``busy`` reads 1 from the
+core cycle after the ``ramp_valid`` and ``ramp_ready`` handshake, and it reads 0 from the
+second core cycle after the handshake of the ramp's last echo sample, if no other descriptor
+is in flight. At the ports, with no other ramp in flight:
+
+- a table write whose transfer completes before the descriptor handshake leaves the bit clear;
+- one whose address phase follows the descriptor handshake, and whose transfer completes
+  before the handshake of the last echo sample, sets it;
+- one whose address phase comes more than two core cycles after the handshake of the last
+  echo sample leaves it clear;
+- for a write whose transfer spans either handshake, the outcome is free.
 
 Where requests meet
 -------------------
@@ -346,15 +360,21 @@ Where requests meet
      - first tile after a reset
      - stored and used as any other tile; the word count starts at 0 after either reset
    * - register bridge
-     - AHB access and a reset of either domain
+     - AHB access and a core reset
      - an access pending at the reset ends with ERROR and changes no register; an access in
        the first cycle after a reset ends is performed normally once the core side is open
        (``FABRIC_STATUS.core_ready``), and gets ERROR before that
+   * - register bridge
+     - AHB access and a fabric reset
+     - the slave leaves the transfer at once and holds ``hreadyout`` high, so a master that
+       is not reset with it sees OKAY. A pending core-side write may then be lost or still be
+       performed (and, from release 1.1, set ``STATUS.table_write_busy``), depending on how
+       far the access had crossed. Accesses after the reset follow the row above
    * - tables
      - table write during a ramp
      - order free: the write may affect any cells of the ramp in flight, so tables should be
-       written only between ramps. From release 1.1 such a write sets
-       ``STATUS.table_write_busy``
+       written only while ``STATUS.busy`` is 0. From release 1.1 a write while it is 1 sets
+       ``STATUS.table_write_busy`` (section Table write flag)
    * - CELL_SIZE, AMP_SHIFT
      - write during a ramp
      - the ramp uses the values captured at its acceptance

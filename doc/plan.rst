@@ -361,8 +361,11 @@ OKAY.
 No port accepts a transfer while the logic behind it is in reset. ``tile_ready``,
 ``ramp_ready`` and ``echo_valid`` stay low, and an AHB access to a core-side register ends
 with an ERROR response while the core side is in reset or its crossing is cleared, and so
-does an access that was pending when a reset arrived. An error is returned rather than wait
-states, because a wait would hold the fabric bus for as long as the core is held in reset.
+does an access that was pending when a core reset arrived. An error is returned rather than
+wait states, because a wait would hold the fabric bus for as long as the core is held in
+reset. A fabric reset resets the slave itself, which then holds ``hreadyout`` high, so a
+pending transfer ends with OKAY for a master that is not reset with it, and a pending
+core-side write may be lost or performed (interface specification, "Where requests meet").
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -637,7 +640,11 @@ RTL
 
 In ``control_registers`` a sticky flag takes ``(wr_en & busy) | (table_write_busy &
 ~clear_table_write_busy)``, where the clear is ``write & hit_status & req_wdata[5]``, and the
-core reset clears it. ``read_value[5]`` shows it when STATUS is read. A table write and a STATUS
+core reset clears it. ``busy`` is the ramp controller's ``slot_busy != 0``, which STATUS[4]
+shows. It covers a ramp from its acceptance to the end of its playout, so with descriptors at
+the full rate it stays 1 and every table write sets the flag. That follows the requested
+definition, and the interface specification tells software to hold the descriptor stream for a
+load that must be clean. ``read_value[5]`` shows it when STATUS is read. A table write and a STATUS
 write never reach the core in one cycle, since the register bridge presents one access at a
 time. In ``ahb_slave`` the ID constant changes. Nothing else changes.
 
@@ -683,7 +690,8 @@ them.
        ``core_ready`` (``_00749_``); replaces a21oi_1 ``_30910_``
    * - ``eco1_id_bit1_select``
      - nand2b_1
-     - ``fifo_empty`` (``net2838``) or not ``haddr[2]``
+     - ``fifo_empty`` (``net2838``) or not ``haddr[2]``, on the new net
+       ``eco1_id_bit1_term``
    * - ``eco1_id_bit1``
      - a22oi_1
      - ID bit 1 term: fabric read (``net5506``) and the select, or hold (``net6879``) and
@@ -714,17 +722,21 @@ Scan
 
 The flag joins chain 3 between ``u_control_registers.skip`` and ``u_ramp_control.ramp_count[2]``,
 the flop that the skip flag fed before. Chain 3 grows from 825 to 826 flops, and the other nine
-chains keep their length and order. Both links are between flops of one clock leaf region, so
-hold in shift mode is met without delay cells.
+chains keep their length and order. The first link stays on the skip flag's clock leaf. The
+second goes to ``ramp_count[2]`` on leaf ``clknet_leaf_72_core_clk``, whose clock arrives 0.17 ns
+later at ff_n40C_1v95, as it did for the link from the skip flag. Hold in shift mode is met
+without delay cells (+0.313 and +0.488 ns at ff_n40C_1v95).
 
 Routes
 ~~~~~~
 
 A net is rerouted when its pins change: 22 nets of the release and the 6 new ones, 28 in all.
 
-- New: ``u_control_registers.table_write_busy``, ``eco1_table_write_any``,
-  ``eco1_table_clear_n``, ``eco1_table_next_state``, ``eco1_status_bit5_next``,
-  ``eco1_id_bit1_term``.
+- New: ``u_control_registers.table_write_busy`` (the flag), ``eco1_table_write_any``
+  (``eco1_table_write``), ``eco1_table_clear_n`` (``eco1_table_clear``),
+  ``eco1_table_next_state`` (``eco1_table_next``), ``eco1_status_bit5_next``
+  (``eco1_status_bit5``) and ``eco1_id_bit1_term`` (``eco1_id_bit1_select``), each named with the
+  cell that drives it.
 - Release nets that gain or lose a pin: ``_00749_``, ``_01643_``, ``_01831_``, ``_02079_``,
   ``_02080_``, ``_02084_``, ``_02411_``, ``_02530_``, ``_29371_``, ``clknet_leaf_76_core_clk``,
   ``net1300``, ``net2838``, ``net3087``, ``net5018``, ``net5506``, ``net5508``, ``net5575``,

@@ -20,7 +20,7 @@ wire, and the flow's timing on the extracted layout showed::
 
 The fix pulls a new cell toward the nearest cell of each net, and lets an input take any copy
 of its net behind buffers or inverter pairs, the copy nearest to the cell. The clear gate moved
-to x = 1,586 um and the flag's D input had +3.901 ns.
+to x = 1,586 um and the flag's D input had +3.901 ns in the flow's timing of that layout.
 
 R14: frozen and goals checks
 ----------------------------
@@ -168,8 +168,8 @@ Worst slack before and after, from the flow's extraction of the 1.0 and the chan
      - +0.097
      - +0.097
 
-On the new paths at ff_n40C_1v95 the flag's D has +0.557 ns of hold and its SCD +0.316 ns, and
-the flop after it on the chain +0.443 ns. At ss_100C_1v60 the flag's D has +3.90 ns of setup
+On the new paths at ff_n40C_1v95 the flag's D has +0.597 ns of hold and its SCD +0.313 ns, and
+the flop after it on the chain +0.488 ns. At ss_100C_1v60 the flag's D has +3.909 ns of setup
 (``reports/eco1_finish/new_cells.rpt``).
 
 .. image:: eco1_layout.png

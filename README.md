@@ -125,6 +125,14 @@ Notes and open points:
   accepted there. The RTL samples `busy` in the cycle in which the write is presented.
 - Release 1.1: the block carries no spare cells, so any later functional fix needs new base
   layers, as this one did.
+- Release 1.1: `STATUS.busy` covers a ramp from acceptance to the end of its playout, so with
+  descriptors at the full rate every table write sets `table_write_busy`. A load that must be
+  clean is made with the descriptor stream held (`doc/interface.rst`, "Table write flag";
+  review finding E1).
+- Open in both releases: a fabric reset during a core-side AHB write ends the transfer with
+  OKAY for a master that is not reset with the slave, and the write may be lost or still be
+  performed. The interface specification now says so; the RTL is that of release 1.0, which
+  the change was not to alter (review finding E3).
 
 ## Building and testing
 
