@@ -47,10 +47,12 @@ patches in `eco/` that make applies to a copy under `build/eco1/src`, and the la
 checksums. The plan of the change is in `doc/plan.rst`, section "Release 1.1 change", and its
 review in `doc/design_review.rst`.
 
-The change's whole sign-off on commit `7efee25` (R17) passed every check but the record, which
-had no figures of the change yet; they were recorded from the same layout in
-`runs/signoff.csv`. The release is declared once a clean checkout passes `make clean; make
-signoff` for both configurations.
+Release 1.1 is declared by the commit that adds this sentence, on the layout of R16. The
+change's whole sign-off on that layout (R17) passed every check but the record, which had no
+figures of the change yet; they were then recorded from the same layout in
+`runs/signoff.csv`. The release run, `make clean; make signoff` for both configurations and
+`signoff run signoff/echo_synthesizer_eco1.toml --release` on a clean checkout of the release
+commit, is recorded in `runs/r12_change_signoff.rst`.
 
 | Change from 1.0 | Release 1.1 |
 |---|---|
@@ -104,8 +106,9 @@ Notes and open points:
 
 - Timing through the SRAMs rests on their typical-only view with a 10% derate, so slack on
   paths that touch them is an estimate. The worst setup path touches no SRAM pin: core_clk is
-  limited by its own register-to-register group (+1.192 ns), then by reset recovery
-  (+2.514 ns), as `runs/worst_paths.rst` lists for every mode and corner.
+  limited by its own register-to-register group (+1.192 ns in 1.0, +1.190 ns in 1.1), then by
+  reset recovery (+2.514 and +2.513 ns), as `runs/worst_paths.rst` lists for every mode and
+  corner of release 1.1.
 - The timing models' clock-to-output arcs carry no on-chip variation derate (see Hand-off),
   so the chip must derate the block instance.
 - The design is one flat level, so flat timing across a hierarchy does not apply: the sign-off
