@@ -171,10 +171,29 @@ area counts standard cells without fill and taps.
      - 0
      - 472,955
      - ``r12_change_signoff.rst``
+   * - R18 candidate, clean clone of commit ``de291d7``, stopped during the 1.0 sign-off
+     - sign-off, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r12_change_signoff.rst``
+   * - R19 release 1.1, clean clone of commit ``b3eb433``: make signoff of both releases and
+       ``--release`` of the change
+     - GDS, SIGNOFF PASS for both, then ``--release`` SIGNOFF PASS
+     - +1.192 (1.0), +1.190 (1.1)
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 472,885 (1.0), 472,955 (1.1)
+     - ``r12_change_signoff.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0 and of R17 for release 1.1 (a run of the checks that give them, on
 R17's layout, with ``--record``). ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
 ``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
 ``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
-``make eco1-pictures`` from R16's final DEF.
+``make eco1-pictures`` from R16's final DEF, which R19 rebuilt byte for byte.

@@ -47,12 +47,13 @@ patches in `eco/` that make applies to a copy under `build/eco1/src`, and the la
 checksums. The plan of the change is in `doc/plan.rst`, section "Release 1.1 change", and its
 review in `doc/design_review.rst`.
 
-Release 1.1 is declared by the commit that adds this sentence, on the layout of R16. The
-change's whole sign-off on that layout (R17) passed every check but the record, which had no
-figures of the change yet; they were then recorded from the same layout in
-`runs/signoff.csv`. The release run, `make clean; make signoff` for both configurations and
-`signoff run signoff/echo_synthesizer_eco1.toml --release` on a clean checkout of the release
-commit, is recorded in `runs/r12_change_signoff.rst`.
+Release 1.1 is commit `b3eb433`. A clean checkout of it passed `make clean; make signoff`,
+which rebuilt release 1.0 with its release checksums and gave SIGNOFF PASS for both
+`echo_synthesizer` and `echo_synthesizer_eco1` with every goal met, the frozen check keeping
+pins, outline, placement and clock tree apart from the listed cells, and the scan shift,
+four-state reset and read-back checks of both releases passing. `signoff run
+signoff/echo_synthesizer_eco1.toml --release` on the same layout then gave SIGNOFF PASS with nothing open, 32 checks passed (run
+R19, `runs/r12_change_signoff.rst`). Later commits add only the record of that run.
 
 | Change from 1.0 | Release 1.1 |
 |---|---|
@@ -77,8 +78,9 @@ package.
 ## Status
 
 Both releases are signed off at their targets. The figures of release 1.0 come from R11 (commit
-`21e4216`) and are equal in R12 (commit `55402ad`); those of release 1.1 come from R17 (commit
-`7efee25`). The run records are in `runs/`.
+`21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come from R17
+(commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`. The run records
+are in `runs/`.
 
 | Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) |
 |---|---|---|---|
