@@ -67,7 +67,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Each stage runs flow/STAGE.tcl from the repository root and reads the checkpoint before it.
 STAGES        := 1_floorplan 2_pdn 3_gpl 3_place 4_cts 5_route 6_finish
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl)
+AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl flow/eco2*.tcl)
 FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*) \
                  scripts/clock_report.tcl
 FLOW_ENV       = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
@@ -387,13 +387,152 @@ eco1-pictures: $(ECO1_FLOW)/6_finish.odb
 	IMAGE=runs/eco1_id_region.png IMAGE_WIDTH=1000 AREA="10 580 210 700" \
 	  WIRES_OF=$(ECO1_FLOW)/reports/eco1/touched_nets.txt $(ECO1_PICTURE)
 
-# SIGN-OFF OF BOTH RELEASES
+# SPARE CELLS (RELEASE 1.2)
+# Spare-cell clusters in the free sites of the release 1.1 layout. There is no RTL change, so the
+# configuration names the patched copy and synthesis of release 1.1. The layout stage starts from
+# the 1.1 finished database once its checksums match.
+ECO2_NAME   := $(TOP)_eco2
+ECO2_CONFIG := signoff/$(ECO2_NAME).toml
+ECO2_DIR    := build/eco2
+ECO2_FLOW   := $(ECO2_DIR)/flow
+ECO2_START  := eco/release_1_1.sha256
+ECO2_ENV     = FLOW_DIR=$(ECO2_FLOW) START_DIR=$(ECO1_FLOW) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
+
+.PHONY: eco2 eco2-start-bad eco2-reach eco2-reach-bad
+
+$(eval $(call content_stamp,eco2_layout,flow/eco2.tcl flow/eco2_common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 \
+  $(ECO2_START) $(ECO1_FLOW)/6_finish.def $(ECO1_FLOW)/6_final.v))
+
+eco2: $(ECO2_FLOW)/6_finish.odb
+
+# Clusters placed in free sites, with the tie nets and leaves to route
+$(ECO2_FLOW)/eco2_placed.odb: $(STAMPS)/eco2_layout.sha256 $(ECO1_FLOW)/6_finish.odb
+	scripts/check_start.sh $(ECO2_START) $(ECO1_FLOW)
+	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports/eco2
+	$(ECO2_ENV) $(PNR) -exit flow/eco2.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2.log > /dev/null \
+	  || { tail -n 30 $(ECO2_FLOW)/logs/eco2.log; exit 1; }
+
+# The tie nets and leaves routed with every other wire held
+$(ECO2_FLOW)/eco2_routed.def: $(ECO2_FLOW)/eco2_placed.odb flow/eco2_route.tcl
+	$(ECO2_ENV) $(PNR) -exit flow/eco2_route.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_route.log > /dev/null \
+	  || { tail -n 30 $(ECO2_FLOW)/logs/eco2_route.log; exit 1; }
+
+$(ECO2_FLOW)/eco2_spliced.def: $(ECO2_FLOW)/eco2_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(ECO2_FLOW)/eco2_placed.def $< $(ECO2_FLOW)/reports/eco2/touched_nets.txt $@
+
+# Checks, extraction, timing, clocks, the scan chain report and the GDS
+$(ECO2_FLOW)/6_finish.odb: $(ECO2_FLOW)/eco2_spliced.def flow/eco2_finish.tcl flow/eco2_common.tcl
+	$(ECO2_ENV) $(PNR) -exit flow/eco2_finish.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_finish.log > /dev/null \
+	  || { tail -n 30 $(ECO2_FLOW)/logs/eco2_finish.log; exit 1; }
+	@test -f $(ECO2_FLOW)/6_finish.def -a -f $(ECO2_FLOW)/6_final.gds || { echo "eco2 wrote no DEF or GDS"; exit 1; }
+	cp $(ECO2_FLOW)/reports/eco2/spare_cells.tsv $(ECO2_FLOW)/spare_cells.tsv
+
+$(ECO2_FLOW)/6_finish.v: $(ECO2_FLOW)/6_finish.odb
+	KIT=$(KIT) DEF=$(ECO2_FLOW)/6_finish.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
+	  > $(ECO2_FLOW)/logs/6_finish_netlist.log 2>&1 || { tail -n 20 $(ECO2_FLOW)/logs/6_finish_netlist.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# Reach of every cell type of the mix from every logic cell of the final DEF. The bad case is
+# the same DEF without one cluster of the channel, on which the script must fail.
+SPARE_REACH := --reach sdfrtp_1=950 --reach nand2_1=120 --reach nor2_1=120 --reach inv_2=120 \
+               --reach a22oi_1=120 --reach a21oi_1=120 --reach nand3_1=120 --reach buf_4=120
+SPARE_LEFS  := --lef $(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+SPARE_DROPPED_CLUSTER ?= 100
+
+eco2-reach: $(ECO2_FLOW)/6_finish.odb
+	python3 scripts/spare_reach.py --def $(ECO2_FLOW)/6_finish.def $(SPARE_LEFS) $(SPARE_REACH) \
+	  --report $(ECO2_FLOW)/reports/eco2_finish/reach.txt
+
+eco2-reach-bad: $(ECO2_FLOW)/6_finish.odb
+	@mkdir -p $(ECO2_DIR)/reach_bad
+	python3 scripts/def_drop_cluster.py $(ECO2_FLOW)/6_finish.def $(SPARE_DROPPED_CLUSTER) $(ECO2_DIR)/reach_bad/6_finish.def
+	@if python3 scripts/spare_reach.py --def $(ECO2_DIR)/reach_bad/6_finish.def $(SPARE_LEFS) $(SPARE_REACH) \
+	     --report $(ECO2_DIR)/reach_bad/reach.txt; then \
+	  echo "eco2-reach-bad: the reach check passed a layout without cluster $(SPARE_DROPPED_CLUSTER)"; exit 1; \
+	else echo "eco2-reach-bad: the reach check failed without cluster $(SPARE_DROPPED_CLUSTER), as it must"; fi
+
+# The start check on a copy of the 1.1 start whose DEF differs by one line
+eco2-start-bad: $(ECO1_FLOW)/6_finish.odb
+	rm -rf $(ECO2_DIR)/start_bad
+	@mkdir -p $(ECO2_DIR)/start_bad
+	cp $(ECO1_FLOW)/6_finish.def $(ECO1_FLOW)/6_final.v $(ECO2_DIR)/start_bad/
+	echo "# a line that the release does not have" >> $(ECO2_DIR)/start_bad/6_finish.def
+	@if scripts/check_start.sh $(ECO2_START) $(ECO2_DIR)/start_bad; then \
+	  echo "eco2-start-bad: the start check passed a start that differs"; exit 1; \
+	else echo "eco2-start-bad: the start check failed on a start that differs, as it must"; fi
+
+# The layout's netlist against the release 1.1 RTL
+.PHONY: eco2-equivalence
+
+eco2-equivalence: $(ECO2_FLOW)/6_finish.odb $(ECO1_NETLIST)
+	$(EQUIV) $(ECO2_DIR)/equivalence $(ECO2_FLOW)/6_final.v $(ECO1_SYNTH)/hints $(KIT_DIR) $(ECO1_RTL)
+
+# Hand-off package of release 1.2, with the spare-cell list beside the other files
+ECO2_VIEWS   := $(ECO2_DIR)/views
+ECO2_HANDOFF := $(ECO2_DIR)/handoff
+ECO2_VIEW_ENV = FLOW_DIR=$(ECO2_FLOW) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) VIEW_DIR=$(ECO2_VIEWS)
+
+.PHONY: eco2-views eco2-handoff eco2-read-back eco2-pictures
+
+eco2-views: $(ECO2_VIEWS)/$(TOP)_fast.lib $(ECO2_VIEWS)/$(TOP)_shift.sdc
+
+$(ECO2_VIEWS)/$(TOP)_fast.lib: $(ECO2_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO2_VIEWS) $(ECO2_FLOW)/reports/views
+	for corner in slow fast; do \
+	  $(ECO2_VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(ECO2_FLOW)/reports/views/views_$$corner.log > /dev/null \
+	    || { tail -n 30 $(ECO2_FLOW)/reports/views/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(subst $(VIEW_DIR),$(ECO2_VIEWS),$(VIEW_FILES)); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+$(ECO2_VIEWS)/$(TOP)_shift.sdc: $(ECO2_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+	@mkdir -p $(ECO2_VIEWS) $(ECO2_FLOW)/reports/views
+	$(ECO2_VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(ECO2_FLOW)/reports/views/views_shift.log > /dev/null \
+	  || { tail -n 30 $(ECO2_FLOW)/reports/views/views_shift.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+eco2-handoff: eco2-views
+	FLOW_DIR=$(ECO2_FLOW) VIEW_DIR=$(ECO2_VIEWS) RELEASE=1.2 HANDOFF_TARGET="make $@" \
+	  CHAINS_REPORT=$(ECO2_FLOW)/reports/eco2_finish/scan_chains.txt CHAINS_LOG=$(ECO2_FLOW)/logs/eco2_finish.log \
+	  FINISH_LOG=$(ECO2_FLOW)/logs/eco2_finish.log SPARE_LIST=$(ECO2_FLOW)/spare_cells.tsv \
+	  scripts/handoff.sh $(ECO2_HANDOFF)
+
+eco2-read-back: eco2-handoff
+	READ_BACK_DIR=$(ECO2_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO2_HANDOFF)
+
+# Pictures for runs/: the whole block with the clusters marked, and one cluster with its tie net
+ECO2_PICTURE = QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(ECO2_FLOW)/6_finish.def \
+  openroad -no_init -no_splash -exit scripts/layout_picture.tcl >> $(ECO2_FLOW)/logs/pictures.log 2>&1 \
+  || { tail -n 20 $(ECO2_FLOW)/logs/pictures.log; exit 1; }
+SPARE_PICTURE_CLUSTER ?= 100
+
+eco2-pictures: $(ECO2_FLOW)/6_finish.odb
+	rm -f $(ECO2_FLOW)/logs/pictures.log
+	IMAGE=runs/eco2_layout.png IMAGE_WIDTH=1200 MARK=spare_ $(ECO2_PICTURE)
+	awk -F'\t' -v c=$(SPARE_PICTURE_CLUSTER) 'NR > 1 && $$3 == c { print "spare_" c "_tie_low" }' \
+	  $(ECO2_FLOW)/spare_cells.tsv | sort -u > $(ECO2_FLOW)/reports/eco2/picture_nets.txt
+	IMAGE=runs/eco2_cluster.png IMAGE_WIDTH=1000 MARK=spare_$(SPARE_PICTURE_CLUSTER)_ \
+	  AREA="$$(awk -F'\t' -v c=$(SPARE_PICTURE_CLUSTER) 'NR > 1 && $$3 == c { if (!n++) { a = b = $$4; d = e = $$5 } \
+	    if ($$4 < a) a = $$4; if ($$4 > b) b = $$4; if ($$5 < d) d = $$5; if ($$5 > e) e = $$5 } \
+	    END { printf "%d %d %d %d", a - 12, d - 10, b + 22, e + 13 }' $(ECO2_FLOW)/spare_cells.tsv)" \
+	  WIRES_OF=$(ECO2_FLOW)/reports/eco2/picture_nets.txt $(ECO2_PICTURE)
+
+# The new configuration's lock and design checks
+.PHONY: eco2-signoff-ci
+ECO2_SIGNOFF = signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco1=$(ECO1_FLOW) -D eco2=$(ECO2_FLOW) $(SIGNOFF_FLAGS)
+
+eco2-signoff-ci: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
+	$(ECO2_SIGNOFF) --only lock,design --out build/signoff/eco2_ci
+
+# SIGN-OFF OF THE THREE RELEASES
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
-# the same for the release 1.1 change on top of it. Every part runs, and the target fails if
-# any part failed.
+# the same for the release 1.1 change on top of it and for the release 1.2 spare cells on top of
+# that, with the reach of the spares. Every part runs, and the target fails if any part failed.
 ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco=$(ECO1_FLOW) $(SIGNOFF_FLAGS)
 
-signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_NETLIST) $(ECO1_SRC)/sources.sha256
+signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_NETLIST) $(ECO1_SRC)/sources.sha256 \
+         $(ECO2_FLOW)/6_finish.v
 	@failed=0; \
 	$(SIGNOFF) || failed=1; \
 	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=build/checks/scan_shift_final \
@@ -410,6 +549,15 @@ signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_
 	SIM="$(SIM_RUN)" RESET_X_DIR=$(ECO1_DIR)/checks/reset_x_final scripts/run_reset_x.sh $(ECO1_FLOW)/6_finish.v || failed=1; \
 	$(MAKE) --no-print-directory eco1-handoff || failed=1; \
 	READ_BACK_DIR=$(ECO1_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO1_HANDOFF) || failed=1; \
+	$(MAKE) --no-print-directory eco2-start-bad || failed=1; \
+	$(ECO2_SIGNOFF) || failed=1; \
+	$(MAKE) --no-print-directory eco2-reach || failed=1; \
+	$(MAKE) --no-print-directory eco2-reach-bad || failed=1; \
+	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=$(ECO2_DIR)/checks/scan_shift \
+	  scripts/run_scan_shift.sh $(ECO2_FLOW)/6_finish.v $(ECO2_FLOW)/reports/eco2_finish/scan_chains.txt || failed=1; \
+	SIM="$(SIM_RUN)" RESET_X_DIR=$(ECO2_DIR)/checks/reset_x_final scripts/run_reset_x.sh $(ECO2_FLOW)/6_finish.v || failed=1; \
+	$(MAKE) --no-print-directory eco2-handoff || failed=1; \
+	READ_BACK_DIR=$(ECO2_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO2_HANDOFF) || failed=1; \
 	exit $$failed
 
 # The changed layout's netlist without taps and fill, as for release 1.0
@@ -458,7 +606,7 @@ tools-check:
 # Every step runs even after a failure, and the summary counts them. Mutants need a passing
 # testbench, so they are counted as failed without a run while the bench fails.
 CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift reset-x check-512 \
-            eco1-signoff-ci eco1-mutants
+            eco1-signoff-ci eco1-mutants eco2-signoff-ci
 CI_LOG   := build/ci_scratch/steps.txt
 
 ci:
@@ -478,4 +626,4 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
-	  build/handoff build/read_back build/read_back_bad build/eco1 build/checks
+	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/checks

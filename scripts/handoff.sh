@@ -26,6 +26,9 @@ items=(
     "check_no_512.sh            scripts/check_no_512.sh       -"
     "pin_order.cfg              pins/pin_order.cfg            -"
 )
+if [[ -n ${SPARE_LIST:-} ]]; then
+    items+=("${design}_spare_cells.tsv  $SPARE_LIST  $finish_log")
+fi
 chains_report=${CHAINS_REPORT:-$flow/reports/3_gpl/scan_chains.txt}
 chains_log=${CHAINS_LOG:-$flow/logs/3_gpl.log}
 chains_file=${design}_scan_chains.json
