@@ -434,7 +434,7 @@ $(ECO2_FLOW)/6_finish.v: $(ECO2_FLOW)/6_finish.odb
 
 # Reach of every cell type of the mix from every logic cell of the final DEF. The bad case is
 # the same DEF without one cluster of the channel, on which the script must fail.
-SPARE_REACH := --reach sdfrtp_1=950 --reach nand2_1=120 --reach nor2_1=120 --reach inv_2=120 \
+SPARE_REACH := --reach sdfrtp_1=950 --reach nand2_1=120 --reach nor2_1=120 --reach inv_1=120 \
                --reach a22oi_1=120 --reach a21oi_1=120 --reach nand3_1=120 --reach buf_4=120
 SPARE_LEFS  := --lef $(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 SPARE_DROPPED_CLUSTER ?= 100

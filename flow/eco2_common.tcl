@@ -14,7 +14,7 @@ set spare_tie_master  conb_1
 set spare_flop_master sdfrtp_1
 
 # Cells of every cluster, widest first after the flop, which only some clusters take
-set spare_gates {a22oi_1 buf_4 nand3_1 a21oi_1 nand2_1 nand2_1 nor2_1 nor2_1 inv_2 inv_2}
+set spare_gates {a22oi_1 buf_4 nand3_1 a21oi_1 nand2_1 nand2_1 nor2_1 nor2_1 inv_1 inv_1}
 
 # Clock ports of the two domains
 set spare_clock_roots {core_clk fabric_clk}
