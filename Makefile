@@ -509,13 +509,14 @@ SPARE_PICTURE_CLUSTER ?= 100
 
 eco2-pictures: $(ECO2_FLOW)/6_finish.odb
 	rm -f $(ECO2_FLOW)/logs/pictures.log
-	IMAGE=runs/eco2_layout.png IMAGE_WIDTH=1200 MARK=spare_ $(ECO2_PICTURE)
+	IMAGE=runs/eco2_layout.png IMAGE_WIDTH=1200 CELLS_OF=spare_ GROUPS_OF='^spare_([0-9]+)_' \
+	  WIRES_OF=$(ECO2_FLOW)/reports/eco2/touched_nets.txt $(ECO2_PICTURE)
 	awk -F'\t' -v c=$(SPARE_PICTURE_CLUSTER) 'NR > 1 && $$3 == c { print "spare_" c "_tie_low" }' \
 	  $(ECO2_FLOW)/spare_cells.tsv | sort -u > $(ECO2_FLOW)/reports/eco2/picture_nets.txt
-	IMAGE=runs/eco2_cluster.png IMAGE_WIDTH=1000 MARK=spare_$(SPARE_PICTURE_CLUSTER)_ \
+	IMAGE=runs/eco2_cluster.png IMAGE_WIDTH=1000 \
 	  AREA="$$(awk -F'\t' -v c=$(SPARE_PICTURE_CLUSTER) 'NR > 1 && $$3 == c { if (!n++) { a = b = $$4; d = e = $$5 } \
 	    if ($$4 < a) a = $$4; if ($$4 > b) b = $$4; if ($$5 < d) d = $$5; if ($$5 > e) e = $$5 } \
-	    END { printf "%d %d %d %d", a - 12, d - 10, b + 22, e + 13 }' $(ECO2_FLOW)/spare_cells.tsv)" \
+	    END { printf "%d %d %d %d", a - 25, d - 20, b + 35, e + 23 }' $(ECO2_FLOW)/spare_cells.tsv)" \
 	  WIRES_OF=$(ECO2_FLOW)/reports/eco2/picture_nets.txt $(ECO2_PICTURE)
 
 # The new configuration's lock and design checks

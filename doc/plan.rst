@@ -760,3 +760,167 @@ Later changes
 
 The block carries no spare cells, so any later functional fix needs new base layers, as this
 one does.
+
+Release 1.2 spare cells
+-----------------------
+
+Release 1.1 is with chip integration, and its base layers will be committed with the chip.
+Release 1.2 adds spare cells to the 1.1 layout so that a later functional fix, the first being
+review finding E3, can be made in metal alone. The spares go into sites that only fill holds.
+Pins, abstract, placement, clock trees and every wire of release 1.1 stay as they are. There is
+no RTL or testbench change.
+
+Fixes the spares must carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We chose the mix from the fixes below, each worked in cells taken from the nearest clusters
+alone. Complex gates that the mix lacks are built from its simple ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fix
+     - Cells from the mix
+   * - the release 1.1 change
+     - flag: sdfrtp_1. Table write (nand2b): inv_1 and nand2_1. Clear: nand2_1. Next state
+       (a22o): a22oi_1 and inv_1. Read bit 5 (a31o): nand3_1, inv_1 and nand2_1. ID bit 0
+       (and3b): nand2_1 and nor2_1. ID bit 1 select (nand2b): inv_1 and nand2_1. ID bit 1:
+       a22oi_1. The status region takes two clusters and the ID region two.
+   * - E3, a fabric reset during a core-side write
+     - a flop (sdfrtp_1) that holds "fabric side reset while the request was pending", set by
+       the synchronized fabric clear (``core_xclear``) with ``req_valid`` (a21oi_1 and inv_1),
+       and a nor2_1 that blocks the register write strobe while it is set. One cluster.
+   * - a flop added on a path
+     - sdfrtp_1, its D driven through buf_4 where the source is far
+   * - a buffer for a slow or long net
+     - buf_4
+   * - an inverted or duplicated enable
+     - inv_1, or buf_4
+
+Mix and ties
+~~~~~~~~~~~~
+
+Every cluster holds a22oi_1, buf_4, nand3_1, a21oi_1, two nand2_1, two nor2_1 and two inv_1,
+with a conb_1 tie of its own. Clusters near a leaf of flops also hold an sdfrtp_1 (see Spare
+flops). Every data, scan and reset input takes the tie's low output, so no output toggles and
+each flop is held in reset with Q at 0 from power-up. Outputs stay unconnected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cell
+     - Inputs tied low
+     - Other pins
+   * - a22oi_1, a21oi_1, nand3_1, nand2_1, nor2_1, inv_1, buf_4
+     - every input
+     - output open
+   * - sdfrtp_1
+     - D, SCD, SCE, RESET_B
+     - CLK on a leaf of its domain's tree, Q open
+   * - conb_1
+     - none
+     - LO drives the cluster's tie net ``spare_<cluster>_tie_low``, HI open
+
+Cells are named ``spare_<cluster>_<index>_<cell>`` and the tie ``spare_<cluster>_tie``, so
+that a later change and the frozen check find them by name.
+
+Reach
+~~~~~
+
+The reach R bounds the wire from a start net to a spare. It is set by the weakest common start
+driver, a drive-1 NOR2, which a fix may tap where it stands.
+
+- At ss_100C_1v60 the rise transition of nor2_1 reaches the 1.0 ns slew limit at 34.1 fF
+  (input slews of 0.01 to 0.22 ns give the same load).
+- Its typical load is 6.5 fF, the median over the 1,336 nor2_1 outputs of release 1.1 at the
+  maximum extraction (1.8 fF of wire and the pins).
+- The spare's input adds at most 2.4 fF (every input of the mix but the flop's).
+- A routed net of 50 to 150 um carries 0.19 fF/um at the maximum extraction, and two-pin nets
+  run 1.05 times their Manhattan length or less.
+
+That leaves (34.1 - 6.5 - 2.4) fF for 0.19 fF/um times 1.05, or 126 um. We take R = 120 um.
+The spare outputs have about the same budget: nor2_1 and a21oi_1 reach the limit at 34 and
+30 fF, a22oi_1 at 27 fF (105 um of wire on a typical load), and nand2_1, nand3_1, inv_1 and
+buf_4 at 70 fF or more. Where a fix drives a load beyond 105 um from an a22oi_1, the cluster's
+buf_4 carries it.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The grid is staggered: rows one pitch P apart, points two pitches apart in a row, and every
+other row offset by P. Any point of the core then lies within P (Manhattan) of a grid point.
+The cells of a cluster lie within the spread s = 25 um of their grid point, so P + s = R gives
+P = 95 um. A grid point inside a macro or its halo gets no cluster, nor does one whose reach
+holds no logic cell. Where a cluster does not fit within s of its point, the point moves in
+5 um steps, up to 40 um. After the grid, the stage adds a cluster at the first logic cell that
+no cluster reaches within R - s, until every cell is reached: at the core's edges and beside
+the macro columns.
+
+Logic cells are every cell but fill, taps, ties and the macros (40,985 in release 1.1). The
+soft blockages in the column gaps only steered global placement, and 70 buffers stand inside
+them, so spares may stand there too. The count follows from R and the mix: 186 grid points
+and 73 clusters added for reach give 259 clusters and 2,881 cells, 8.4% of the 34,307
+synthesized cells. That is above the 1% to 3% that was estimated, because the reach that the
+NOR2 allows is half the 250 um at which such an estimate is usually made.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop with a constant clock pin is an unclocked register for the timer, so each spare
+flop's clock pin joins a clock leaf. To keep the trees as they are, a spare flop takes only a
+leaf that clocks flops alone (no macro or clock gate pin) and has no spare flop yet, within
+60 um of one of its sinks, and each such leaf takes one spare flop at most. The domain is that
+of the leaf: core_clk or fabric_clk, through the gated branches too. A fix that needs the
+free-running clock, such as the 1.1 flag, moves the clock pin to a free-running leaf in metal.
+
+Flops therefore stand only where flops already are. A flop is tried at each grid point farther
+than 215 um from the flops placed so far and stays where a leaf is near. The farthest logic
+cell lies 846 um from a sink of any leaf of flops (buffers in the outer strips and at the east
+edge), so the flop reach is 950 um (846 + 60 + s, rounded up). In the register regions the
+spacing keeps flops about 215 um apart. The stage placed 32 flops on 32 leaves, 12 of the
+free-running trees and 20 behind clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Leaf latency change (32 leaves)
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - mean over each leaf's sinks
+     - +3 to +30 ps
+     - +1 to +13 ps
+
+Scan: spare flops are on no chain. Their SCE and SCD are tied low, so shift mode leaves them in
+reset. The finish stage's chain report lists them under "outside the chains" with that reason.
+
+Placement
+~~~~~~~~~
+
+The stage reads the 1.1 finished database and finds free sites by query, as in release 1.1:
+sites held only by fill, outside macros and halos, and not beside a tie cell. The route stage
+holds every start wire, so a spare must not lie under a held li1 wire or contact. The flop has
+met1 of its own and must also be clear of held met1 wires and vias. The gates and the tie have
+only li1 inside and reach their pins through met1 tracks left free above them, so each input
+pin (and the tie's LO) must have no met1 shape within 0.2 um. Within a cluster the flop goes
+first, then the tie with a free site on each side, then the gates, widest first, each in the
+free spot nearest the grid point. Fill under a spare is removed and the gaps are filled again.
+
+Routes
+~~~~~~
+
+Only new nets and the leaves that take a spare flop are routed: 259 tie nets and 32 leaves.
+The route stage holds every other wire as a special wire and routes these alone, and the
+routes are spliced into the placed DEF, as in release 1.1. No other start net changes.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``signoff/echo_synthesizer_eco2.toml`` holds ports, netlist, pins,
+pin order, outline, placement and clock tree against the 1.1 finished DEF, except ``spare*``.
+Its goals are 2,881 cells added, none removed or moved, and 291 nets rerouted. ``make
+eco2-reach`` measures from the final DEF the distance from every logic cell to the nearest spare
+of each type and fails above R (950 um for the flop). ``make eco2-reach-bad`` removes cluster
+100 from a copy of the DEF and passes only if the reach check then fails.

@@ -74,5 +74,8 @@ elif [[ $status -ne 0 ]]; then
 elif ! grep -q "^scan_shift: PASS" "$log" || [[ $passed -ne $chains ]]; then
     fail "run ended without a pass line for every chain, see $log"
 fi
+# Flops that the finish stage found on no chain, with its reason
+outside=$(grep -m1 "^outside the chains:" "$report" || true)
+[[ -z $outside ]] || echo "scan_shift: not shifted, $outside"
 echo "scan_shift: $netlist passed in $elapsed s"
 echo "scan_shift: $chains passed, 0 failed"
