@@ -25,9 +25,38 @@ interface specification gives them. It is a change of the release 1.0 layout, so
   ``clknet_leaf_76_core_clk`` has one sink more.
 - Software tells the releases apart by ID.
 
-The block carries no spare cells, so a later functional fix needs new base layers, as this one
-did. The figures in the sections below are those of release 1.0; the README gives the release
-1.1 figures with their runs.
+Release 1.1 carries no spare cells, so a fix on it needs new base layers, as this one did.
+The figures in the sections below are those of release 1.0; the README gives the figures of
+releases 1.1 and 1.2 with their runs.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the release 1.1 layout, before the chip's base layers are
+committed. The function, the RTL and the interface are those of release 1.1 (ID 0x4543_4832).
+For the chip:
+
+- Nothing changes at the pins or in the outline. Pins, pin order, the outline and the LEF's
+  pins are those of release 1.1.
+- Every start cell, clock tree cell and wire of release 1.1 stays. 2,881 cells were added in
+  259 clusters in sites that fill held, with 259 tie nets, and 32 clock leaves were routed
+  again with one spare flop each.
+- The timing models change only through the new clock sinks. The 32 leaves are 3 to 30 ps
+  later at ss_100C_1v60 and 1 to 13 ps at ff_n40C_1v95, which moves the block's worst setup
+  slack from +1.190 to +1.185 ns and leaves hold at +0.096 ns. Port skew is 0.132 ns.
+- Every view is new: GDS, netlist, both timing models, both SPEF files and the SDC of each mode.
+  ``make eco2-handoff`` builds them into ``build/eco2/handoff/``, whose manifest names release
+  1.2, with the spare-cell list ``echo_synthesizer_spare_cells.tsv`` beside them. The list gives
+  each spare's name, cell, cluster, place and the tie of each input.
+- The spare flops are on no scan chain; the scan chain file is that of release 1.1.
+- Power rises by 0.15 mW (147.50 mW), mostly the clock pins of the spare flops; leakage is
+  unchanged at the reported precision.
+
+A later fix in metal alone may change mcon, met1 to met5 and the vias between them, and uses
+the spares by name (``spare_<cluster>_<index>_<cell>``): it cuts the tie of each input it uses
+and connects the output. It must leave the wells, diffusion, poly, licon and li1 as they are,
+since those are the base layers; the spares' pins are reached from met1 through mcon. A spare flop's clock pin may move to another leaf of its domain in metal. The
+first such fix planned is that of review finding E3.
 
 Hand-off package
 ----------------

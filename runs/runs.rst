@@ -190,10 +190,41 @@ area counts standard cells without fill and taps.
      - 0
      - 472,885 (1.0), 472,955 (1.1)
      - ``r12_change_signoff.rst``
+   * - R20 release 1.2 trial: five spare clusters on the 1.1 layout, sign-off's logic, timing
+       and layout checks
+     - GDS, SIGNOFF PARTIAL, 21 checks passed
+     - +1.190
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 473,336
+     - ``r13_spare_cells.rst``
+   * - R21 release 1.2: 259 clusters, whole sign-off
+     - GDS, all checks passed but ``record``
+     - +1.185
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 487,242
+     - ``r13_spare_cells.rst``
+   * - R22 release 1.2: ``--record`` of the checks that give the figures, on R21's layout
+     - figures recorded
+     - +1.185
+     - 0
+     - +0.097
+     - -
+     - -
+     - 487,242
+     - ``r13_spare_cells.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
-of R11 for release 1.0 and of R17 for release 1.1 (a run of the checks that give them, on
-R17's layout, with ``--record``). ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
+R17's layout, with ``--record``) and of R22 for release 1.2. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
 ``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
 ``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
 ``make eco1-pictures`` from R16's final DEF, which R19 rebuilt byte for byte.
+``runs/eco2_layout.png`` (the spare clusters, boxed, with their tie nets and leaves) and
+``runs/eco2_cluster.png`` (cluster 100 with its tie net) are drawn by ``make eco2-pictures``
+from R21's final DEF.
