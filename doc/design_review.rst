@@ -215,3 +215,36 @@ leaf, reset and scan enable buffers. Hold and setup on the new paths were met in
 unchanged, and no release net holds the OR of the two table writes. Eight cells were added,
 two removed and none moved, and exactly the 28 planned nets have new wires. The review did not
 run the sign-off command, DRC, LVS or the read-back, and did not check the tt corner.
+
+Release 1.2 spare cells
+-----------------------
+
+The outline of the change was reviewed before the plan was written. Its two serious findings
+were folded into the plan and the requirements of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop with its clock pin on the tie cell is an unclocked register pin for the
+       timer, so the sign-off's ``constrained`` item and the finish stage's own constraint
+       check fail.
+     - serious
+     - Each spare flop's clock pin joins a leaf of its domain's tree that clocks flops alone,
+       one spare flop a leaf, within 60 um; reset held low.
+     - R20 (constrained, clocks and frozen clock_tree pass with four flops), R21
+   * - S2
+     - A 250 um reach breaks the slew limit of a weak start driver: a nor2_1 reaches 1.0 ns at
+       about 34 fF at ss_100C_1v60, and 250 um of met1 alone adds about 43 fF.
+     - serious
+     - The reach is derived from a drive-1 NOR2 with its typical load (``plan.rst``, "Reach"):
+       R = 120 um, grid 95 um, spread 25 um.
+     - ``make eco2-reach`` on the final DEF (R21: 111.2 um at most), and its failing case
+       without cluster 100
+

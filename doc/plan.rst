@@ -915,6 +915,29 @@ Only new nets and the leaves that take a spare flop are routed: 259 tie nets and
 The route stage holds every other wire as a special wire and routes these alone, and the
 routes are spliced into the placed DEF, as in release 1.1. No other start net changes.
 
+Sign-off of cells that drive nothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial layout of five clusters (at the south-west end of the strip, beside column 1, in the
+lanes, beside column 3 and at the east end, four of them with a flop) went through the
+sign-off's logic, timing and layout checks before the mix and ties were fixed (run R20). What
+the checks did with the spares:
+
+- structure: open outputs are neither unread inputs, constant outputs nor undriven nets, so
+  nothing is listed.
+- equiv and rtl: the spare flops, on which no output depends, need no entry, and both proofs
+  hold.
+- frozen: ``netlist`` holds with ``except = ["spare*"]``, which covers the spares' new pins on
+  the leaves, so ``logic`` is not needed in its place. ``clock_tree`` counts each spare flop as
+  an excepted change.
+- constrained and clocks: the spare flops are clocked through their leaves, with constant data
+  and reset, so no register pin is unclocked.
+- electrical, power and ir: the spares load their ties and leaves and add their leakage.
+
+The project's own checks: the scan shift check shifts every chain and prints the spare flops
+that the chain report lists outside the chains, with the reason. The four-state reset check
+sees the spare flops at 0, held in reset from power-up.
+
 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~
 

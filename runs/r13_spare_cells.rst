@@ -90,8 +90,9 @@ passed but ``record``, because ``runs/signoff.csv`` had no row for the configura
    SIGNOFF FAIL echo_synthesizer_eco2 (not signed off): 30 passed; failed: record;
    not applicable: rebuilt, levels, faults
 
-R22: ``--record --only bench,size,placement,slack,power,routing,exceptions,sdc`` with its own
-``--out`` wrote the configuration's rows into ``runs/signoff.csv``.
+R22: ``--record --only bench,size,placement,slack,power,routing,exceptions,sdc`` and then
+``--record --only constrained``, each with its own ``--out``, wrote the configuration's 14 rows
+into ``runs/signoff.csv`` from R21's layout.
 
 Change
 ------

@@ -27,3 +27,17 @@ echo_synthesizer_eco1,setup_slack_ns,1.18974
 echo_synthesizer_eco1,synth_cells,34307
 echo_synthesizer_eco1,timed_endpoints,36490
 echo_synthesizer_eco1,wire_length_um,2.43628e+06
+echo_synthesizer_eco2,bench_ramp_cycles,3795
+echo_synthesizer_eco2,cell_area_um2,487242
+echo_synthesizer_eco2,core_area_um2,5.27832e+06
+echo_synthesizer_eco2,die_area_um2,5.32694e+06
+echo_synthesizer_eco2,excepted_endpoints,6032
+echo_synthesizer_eco2,exceptions,16
+echo_synthesizer_eco2,hold_slack_ns,0.096549
+echo_synthesizer_eco2,max_delays_ns,36.837
+echo_synthesizer_eco2,period_ns,12.207
+echo_synthesizer_eco2,power_mw,147.496
+echo_synthesizer_eco2,setup_slack_ns,1.18483
+echo_synthesizer_eco2,synth_cells,34307
+echo_synthesizer_eco2,timed_endpoints,36490
+echo_synthesizer_eco2,wire_length_um,2.44597e+06

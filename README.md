@@ -6,15 +6,17 @@ cell's backscatter into a 512-bin slant-range histogram, turns the histogram int
 beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
 10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
 AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. The current release is
-1.1, a change of the release 1.0 layout that adds a table write flag to STATUS.
+1.2, which adds spare cells to the layout of release 1.1; release 1.1 added a table write flag
+to STATUS on the layout of release 1.0.
 
 ![Routed layout](runs/eco1_layout.png)
 
 The routed layout of release 1.1, 3,989 x 1,336 um, west edge on the left. Terrain banks T0 to
 T3 stand in the first two columns, the histogram banks in the middle and the transform buffers
 F0 to F3 in the last two; the geometry lanes fill the space between columns 2 and 3. The
-picture is drawn by `make eco1-pictures` from the final DEF of run R17; release 1.0 looks the
-same at this scale (`runs/layout.png`, run R11).
+picture is drawn by `make eco1-pictures` from the final DEF of run R17; releases 1.0 and 1.2
+look the same at this scale (`runs/layout.png`, run R11). The spare clusters of release 1.2 are
+drawn apart in `runs/eco2_layout.png` (run R21).
 
 ## Release 1.0
 
@@ -75,34 +77,78 @@ hand-off package in `build/eco1/handoff/`, with the same files as that of releas
 Hand-off) and the scan chain file of the lengthened chain; `make handoff` still builds the 1.0
 package.
 
+## Release 1.2
+
+Release 1.2 adds 259 clusters of spare cells, so that a later functional fix can be made in
+metal alone; the first planned is that of review finding E3, which stays open. The function,
+RTL and interface are those of release 1.1. The clusters are placed in sites that only fill
+held in the release 1.1 layout, and nothing that the chip has integrated moves: pins, the
+abstract's pins, placement, clock trees and every wire of release 1.1 stay. `make eco2` checks
+the release 1.1 finished DEF and netlist against the checksums below (`eco/release_1_1.sha256`)
+before it starts. The plan is in `doc/plan.rst`, section "Release 1.2 spare cells", its review
+in `doc/design_review.rst`, and the runs in `runs/r13_spare_cells.rst`.
+
+| File of release 1.1 | SHA-256 |
+|---|---|
+| `build/eco1/flow/6_finish.def` | `7ea6b974788d0196d6bc0dfc2f21bacb3ad83797a4c0b3b1de48765d5fd1dc57` |
+| `build/eco1/flow/6_final.v` (the hand-off netlist) | `6286527e608932b2d13f87a7e8a4ce05f234778fd5f4bc62068bbaef629f2007` |
+
+Release 1.2 is declared by the commit that adds this sentence. The whole sign-off of its layout
+(R21) passed every check but the record, which had no figures of the configuration yet; they
+were then recorded from the same layout (R22). The release run, `make clean; make signoff` for
+the three configurations and `signoff run signoff/echo_synthesizer_eco2.toml --release` on a
+clean checkout of the release commit, is recorded in `runs/r13_spare_cells.rst`.
+
+| Change from 1.1 | Release 1.2 (R21) |
+|---|---|
+| clusters | 259 on a staggered grid of 95 um, each within 25 um of its grid point |
+| cells added | 2,881: 259 each of a22oi_1, buf_4, nand3_1, a21oi_1 and conb_1 (tie); 518 each of nand2_1, nor2_1 and inv_1; 32 sdfrtp_1 |
+| tie nets | 259, every spare input tied low, outputs open |
+| clock leaves changed | 32, one spare flop each (12 free-running, 20 behind clock gates); +3 to +30 ps at ss, +1 to +13 ps at ff |
+| reach | every logic cell within 111.2 um of a spare gate of each type (R = 120 um), within 910 um of a spare flop (950 um) |
+| cells removed, moved | none (frozen check: ports, netlist, pins, pin order, outline, placement, clock tree, except `spare*`) |
+| nets rerouted | 291, the tie nets and the leaves |
+| setup slack, worst | +1.190 ns (R19) to +1.185 ns |
+| hold slack, worst | +0.096 ns (R19) to +0.097 ns |
+| power | 147.34 mW (R19) to 147.50 mW; leakage 0.096 mW in both |
+| IR drop, vccd1 | 0.640% to 0.641% |
+
+The sign-off configuration is `signoff/echo_synthesizer_eco2.toml`, on the release 1.1 RTL,
+bench and synthesis, with goals of 2,881 cells added, none removed or moved, and 291 nets
+rerouted. `make eco2-reach` checks the reach on the final DEF, and `make eco2-reach-bad` shows
+it failing without cluster 100. `make eco2-handoff` builds the 1.2 package in
+`build/eco2/handoff/`, with the files of the 1.1 package and the spare-cell list
+`echo_synthesizer_spare_cells.tsv` (name, cell, cluster, place, tie of each input);
+`doc/integration.rst`, section "Release 1.2", says what changes for the chip.
+
 ## Status
 
-Both releases are signed off at their targets. The figures of release 1.0 come from R11 (commit
-`21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come from R17
-(commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`. The run records
-are in `runs/`.
+The three releases are signed off at their targets. The figures of release 1.0 come from R11
+(commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
+from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
+release 1.2 come from R21 (commit `e05e126`). The run records are in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) |
-|---|---|---|---|
-| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) |
-| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above |
-| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss |
-| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns |
-| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns |
-| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt |
-| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles |
-| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles |
-| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs |
-| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) |
-| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) |
-| layers | signals met1 to met4, grid met4 and met5 | met | met |
-| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed |
-| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same |
-| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts |
-| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught |
-| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) |
-| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) |
+|---|---|---|---|---|
+| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path |
+| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met |
+| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss |
+| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns |
+| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns |
+| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt |
+| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles |
+| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles |
+| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs |
+| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) |
+| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) |
+| layers | signals met1 to met4, grid met4 and met5 | met | met | met |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added |
+| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same |
+| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low |
+| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 |
+| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.5 mW (estimate) |
+| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | see the release run |
 
 Notes and open points:
 
@@ -110,7 +156,7 @@ Notes and open points:
   paths that touch them is an estimate. The worst setup path touches no SRAM pin: core_clk is
   limited by its own register-to-register group (+1.192 ns in 1.0, +1.190 ns in 1.1), then by
   reset recovery (+2.514 and +2.513 ns), as `runs/worst_paths.rst` lists for every mode and
-  corner of release 1.1.
+  corner of release 1.2 (+1.185 ns for its core_clk group).
 - The timing models' clock-to-output arcs carry no on-chip variation derate (see Hand-off),
   so the chip must derate the block instance.
 - The design is one flat level, so flat timing across a hierarchy does not apply: the sign-off
@@ -128,16 +174,20 @@ Notes and open points:
   core cycle in which `busy` rises or falls. Writes clearly inside and outside a ramp are
   checked; those within a few cycles of either edge are run and printed, and either outcome is
   accepted there. The RTL samples `busy` in the cycle in which the write is presented.
-- Release 1.1: the block carries no spare cells, so any later functional fix needs new base
-  layers, as this one did.
+- Release 1.2: the spare flops stand only near leaves that clock flops alone, so their reach is
+  950 um. Buffers in the outer strips and at the east edge lie up to 846 um from any such
+  leaf. The a22oi_1 output reaches the slew limit with 105 um of wire on a typical load; a fix
+  with a farther load takes the cluster's buf_4 (`doc/plan.rst`, "Reach").
+- Release 1.2: 2,881 spare cells are 8.4% of the synthesized cells, above the 1% to 3% first
+  estimated, because the 120 um reach that a drive-1 NOR2 allows needs a grid of 95 um.
 - Release 1.1: `STATUS.busy` covers a ramp from acceptance to the end of its playout, so with
   descriptors at the full rate every table write sets `table_write_busy`. A load that must be
   clean is made with the descriptor stream held (`doc/interface.rst`, "Table write flag";
   review finding E1).
-- Open in both releases: a fabric reset during a core-side AHB write ends the transfer with
+- Open in all three releases: a fabric reset during a core-side AHB write ends the transfer with
   OKAY for a master that is not reset with the slave, and the write may be lost or still be
   performed. The interface specification now says so; the RTL is that of release 1.0, which
-  the change was not to alter (review finding E3).
+  the changes were not to alter (review finding E3). Release 1.2 carries the spares for its fix.
 
 ## Building and testing
 
@@ -151,7 +201,8 @@ illegal macro or an unconnected supply), the equivalence proof of the placed net
 the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the scan shift
 simulation and the check that nothing refers to the withdrawn 512x32 macro. For release 1.1 it
 then applies the change's patches to a copy and runs the change's lock, design, bench and
-coverage checks and its mutants on it. It takes about nine minutes.
+coverage checks and its mutants on it, and for release 1.2 the lock and design checks of its
+configuration. It takes about nine minutes.
 
 Other targets:
 
@@ -164,15 +215,20 @@ Other targets:
 | `make read-back`, `make read-back-bad` | the read-back of the package, and its run on spoiled copies |
 | `make eco` | the scripted ECO stage on the finished layout |
 | `make bench` | the nine testbench runs in the four-state simulator |
-| `make signoff` | for release 1.0 and then 1.1: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start check on a spoiled start; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for release 1.0, then 1.1, then 1.2: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start checks on spoiled starts and, for 1.2, the reach check and its failing case; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-src`, `make eco1-bench` | the patched copy of the sources in `build/eco1/src/`, and the ten runs of the change's bench on it |
 | `make eco1` | the change's layout stages on the 1.0 finished database, in `build/eco1/flow/` |
 | `make eco1-equivalence` | the proof of the changed netlist against the patched RTL |
 | `make eco1-handoff`, `make eco1-read-back` | the 1.1 hand-off package in `build/eco1/handoff/` and its read-back |
 | `make eco1-start-bad` | the start check on a start whose DEF differs, which must fail |
 | `make eco1-pictures` | `runs/eco1_layout.png` and the two pictures of the change's regions |
+| `make eco2` | the spare cells on the 1.1 finished database, in `build/eco2/flow/` |
+| `make eco2-reach`, `make eco2-reach-bad` | the reach of the spares on the final DEF, and its run without cluster 100, which must fail |
+| `make eco2-handoff`, `make eco2-read-back` | the 1.2 hand-off package in `build/eco2/handoff/` with the spare-cell list, and its read-back |
+| `make eco2-start-bad`, `make eco2-equivalence` | the start check on a 1.1 start that differs, which must fail; the proof of the 1.2 netlist against the release 1.1 RTL |
+| `make eco2-pictures` | `runs/eco2_layout.png` (clusters boxed) and `runs/eco2_cluster.png` (cluster 100 with its tie net) |
 | `make picture` | `runs/layout.png` from the final DEF |
-| `make worst-paths RUN=name` | `runs/worst_paths.rst` from the last sign-off run (`WORST_PATHS_FROM=build/signoff/echo_synthesizer_eco1` for release 1.1) |
+| `make worst-paths RUN=name` | `runs/worst_paths.rst` from the last sign-off run (`WORST_PATHS_FROM=build/signoff/echo_synthesizer_eco1` or `_eco2` for releases 1.1 and 1.2) |
 
 make redoes a stage when the content of its inputs changes. `build/` may be a link to a folder
 outside the checkout.
