@@ -248,3 +248,74 @@ were folded into the plan and the requirements of the change.
      - ``make eco2-reach`` on the final DEF (R21: 111.2 um at most), and its failing case
        without cluster 100
 
+The plan and the laid-out change (final DEF, netlist, extracted loads and stage reports) were
+then reviewed by working these cases: the 1.1 change and the E3 fix rebuilt from the nearest
+clusters, a spare flop's ties against the scan shift and four-state reset checks, clusters at
+the strip's ends and beside the macro columns, tie-cell fanout and antenna on the tie nets,
+and leakage against the power and IR figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan's first sketch of the E3 fix registered "fabric clear while a request is
+       pending" on the core side and gated the write strobe with it. In a cycle model of the
+       bridge (a fabric reset 4 to 150 ns into a write, 8 clock phases, 1,176 cases) the flag
+       rose only after the write was committed, blocked no write, and then dropped every later
+       write until a core reset. The master saw OKAY in every case.
+     - serious
+     - The sketch now places the fix in ``u_ahb_slave``, where the OKAY comes from, with a
+       fabric flop and the ERROR forced at ``fabric_rst_n``, from two clusters; the
+       specification must first decide the outcome. The mix serves that sketch too.
+     - open: the E3 change, with a bench run of a fabric reset in each cycle of a core-side
+       write against a master that is not reset
+   * - F2
+     - R is derived from nor2_1 at its median load, but o21ai_0 and a221oi_1 are weaker (17
+       and 16 fF at 1.0 ns), and 35% of driven nets cannot take 120 um of new wire. In the 1.1
+       change rebuilt from spares, ``_01643_`` reaches its inverter at 0.976 ns and
+       ``_02530_`` (o21ai_0) fails at 1.153 ns on 62 um.
+     - moderate
+     - The plan says so and that a fix taps weak nets one stage upstream or rebuilds the gate
+       from spares, with each tapped net's slew checked. The reach stays as the requirement
+       derives it.
+     - open: a per-net budget check; each fix is signed off with its slew
+   * - F3
+     - The flop reach of 950 um is a bound of where flops stand, not a usable distance: Q
+       reaches the slew limit at about 360 um, only 12 of the 32 flops are on free-running
+       leaves, and a clock-pin move to a free-running leaf takes up to 634 um. The sign-off
+       configuration said every spare flop was on a free-running leaf.
+     - moderate
+     - The plan states the move and its cost, and that such a fix is timed at ss and ff. The
+       configuration's reason is corrected.
+     - open: more free-running flops in the register regions would need another release
+   * - F4
+     - The project's scan shift and four-state reset checks had not yet run on the 1.2
+       netlist, and the reset check looks at the ports, not at the spare flops.
+     - moderate
+     - ``make signoff`` runs both on the 1.2 netlist. By analysis the spare flops are held in
+       reset by the tie from time 0.
+     - the release run; a check of each spare flop's Q is open
+   * - F5
+     - Numbers in the plan: the ID region takes one cluster, nand2_1 and nand3_1 reach the
+       limit at 63 and 42 fF, the largest spare input is 2.5 fF, 75 start cells stand in the
+       soft blockages, and P + s bounds the reach only for grid points that did not move (20
+       moved, up to 40 um).
+     - minor
+     - Corrected in the plan; the reach check bounds the moved clusters.
+     - ``make eco2-reach`` (111.2 um at most)
+
+The review found no fault in the following. Each decomposition of a 1.1 gate into spare gates
+is exact (checked exhaustively). The status region of the 1.1 change takes clusters 085 and 102
+at 27 to 63 um, and its strong-driver inputs lie within their budgets. Every spare lies within
+24.93 um of its cluster's point, none in a macro or halo, and no tie abuts anything but fill
+or tap, at the core's ends too. The 259 tie nets carry 21 or 25 loads, at most 89 um and 81 fF
+against 1.92 pF for conb_1, with a metal-to-gate area ratio of 1.54 at most. The spares leak
+8.8 nW at tt_025C_1v80; the 32 clock pins add about 0.16 mW, and IR drop moves from 0.640% to
+0.641%. The review did not run the sign-off command, the router or the simulator.
+

@@ -786,11 +786,16 @@ alone. Complex gates that the mix lacks are built from its simple ones.
      - flag: sdfrtp_1. Table write (nand2b): inv_1 and nand2_1. Clear: nand2_1. Next state
        (a22o): a22oi_1 and inv_1. Read bit 5 (a31o): nand3_1, inv_1 and nand2_1. ID bit 0
        (and3b): nand2_1 and nor2_1. ID bit 1 select (nand2b): inv_1 and nand2_1. ID bit 1:
-       a22oi_1. The status region takes two clusters and the ID region two.
+       a22oi_1. The status region takes two clusters and the ID region one.
    * - E3, a fabric reset during a core-side write
-     - a flop (sdfrtp_1) that holds "fabric side reset while the request was pending", set by
-       the synchronized fabric clear (``core_xclear``) with ``req_valid`` (a21oi_1 and inv_1),
-       and a nor2_1 that blocks the register write strobe while it is set. One cluster.
+     - the OKAY comes from the fabric side, whose slave holds ``hreadyout`` high in reset, and
+       the core sees the fabric reset only as late as the request itself, so the fix belongs in
+       ``u_ahb_slave``: a fabric flop without reset (sdfrtp_1 with RESET_B on the tie's HI)
+       records a pending write, and the two-cycle ERROR is forced when ``fabric_rst_n``
+       asserts (nand2_1, nor2_1, inv_1, a21oi_1). The fabric-leaf flops of clusters 010 and
+       014 are 150 to 170 um from the slave's state flops, so it takes two clusters. The
+       interface specification must first say whether a write may already be performed when
+       ERROR returns.
    * - a flop added on a path
      - sdfrtp_1, its D driven through buf_4 where the source is far
    * - a buffer for a slow or long net
@@ -836,15 +841,22 @@ driver, a drive-1 NOR2, which a fix may tap where it stands.
   (input slews of 0.01 to 0.22 ns give the same load).
 - Its typical load is 6.5 fF, the median over the 1,336 nor2_1 outputs of release 1.1 at the
   maximum extraction (1.8 fF of wire and the pins).
-- The spare's input adds at most 2.4 fF (every input of the mix but the flop's).
+- The spare's input adds at most 2.5 fF (buf_4 A, the largest input of the mix but the flop's).
 - A routed net of 50 to 150 um carries 0.19 fF/um at the maximum extraction, and two-pin nets
   run 1.05 times their Manhattan length or less.
 
-That leaves (34.1 - 6.5 - 2.4) fF for 0.19 fF/um times 1.05, or 126 um. We take R = 120 um.
+That leaves (34.1 - 6.5 - 2.5) fF for 0.19 fF/um times 1.05, or 126 um. We take R = 120 um.
 The spare outputs have about the same budget: nor2_1 and a21oi_1 reach the limit at 34 and
-30 fF, a22oi_1 at 27 fF (105 um of wire on a typical load), and nand2_1, nand3_1, inv_1 and
-buf_4 at 70 fF or more. Where a fix drives a load beyond 105 um from an a22oi_1, the cluster's
+30 fF, a22oi_1 at 27 fF (105 um of wire on a typical load), nand3_1 at 42 fF, nand2_1 at
+63 fF, inv_1 at 81 fF and buf_4 at 233 fF. Where a fix drives a load beyond 105 um from an a22oi_1, the cluster's
 buf_4 carries it.
+
+The NOR2 is the weakest driver that is common, but not the weakest one. o21ai_0 (1,249 nets)
+and a221oi_1 (722 nets) reach the limit at 17 and 16 fF, and with each net's own extracted
+load 35% of the driven nets cannot take 120 um of new wire (43% of the nor2_1 nets, whose load
+is above the median). A fix that taps such a net takes it one stage upstream or rebuilds the
+weak gate from spares, and checks each tapped net's slew. The reach check holds the distance
+only; a check of each net's budget is open (review finding F2).
 
 Grid and count
 ~~~~~~~~~~~~~~
@@ -854,13 +866,14 @@ other row offset by P. Any point of the core then lies within P (Manhattan) of a
 The cells of a cluster lie within the spread s = 25 um of their grid point, so P + s = R gives
 P = 95 um. A grid point inside a macro or its halo gets no cluster, nor does one whose reach
 holds no logic cell. Where a cluster does not fit within s of its point, the point moves in
-5 um steps, up to 40 um. After the grid, the stage adds a cluster at the first logic cell that
+5 um steps, up to 40 um; 20 points moved. The spread is then measured from the moved point,
+so for those clusters the reach check, not P + s, bounds the reach. After the grid, the stage adds a cluster at the first logic cell that
 no cluster reaches within R - s, until every cell is reached: at the core's edges and beside
 the macro columns.
 
 Logic cells are every cell but fill, taps, ties and the macros (40,985 in release 1.1). The
-soft blockages in the column gaps only steered global placement, and 70 buffers stand inside
-them, so spares may stand there too. The count follows from R and the mix: 186 grid points
+soft blockages in the column gaps only steered global placement, and 75 start cells (66
+buffers and inverters, 8 ties and a flop) stand inside them, so spares may stand there too. The count follows from R and the mix: 186 grid points
 and 73 clusters added for reach give 259 clusters and 2,881 cells, 8.4% of the 34,307
 synthesized cells. That is above the 1% to 3% that was estimated, because the reach that the
 NOR2 allows is half the 250 um at which such an estimate is usually made.
@@ -880,7 +893,11 @@ than 215 um from the flops placed so far and stays where a leaf is near. The far
 cell lies 846 um from a sink of any leaf of flops (buffers in the outer strips and at the east
 edge), so the flop reach is 950 um (846 + 60 + s, rounded up). In the register regions the
 spacing keeps flops about 215 um apart. The stage placed 32 flops on 32 leaves, 12 of the
-free-running trees and 20 behind clock gates.
+free-running trees and 20 behind clock gates. A flop behind a clock gate that a fix needs on the
+free-running clock moves its clock pin in metal, 14 to 634 um (median 117 um) to the nearest
+free-running sink, which adds about 1.2 ps per fF to that leaf; such a fix is timed at ss and
+ff. The flop reach is a bound of where flops can stand, not of how far a fix can use one: a
+spare flop's Q reaches the slew limit at about 360 um of wire (review finding F3).
 
 .. list-table::
    :header-rows: 1

@@ -125,7 +125,7 @@ reason = "flops are swapped to scan flops after the floorplan and chained after 
 start = "$eco1/6_finish.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare*"]
-reason = "spare cells are added in free sites with their tie nets, and each spare flop is a new sink of the nearest free-running clock leaf"
+reason = "spare cells are added in free sites with their tie nets, and each spare flop is a new sink of a leaf that clocks flops alone, free-running or behind a clock gate"
 
 # GOALS OF THE CHANGE
 # From the plan: the cells of every cluster, nothing removed or moved, and only the tie nets and

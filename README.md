@@ -93,9 +93,9 @@ in `doc/design_review.rst`, and the runs in `runs/r13_spare_cells.rst`.
 | `build/eco1/flow/6_finish.def` | `7ea6b974788d0196d6bc0dfc2f21bacb3ad83797a4c0b3b1de48765d5fd1dc57` |
 | `build/eco1/flow/6_final.v` (the hand-off netlist) | `6286527e608932b2d13f87a7e8a4ce05f234778fd5f4bc62068bbaef629f2007` |
 
-Release 1.2 is declared by the commit that adds this sentence. The whole sign-off of its layout
-(R21) passed every check but the record, which had no figures of the configuration yet; they
-were then recorded from the same layout (R22). The release run, `make clean; make signoff` for
+Release 1.2 is declared on the layout of R21 by the commit that took in the review of its
+plan. The whole sign-off of that layout (R21) passed every check but the record, which had no
+figures of the configuration yet; they were then recorded from the same layout (R22). The release run, `make clean; make signoff` for
 the three configurations and `signoff run signoff/echo_synthesizer_eco2.toml --release` on a
 clean checkout of the release commit, is recorded in `runs/r13_spare_cells.rst`.
 
@@ -178,6 +178,12 @@ Notes and open points:
   950 um. Buffers in the outer strips and at the east edge lie up to 846 um from any such
   leaf. The a22oi_1 output reaches the slew limit with 105 um of wire on a typical load; a fix
   with a farther load takes the cluster's buf_4 (`doc/plan.rst`, "Reach").
+- Release 1.2: the reach is derived from a drive-1 NOR2 at its median load, but o21ai_0 and
+  a221oi_1 drive less, and 35% of the driven nets cannot take 120 um of new wire within the
+  slew limit. A fix must check each tapped net's slew; a per-net check is open (review finding
+  F2). Of the 32 spare flops, 20 are behind clock gates; a fix that needs the free-running
+  clock moves the clock pin in metal and is timed again (finding F3). The first sketch of the
+  E3 fix was wrong and has been redone in the plan (finding F1).
 - Release 1.2: 2,881 spare cells are 8.4% of the synthesized cells, above the 1% to 3% first
   estimated, because the 120 um reach that a drive-1 NOR2 allows needs a grid of 95 um.
 - Release 1.1: `STATUS.busy` covers a ramp from acceptance to the end of its playout, so with
