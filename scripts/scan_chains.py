@@ -10,6 +10,8 @@ HEADER = re.compile(r"chain\s+clock\s+flops\s+first\s+last\s+last known after re
 SUMMARY = re.compile(r"(\d+)\s+(core_clk|fabric_clk)\s+(\d+)\s+(\S+)\s+(\S+)\s+(shown|reset only)")
 SECTION = re.compile(r"chain (\d+), scan_in\[(\d+)\] to scan_out\[(\d+)\], flop and location in um")
 FLOP = re.compile(r"  (\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)")
+OUTSIDE = re.compile(r"outside the chains: (\d+) spare flops, (.+)")
+OUTSIDE_FLOP = re.compile(r"  (spare_\S+)")
 
 
 def stop(message):
@@ -18,7 +20,8 @@ def stop(message):
 
 
 # STITCHING REPORT
-# A summary table, then one section for each chain with its flops from scan_in to scan_out.
+# A summary table, then one section for each chain with its flops from scan_in to scan_out, and
+# after the last chain the spare flops that no chain takes, with the reason.
 def read_report(path):
     lines = Path(path).read_text().splitlines()
     if not lines or not HEADER.fullmatch(lines[0].strip()):
@@ -38,11 +41,20 @@ def read_report(path):
 
     orders = {}
     chain = None
+    outside = None
     for number in range(number, len(lines)):
         line = lines[number]
         section = SECTION.fullmatch(line)
         flop = FLOP.fullmatch(line)
-        if not line.strip():
+        if outside is not None:
+            match = OUTSIDE_FLOP.fullmatch(line)
+            if not match:
+                stop(f"{path}:{number + 1}: unparsed line '{line}'")
+            outside["flops"].append(match.group(1))
+        elif OUTSIDE.fullmatch(line):
+            match = OUTSIDE.fullmatch(line)
+            outside = {"count": int(match.group(1)), "reason": match.group(2), "flops": []}
+        elif not line.strip():
             chain = None
         elif section:
             chain, scan_in, scan_out = (int(group) for group in section.groups())
@@ -53,7 +65,9 @@ def read_report(path):
             orders[chain].append(flop.group(1))
         else:
             stop(f"{path}:{number + 1}: unparsed line '{line}'")
-    return summary, orders
+    if outside is not None and len(outside["flops"]) != outside["count"]:
+        stop(f"{path}: {outside['count']} flops outside the chains announced, {len(outside['flops'])} listed")
+    return summary, orders, outside
 
 
 # SHIFT CONDITIONS
@@ -91,7 +105,7 @@ def main():
     if len(sys.argv) != 5:
         stop("usage: scan_chains.py REPORT SHIFT_SDC NETLIST OUT")
     report, shift_sdc, netlist, out = sys.argv[1:]
-    summary, orders = read_report(report)
+    summary, orders, outside = read_report(report)
     controls, periods = read_shift(shift_sdc)
     scan_flops = netlist_scan_flops(netlist)
 
@@ -111,8 +125,12 @@ def main():
             seen[flop] = chain
         chains.append({"chain": chain, "scan_in": f"scan_in[{chain}]", "scan_out": f"scan_out[{chain}]",
                        "clock": row["clock"], "edge": "rising", "length": len(order), "flops": order})
-    if len(seen) != len(scan_flops):
-        stop(f"{len(scan_flops) - len(seen)} scan flops of {netlist} are on no chain")
+    spares = outside["flops"] if outside else []
+    for flop in spares:
+        if flop in seen or flop not in scan_flops:
+            stop(f"{flop}, listed outside the chains, is on a chain or not a scan flop of {netlist}")
+    if len(seen) + len(set(spares)) != len(scan_flops):
+        stop(f"{len(scan_flops) - len(seen) - len(set(spares))} scan flops of {netlist} are on no chain")
 
     package = {
         "design": DESIGN,
@@ -123,6 +141,8 @@ def main():
         "flop_pins": {"scan_in": "SCD", "scan_enable": "SCE", "scan_out": "Q"},
         "chains": chains,
     }
+    if outside:
+        package["outside_chains"] = {"reason": outside["reason"], "flops": spares}
     Path(out).write_text(json.dumps(package, indent=1) + "\n")
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     print(f"scan_chains: {len(chains)} chains ({lengths} flops) in {out}")
