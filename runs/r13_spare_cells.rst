@@ -172,3 +172,67 @@ ss_100C_1v60, +1 to +13 ps at ff_n40C_1v95.
 Not checked: the spare cells' own function beyond the equivalence of the netlist (they drive
 nothing); the reach of the flop inside the register regions is not bounded by a check, only
 by the 215 um spacing of the stage.
+
+R23: release run on a clean checkout of commit ``29ce5ab``
+-----------------------------------------------------------
+
+A clean clone of the release commit ``29ce5ab``, with an empty build folder: ``make clean;
+make signoff``. It rebuilt release 1.0 with its release checksums (``6_finish.def``
+1666f14c...), release 1.1 byte for byte (7ea6b974...) and release 1.2 byte for byte as in R21
+(``build/eco2/flow/6_finish.def`` edb493d6..., ``6_final.v`` 2160e891...). Once the 1.2 layout
+was built, ``signoff run signoff/echo_synthesizer_eco2.toml --release`` ran on it with its own
+``--out`` beside the make run (28 minutes, six threads)::
+
+   PASS  frozen       8 of 8 items passed
+           note: netlist: frozen.except allows 2881 changes
+           note: clock_tree: frozen.except allows 32 changes
+   PASS  goals        8 of 8 items passed
+   PASS  record       16 of 16 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PASS echo_synthesizer_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff``::
+
+   SIGNOFF PASS echo_synthesizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   scan_shift: 10 passed, 0 failed
+   reset_x: 1 passed, 0 failed            (RTL, then the 1.0 netlist)
+   read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
+   eco1-start-bad: the start check failed on a start that differs, as it must
+   SIGNOFF PASS echo_synthesizer_eco1: 32 passed; not applicable: rebuilt, levels
+   scan_shift: 10 passed, 0 failed
+   reset_x: 1 passed, 0 failed            (patched RTL, then the 1.1 netlist)
+   read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
+   eco2-start-bad: the start check failed on a start that differs, as it must
+   SIGNOFF PASS echo_synthesizer_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   REACH PASS, then REACH FAIL without cluster 100 (eco2-reach-bad passes)
+   scan_shift: not shifted, outside the chains: 32 spare flops, scan enable, scan data and reset tied low
+   scan_shift: 10 passed, 0 failed
+   reset_x: 1 passed, 0 failed            (the 1.2 netlist)
+   scan_chains: build/eco2/flow/reports/eco2_finish/scan_chains.txt:7301: unparsed line
+     'outside the chains: 32 spare flops, scan enable, scan data and reset tied low'
+   make[1]: *** [Makefile:496: eco2-handoff] Error 1
+   read_back: FAIL setup: no hand-off folder build/eco2/handoff
+
+The make target exited with 2 after 96 minutes. Every sign-off and every check of the three
+releases passed, but the 1.2 hand-off package was not built: ``scripts/scan_chains.py``, which
+writes the package's scan chain file, stopped at the list of spare flops that the finish stage
+writes after the last chain. The fix is commit ``62a1cd0``, which changes only that script.
+
+R24: the 1.2 package on the fix
+-------------------------------
+
+The build folder of R23, with the clone checked out at ``62a1cd0``. No layout stage or view
+was redone, since their inputs did not change::
+
+   make eco2-handoff
+   scan_chains: 10 chains (824, 825, 824, 826, 816, 825, 824, 825, 338, 341 flops)
+   handoff: 15 files in build/eco2/handoff, commit 62a1cd0 clean
+   scripts/read_back.sh build/eco2/handoff
+   read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
+   make handoff; make eco1-handoff
+   handoff: 14 files in build/handoff, commit 62a1cd0 clean
+   handoff: 14 files in build/eco1/handoff, commit 62a1cd0 clean
+
+The 1.2 scan chain file lists the 32 spare flops under ``outside_chains`` with the reason. The
+whole ``make clean; make signoff`` was not repeated on ``62a1cd0``.
+

@@ -218,6 +218,26 @@ area counts standard cells without fill and taps.
      - -
      - 487,242
      - ``r13_spare_cells.rst``
+   * - R23 release 1.2, clean clone of commit ``29ce5ab``: make signoff of the three releases
+       and ``--release`` of the spare-cell configuration
+     - GDS, SIGNOFF PASS for all three and ``--release`` SIGNOFF PASS; make exited 2, the 1.2
+       package not built (scan chain file writer)
+     - +1.192 (1.0), +1.190 (1.1), +1.185 (1.2)
+     - 0
+     - +0.096 (1.0, 1.1), +0.097 (1.2)
+     - 0
+     - 0
+     - 472,885 (1.0), 472,955 (1.1), 487,242 (1.2)
+     - ``r13_spare_cells.rst``
+   * - R24 release 1.2 package on the fix commit ``62a1cd0``, R23's build
+     - 1.2 package built, read-back 5 passed; 1.0 and 1.1 packages built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r13_spare_cells.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on

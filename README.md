@@ -93,11 +93,23 @@ in `doc/design_review.rst`, and the runs in `runs/r13_spare_cells.rst`.
 | `build/eco1/flow/6_finish.def` | `7ea6b974788d0196d6bc0dfc2f21bacb3ad83797a4c0b3b1de48765d5fd1dc57` |
 | `build/eco1/flow/6_final.v` (the hand-off netlist) | `6286527e608932b2d13f87a7e8a4ce05f234778fd5f4bc62068bbaef629f2007` |
 
-Release 1.2 is declared on the layout of R21 by the commit that took in the review of its
-plan. The whole sign-off of that layout (R21) passed every check but the record, which had no
-figures of the configuration yet; they were then recorded from the same layout (R22). The release run, `make clean; make signoff` for
-the three configurations and `signoff run signoff/echo_synthesizer_eco2.toml --release` on a
-clean checkout of the release commit, is recorded in `runs/r13_spare_cells.rst`.
+Release 1.2 is commit `62a1cd0`, on the layout of R21. A clean checkout of commit `29ce5ab`
+passed the sign-off part of `make clean; make signoff` (run R23): it rebuilt releases 1.0 and
+1.1 with their release checksums and 1.2 byte for byte as in R21, and gave SIGNOFF PASS for
+`echo_synthesizer`, `echo_synthesizer_eco1` and `echo_synthesizer_eco2` with every goal met,
+the frozen check keeping ports, netlist, pins, pin order, outline, placement and clock tree
+apart from the spare cells, the reach check passing at R and failing without cluster 100, and
+the scan shift, four-state reset and read-back checks of 1.0 and 1.1 and the scan shift and
+reset checks of 1.2 passing. `signoff run signoff/echo_synthesizer_eco2.toml --release` on the
+same layout gave SIGNOFF PASS with nothing open, 31 checks passed. The make target still
+exited with 2: the scan chain file writer stopped at the list of spare flops outside the
+chains, so the 1.2 package was not built. Commit `62a1cd0` changes only that writer; on the
+same clean build, checked out at `62a1cd0`, `make eco2-handoff` built the 1.2 package and its
+read-back passed 5 of 5, and the 1.0 and 1.1 packages built (run R24). The whole `make clean;
+make signoff` was not repeated on `62a1cd0`. Later commits add only the record of these runs.
+The whole sign-off of that layout (R21) passed every check but the record, which had no figures
+of the configuration yet; they were then recorded from the same layout (R22). The runs are
+recorded in `runs/r13_spare_cells.rst`.
 
 | Change from 1.1 | Release 1.2 (R21) |
 |---|---|
@@ -126,7 +138,8 @@ it failing without cluster 100. `make eco2-handoff` builds the 1.2 package in
 The three releases are signed off at their targets. The figures of release 1.0 come from R11
 (commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
 from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
-release 1.2 come from R21 (commit `e05e126`). The run records are in `runs/`.
+release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release run on commit
+`29ce5ab`, and R24. The run records are in `runs/`.
 
 | Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) |
 |---|---|---|---|---|
@@ -148,7 +161,7 @@ release 1.2 come from R21 (commit `e05e126`). The run records are in `runs/`.
 | coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 |
 | power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.5 mW (estimate) |
-| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | see the release run |
+| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) |
 
 Notes and open points:
 
