@@ -226,14 +226,17 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - ID
      - fabric
      - RO
-     - 0x4543_4832
-     - identification: 0x4543_4832 in release 1.1, 0x4543_4831 in release 1.0
+     - 0x4543_4833
+     - identification: 0x4543_4833 in release 1.3, 0x4543_4832 in releases 1.1 and 1.2,
+       0x4543_4831 in release 1.0
    * - 0x004
      - FABRIC_STATUS
      - fabric
-     - RO
+     - RO, W1C
      - 
-     - [0] core_ready: the core side is out of reset and its crossing is open; [1] fifo_empty
+     - [0] core_ready: the core side is out of reset and its crossing is open (RO);
+       [1] fifo_empty (RO); [2] transfer_cut, a transfer ended OKAY in a fabric reset (W1C,
+       release 1.3, section Transfers cut by a fabric reset)
    * - 0x010
      - CELL_SIZE
      - core
@@ -325,6 +328,70 @@ is in flight. At the ports, with no other ramp in flight:
   echo sample leaves it clear;
 - for a write whose transfer spans either handshake, the outcome is free.
 
+Transfers cut by a fabric reset
+-------------------------------
+
+``fabric_rst_n`` resets the AHB-Lite slave asynchronously, and the slave stays in reset until
+two fabric cycles after the port rises. A master that is not reset with the block sees the
+following, as in every release:
+
+- A transfer in its data phase when the reset asserts is left at once. The slave's state is
+  cleared, so ``hreadyout`` rises and ``hresp`` falls, and the data phase ends with OKAY at
+  the next rising edge. A read then returns 0. This holds for a core-side access waiting on
+  the bridge and for a transfer in its ERROR response alike.
+- A transfer whose address phase is taken at the first rising edge of the reset gets a
+  zero-wait OKAY. It is not performed, and a read returns 0.
+- A transfer whose address phase is taken at a later edge of the reset, or in the two cycles
+  after the port rises, gets the two-cycle ERROR response, with ``hreadyout`` low in its first
+  cycle.
+
+The first two kinds end with OKAY although the transfer may not have been performed. A cut
+core-side write may also have crossed to the core already, and is then performed there. The
+response alone therefore cannot tell the master whether a write took effect.
+
+From release 1.3, ``FABRIC_STATUS[2]`` (``transfer_cut``) records such endings. The bit is set
+at every rising edge of ``fabric_clk`` at which a data phase of the slave ends with OKAY
+(``hready`` high and ``hresp`` low) while the slave is in reset, whatever the address and for
+reads too. The slave tracks its open data phase from ``hsel``, ``htrans``, ``hready`` and its
+own response, in flops that no reset clears, so the bit follows what the master samples and
+not the slave's state.
+
+- The fabric reset leaves the bit unchanged.
+- The core reset clears it, from the second or third fabric edge after ``core_rst_n`` falls
+  until the same delay after it rises. The core reset wins over a new event. The bit reads 0
+  after power-up, where both resets are asserted with both clocks running.
+- Writing 1 to bit 2 clears it, and writing 0 leaves it. The clear takes effect at the edge
+  at which the write's data phase ends with OKAY while the slave is out of reset. A clearing
+  write whose data phase the reset ends is itself a cut transfer, so it sets the bit: the
+  event wins over the clear.
+- A read never changes the bit.
+
+Because ``fabric_rst_n`` asserts the reset asynchronously, the master and the bit agree on an
+edge only if the port falls either after that edge or long enough before it for ``hreadyout``
+to meet its output budget. For a fall between 8.0 ns plus the path delay from ``fabric_rst_n``
+to ``hreadyout`` before an edge and the edge itself, the master may take the transfer as ended
+at that edge while the bit is set at the next one, or the reverse. The delay is given with the
+release 1.3 timing in the plan.
+
+A cut core-side write is settled within four ``core_clk`` cycles (48.8 ns) after
+``fabric_rst_n`` falls. The core crossing clear rises by the third core edge after the fall
+and masks the request from then on, so a write that had crossed by then is performed and any
+other is dropped. Since the reset lasts at least 256 ns, the outcome is fixed before the slave
+takes its first transfer after the release.
+
+After a fabric reset, software recovers as follows:
+
+1. Read ``FABRIC_STATUS``. If bit 2 is 0, no transfer ended OKAY during the reset.
+2. Otherwise wait until ``FABRIC_STATUS.core_ready`` reads 1, and clear bit 2 by writing 0x4.
+3. Write again the read/write registers (CELL_SIZE, AMP_SHIFT, SPECKLE_SEED, REFLECTIVITY,
+   GAIN) of every transfer that may have been cut.
+4. Read ``STATUS``, and treat each W1C bit that is set as a new event. A W1C write that was
+   cut is not repeated, because the event it cleared may have come again since.
+5. Read ``FABRIC_STATUS`` again, and start over at step 2 if bit 2 is set.
+
+Bit 2 is cleared before the rewrites, and not after them, so that a second fabric reset that
+cuts one of the rewrites is not lost.
+
 Where requests meet
 -------------------
 
@@ -366,10 +433,15 @@ Where requests meet
        (``FABRIC_STATUS.core_ready``), and gets ERROR before that
    * - register bridge
      - AHB access and a fabric reset
-     - the slave leaves the transfer at once and holds ``hreadyout`` high, so a master that
-       is not reset with it sees OKAY. A pending core-side write may then be lost or still be
-       performed (and, from release 1.1, set ``STATUS.table_write_busy``), depending on how
-       far the access had crossed. Accesses after the reset follow the row above
+     - the slave leaves the transfer at once and ends it with OKAY, so a master that is not
+       reset with it sees OKAY. A pending core-side write is then performed or dropped,
+       depending on how far the access had crossed, and settled within four core cycles
+       (and, from release 1.1, may set ``STATUS.table_write_busy``). From release 1.3 the
+       OKAY sets ``FABRIC_STATUS.transfer_cut`` (section Transfers cut by a fabric reset).
+       Accesses after the reset follow the row above
+   * - FABRIC_STATUS
+     - W1C write and a new cut at one edge
+     - the cut wins and the bit stays set; the clearing write is then itself the cut transfer
    * - tables
      - table write during a ramp
      - order free: the write may affect any cells of the ramp in flight, so tables should be
@@ -418,7 +490,8 @@ the plan, section Resets. Summary for the ports:
      - ``ramp_ready`` and ``echo_valid`` low; ramps in flight are dropped
    * - fabric reset alone
      - ``tile_ready`` low, FIFO content discarded
-     - slave in reset (``hreadyout`` high)
+     - slave in reset: a transfer in flight or taken at the first edge ends OKAY, later ones
+       get ERROR (section Transfers cut by a fabric reset)
      - unaffected
    * - after release
      - the next word starts a tile at word 0
