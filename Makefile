@@ -67,7 +67,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Each stage runs flow/STAGE.tcl from the repository root and reads the checkpoint before it.
 STAGES        := 1_floorplan 2_pdn 3_gpl 3_place 4_cts 5_route 6_finish
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl flow/eco2*.tcl)
+AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl flow/eco2*.tcl flow/eco3*.tcl)
 FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*) \
                  scripts/clock_report.tcl
 FLOW_ENV       = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
@@ -501,7 +501,10 @@ eco2-handoff: eco2-views
 eco2-read-back: eco2-handoff
 	READ_BACK_DIR=$(ECO2_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO2_HANDOFF)
 
-# Pictures for runs/: the whole block with the clusters marked, and one cluster with its tie net
+# Pictures for runs/: the whole block with the clusters marked, and one cluster with its tie net.
+# Marks and labels exist only in the GUI, so those pictures are drawn there, off screen.
+MARKED_PICTURE = QT_QPA_PLATFORM=offscreen KIT=$(KIT) \
+  openroad -gui -no_init -no_splash -no_settings -exit scripts/marked_picture.tcl
 ECO2_PICTURE = QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(ECO2_FLOW)/6_finish.def \
   openroad -no_init -no_splash -exit scripts/layout_picture.tcl >> $(ECO2_FLOW)/logs/pictures.log 2>&1 \
   || { tail -n 20 $(ECO2_FLOW)/logs/pictures.log; exit 1; }
@@ -509,8 +512,8 @@ SPARE_PICTURE_CLUSTER ?= 100
 
 eco2-pictures: $(ECO2_FLOW)/6_finish.odb
 	rm -f $(ECO2_FLOW)/logs/pictures.log
-	IMAGE=runs/eco2_layout.png IMAGE_WIDTH=1200 CELLS_OF=spare_ GROUPS_OF='^spare_([0-9]+)_' \
-	  WIRES_OF=$(ECO2_FLOW)/reports/eco2/touched_nets.txt $(ECO2_PICTURE)
+	DEF=$(ECO2_FLOW)/6_finish.def IMAGE=runs/eco2_layout.png IMAGE_WIDTH=1200 GROUPS_OF='^spare_([0-9]+)_' \
+	  $(MARKED_PICTURE) >> $(ECO2_FLOW)/logs/pictures.log 2>&1 || { tail -n 20 $(ECO2_FLOW)/logs/pictures.log; exit 1; }
 	awk -F'\t' -v c=$(SPARE_PICTURE_CLUSTER) 'NR > 1 && $$3 == c { print "spare_" c "_tie_low" }' \
 	  $(ECO2_FLOW)/spare_cells.tsv | sort -u > $(ECO2_FLOW)/reports/eco2/picture_nets.txt
 	IMAGE=runs/eco2_cluster.png IMAGE_WIDTH=1000 \
@@ -525,6 +528,202 @@ ECO2_SIGNOFF = signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR
 
 eco2-signoff-ci: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256
 	$(ECO2_SIGNOFF) --only lock,design --out build/signoff/eco2_ci
+
+# METAL FIX (RELEASE 1.3)
+# The fix of the fabric reset's cut transfers on the spare cells of release 1.2. The RTL and
+# bench patches in eco/release_1_3 are applied to a copy of the release 1.1 sources, and the
+# layout stage rewires spares of the 1.2 finished database once its checksums match.
+ECO3_NAME        := $(TOP)_eco3
+ECO3_CONFIG      := signoff/$(ECO3_NAME).toml
+ECO3_DESIGN      := eco/release_1_3/design.json
+ECO3_DIR         := build/eco3
+ECO3_SRC         := $(ECO3_DIR)/src
+ECO3_PATCHES     := $(sort $(wildcard eco/release_1_3/*.patch))
+ECO3_RTL         := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
+ECO3_SYNTH       := $(ECO3_DIR)/synth
+ECO3_NETLIST     := $(ECO3_SYNTH)/$(TOP).v
+ECO3_FLOW        := $(ECO3_DIR)/flow
+ECO3_START       := eco/release_1_2.sha256
+ECO3_CONNECTIONS ?= eco/release_1_3/connections.tsv
+eco3_field        = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("$(ECO3_DESIGN)"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
+
+.PHONY: eco3-src eco3-synth eco3-bench eco3 eco3-connections eco3-trial eco3-start-bad eco3-equivalence eco3-reach \
+        eco3-views eco3-handoff eco3-read-back eco3-pictures eco3-signoff-ci eco3-mutants
+
+$(eval $(call content_stamp,eco3_src,$(ECO1_SRC)/sources.sha256 $(ECO3_PATCHES)))
+
+eco3-src: $(ECO3_SRC)/sources.sha256
+
+$(ECO3_SRC)/sources.sha256: $(STAMPS)/eco3_src.sha256
+	rm -rf $(ECO3_SRC)
+	@mkdir -p $(ECO3_SRC)
+	cd $(ECO1_SRC) && cp -r rtl tb model tests $(CURDIR)/$(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do \
+	  patch -d $(ECO3_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO3_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO3_SRC)/patch.log; echo "eco3: $$patch does not apply"; exit 1; }; \
+	  ! grep -q -E "offset|fuzz" $(ECO3_SRC)/patch.log || { cat $(ECO3_SRC)/patch.log; echo "eco3: $$patch applies only loosely"; exit 1; }; \
+	done
+	cd $(ECO3_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
+
+$(eval $(call content_stamp,eco3_synth,$(ECO3_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl $(KIT_DIR)/manifest.sha256))
+
+eco3-synth: $(ECO3_NETLIST)
+
+$(ECO3_NETLIST): $(STAMPS)/eco3_synth.sha256
+	@mkdir -p $(ECO3_SYNTH)
+	rm -rf $(ECO3_SYNTH)/hints
+	KIT=$(KIT) SDC=$(SDC) RTL="$(ECO3_RTL)" SYNTH_DIR=$(ECO3_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_FLAT) > $(ECO3_SYNTH)/flat.log 2>&1 || { tail -n 20 $(ECO3_SYNTH)/flat.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# Each run of the fix's bench on the patched copy, in the four-state simulator
+eco3-bench: $(KIT_DIR)/manifest.sha256 $(ECO3_SRC)/sources.sha256
+	@mkdir -p $(ECO3_DIR)/bench
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(ECO3_DESIGN)"))["bench"]["plusargs"]]' > $(ECO3_DIR)/bench/runs.txt
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(ECO3_DIR)/bench/$$name.log; start=$$(date +%s); \
+	  if $(SIM_RUN) $(call eco3_field,["bench"]["files"]) $(call eco3_field,["files"]) --top $(call eco3_field,["bench"]["top"]) $$plusargs > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "eco3 bench $$plusargs: pass ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "eco3 bench $$plusargs: FAIL ($$(( $$(date +%s) - start )) s), see $$log"; failed=1; \
+	  fi; \
+	done < $(ECO3_DIR)/bench/runs.txt; exit $$failed
+
+# The choice of spares, made again from the 1.2 layout, must equal the committed table
+SPARE_PICK = python3 scripts/spare_pick.py --def $(ECO2_FLOW)/6_finish.def $(SPARE_LEFS) \
+  --spares $(ECO2_FLOW)/spare_cells.tsv --fix eco/release_1_3/fix.tsv \
+  --chains $(ECO2_FLOW)/reports/eco2_finish/scan_chains.txt
+
+eco3-connections: $(ECO2_FLOW)/6_finish.odb
+	@mkdir -p $(ECO3_DIR)
+	$(SPARE_PICK) --out $(ECO3_DIR)/connections.tsv | tee $(ECO3_DIR)/spare_pick.txt
+	diff eco/release_1_3/connections.tsv $(ECO3_DIR)/connections.tsv
+
+# Rewiring of the spares on the start, with the touched nets' wires removed
+ECO3_ENV = FLOW_DIR=$(ECO3_FLOW) START_DIR=$(ECO2_FLOW) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) \
+  CONNECTIONS=$(ECO3_CONNECTIONS)
+
+$(eval $(call content_stamp,eco3_layout,flow/eco3.tcl flow/eco3_common.tcl flow/eco2_common.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+  $(KIT_DIR)/manifest.sha256 $(ECO3_START) $(ECO3_CONNECTIONS) $(ECO2_FLOW)/6_finish.def $(ECO2_FLOW)/6_final.v))
+
+eco3: $(ECO3_FLOW)/6_finish.odb
+
+$(ECO3_FLOW)/eco3_placed.odb: $(STAMPS)/eco3_layout.sha256 $(ECO2_FLOW)/6_finish.odb
+	scripts/check_start.sh $(ECO3_START) $(ECO2_FLOW)
+	@mkdir -p $(ECO3_FLOW)/logs $(ECO3_FLOW)/reports/eco3
+	$(ECO3_ENV) $(PNR) -exit flow/eco3.tcl 2>&1 | tee $(ECO3_FLOW)/logs/eco3.log > /dev/null \
+	  || { tail -n 30 $(ECO3_FLOW)/logs/eco3.log; exit 1; }
+
+# The touched nets routed with every other wire held
+$(ECO3_FLOW)/eco3_routed.def: $(ECO3_FLOW)/eco3_placed.odb flow/eco3_route.tcl
+	$(ECO3_ENV) $(PNR) -exit flow/eco3_route.tcl 2>&1 | tee $(ECO3_FLOW)/logs/eco3_route.log > /dev/null \
+	  || { tail -n 30 $(ECO3_FLOW)/logs/eco3_route.log; exit 1; }
+
+$(ECO3_FLOW)/eco3_spliced.def: $(ECO3_FLOW)/eco3_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(ECO3_FLOW)/eco3_placed.def $< $(ECO3_FLOW)/reports/eco3/touched_nets.txt $@
+
+# Checks, extraction, timing, clocks, the scan chain report, the drive of the touched nets and
+# the GDS
+$(ECO3_FLOW)/6_finish.odb: $(ECO3_FLOW)/eco3_spliced.def flow/eco3_finish.tcl flow/eco3_common.tcl
+	$(ECO3_ENV) $(PNR) -exit flow/eco3_finish.tcl 2>&1 | tee $(ECO3_FLOW)/logs/eco3_finish.log > /dev/null \
+	  || { tail -n 30 $(ECO3_FLOW)/logs/eco3_finish.log; exit 1; }
+	@test -f $(ECO3_FLOW)/6_finish.def -a -f $(ECO3_FLOW)/6_final.gds || { echo "eco3 wrote no DEF or GDS"; exit 1; }
+	cp $(ECO3_FLOW)/reports/eco3/spare_cells.tsv $(ECO3_FLOW)/spare_cells.tsv
+
+$(ECO3_FLOW)/6_finish.v: $(ECO3_FLOW)/6_finish.odb
+	KIT=$(KIT) DEF=$(ECO3_FLOW)/6_finish.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
+	  > $(ECO3_FLOW)/logs/6_finish_netlist.log 2>&1 || { tail -n 20 $(ECO3_FLOW)/logs/6_finish_netlist.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# Layout trial of one rewired spare, through the same stage scripts into a folder of its own
+ECO3_TRIAL := $(ECO3_DIR)/trial
+
+eco3-trial: $(ECO2_FLOW)/6_finish.odb
+	scripts/check_start.sh $(ECO3_START) $(ECO2_FLOW)
+	rm -rf $(ECO3_TRIAL)
+	@mkdir -p $(ECO3_TRIAL)/logs
+	$(ECO3_ENV) FLOW_DIR=$(ECO3_TRIAL) CONNECTIONS=eco/release_1_3/trial_connections.tsv \
+	  $(PNR) -exit flow/eco3.tcl > $(ECO3_TRIAL)/logs/eco3.log 2>&1 || { tail -n 30 $(ECO3_TRIAL)/logs/eco3.log; exit 1; }
+	$(ECO3_ENV) FLOW_DIR=$(ECO3_TRIAL) $(PNR) -exit flow/eco3_route.tcl > $(ECO3_TRIAL)/logs/eco3_route.log 2>&1 \
+	  || { tail -n 30 $(ECO3_TRIAL)/logs/eco3_route.log; exit 1; }
+	python3 scripts/def_splice.py $(ECO3_TRIAL)/eco3_placed.def $(ECO3_TRIAL)/eco3_routed.def \
+	  $(ECO3_TRIAL)/reports/eco3/touched_nets.txt $(ECO3_TRIAL)/eco3_spliced.def
+	$(ECO3_ENV) FLOW_DIR=$(ECO3_TRIAL) $(PNR) -exit flow/eco3_finish.tcl > $(ECO3_TRIAL)/logs/eco3_finish.log 2>&1 \
+	  || { tail -n 30 $(ECO3_TRIAL)/logs/eco3_finish.log; exit 1; }
+
+# The start check on a copy of the 1.2 start whose DEF differs by one line
+eco3-start-bad: $(ECO2_FLOW)/6_finish.odb
+	rm -rf $(ECO3_DIR)/start_bad
+	@mkdir -p $(ECO3_DIR)/start_bad
+	cp $(ECO2_FLOW)/6_finish.def $(ECO2_FLOW)/6_final.v $(ECO3_DIR)/start_bad/
+	echo "# a line that the release does not have" >> $(ECO3_DIR)/start_bad/6_finish.def
+	@if scripts/check_start.sh $(ECO3_START) $(ECO3_DIR)/start_bad; then \
+	  echo "eco3-start-bad: the start check passed a start that differs"; exit 1; \
+	else echo "eco3-start-bad: the start check failed on a start that differs, as it must"; fi
+
+# The fixed layout's netlist against the release 1.3 RTL
+eco3-equivalence: $(ECO3_FLOW)/6_finish.odb $(ECO3_NETLIST)
+	$(EQUIV) $(ECO3_DIR)/equivalence $(ECO3_FLOW)/6_final.v $(ECO3_SYNTH)/hints $(KIT_DIR) $(ECO3_RTL)
+
+# Reach of the spares still free, reported for the next fix
+eco3-reach: $(ECO3_FLOW)/6_finish.odb
+	python3 scripts/spare_reach.py --def $(ECO3_FLOW)/6_finish.def $(SPARE_LEFS) $(SPARE_REACH) \
+	  --used $(ECO3_FLOW)/spare_cells.tsv --report $(ECO3_FLOW)/reports/eco3_finish/reach_free.txt \
+	  || echo "eco3-reach: the free spares leave cells beyond the reach (reported, see the plan)"
+
+# Hand-off package of release 1.3, with the spare-cell list marking each spare used or free
+ECO3_VIEWS    := $(ECO3_DIR)/views
+ECO3_HANDOFF  := $(ECO3_DIR)/handoff
+ECO3_VIEW_ENV  = FLOW_DIR=$(ECO3_FLOW) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT) VIEW_DIR=$(ECO3_VIEWS)
+
+eco3-views: $(ECO3_VIEWS)/$(TOP)_fast.lib $(ECO3_VIEWS)/$(TOP)_shift.sdc
+
+$(ECO3_VIEWS)/$(TOP)_fast.lib: $(ECO3_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO3_VIEWS) $(ECO3_FLOW)/reports/views
+	for corner in slow fast; do \
+	  $(ECO3_VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(ECO3_FLOW)/reports/views/views_$$corner.log > /dev/null \
+	    || { tail -n 30 $(ECO3_FLOW)/reports/views/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(subst $(VIEW_DIR),$(ECO3_VIEWS),$(VIEW_FILES)); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+$(ECO3_VIEWS)/$(TOP)_shift.sdc: $(ECO3_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+	@mkdir -p $(ECO3_VIEWS) $(ECO3_FLOW)/reports/views
+	$(ECO3_VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(ECO3_FLOW)/reports/views/views_shift.log > /dev/null \
+	  || { tail -n 30 $(ECO3_FLOW)/reports/views/views_shift.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+eco3-handoff: eco3-views
+	FLOW_DIR=$(ECO3_FLOW) VIEW_DIR=$(ECO3_VIEWS) RELEASE=1.3 HANDOFF_TARGET="make $@" \
+	  CHAINS_REPORT=$(ECO3_FLOW)/reports/eco3_finish/scan_chains.txt CHAINS_LOG=$(ECO3_FLOW)/logs/eco3_finish.log \
+	  FINISH_LOG=$(ECO3_FLOW)/logs/eco3_finish.log SPARE_LIST=$(ECO3_FLOW)/spare_cells.tsv \
+	  scripts/handoff.sh $(ECO3_HANDOFF)
+
+eco3-read-back: eco3-handoff
+	READ_BACK_DIR=$(ECO3_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO3_HANDOFF)
+
+# Picture of the fix region for runs/: the used spares filled and named, with the wires of the
+# rerouted nets
+ECO3_PICTURE_AREA ?= 0 220 200 1220
+
+eco3-pictures: $(ECO3_FLOW)/6_finish.odb
+	awk -F'\t' '$$1 ~ /^spare_/ { print $$1 }' $(ECO3_CONNECTIONS) > $(ECO3_FLOW)/reports/eco3/picture_cells.txt
+	DEF=$(ECO3_FLOW)/6_finish.def IMAGE=runs/eco3_fix.png IMAGE_WIDTH=400 AREA="$(ECO3_PICTURE_AREA)" \
+	  FILLED_CELLS=$(ECO3_FLOW)/reports/eco3/picture_cells.txt WIRES_OF=$(ECO3_FLOW)/reports/eco3/touched_nets.txt \
+	  $(MARKED_PICTURE) > $(ECO3_FLOW)/logs/pictures.log 2>&1 || { tail -n 20 $(ECO3_FLOW)/logs/pictures.log; exit 1; }
+
+# The fix's configuration: lock, design and bench in CI, mutants on their own
+ECO3_SIGNOFF = signoff run $(ECO3_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco1=$(ECO1_FLOW) -D eco2=$(ECO2_FLOW) \
+  -D eco3=$(ECO3_FLOW) $(SIGNOFF_FLAGS)
+
+eco3-signoff-ci: $(POWER_SOURCES) $(ECO3_SRC)/sources.sha256
+	$(ECO3_SIGNOFF) --only lock,design,bench --out build/signoff/eco3_ci
+
+eco3-mutants: $(POWER_SOURCES) $(ECO3_SRC)/sources.sha256
+	$(ECO3_SIGNOFF) --only mutants,coverage --out build/signoff/eco3_mutants
 
 # SIGN-OFF OF THE THREE RELEASES
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
@@ -627,4 +826,4 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
-	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/checks
+	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/checks

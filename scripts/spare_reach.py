@@ -98,6 +98,12 @@ def measure(args):
     for lef in args.lef:
         read_lef(lef, macros)
     scale, components = read_components(args.def_file)
+    used = set()
+    if args.used:
+        for line in Path(args.used).read_text().splitlines()[1:]:
+            fields = line.split("\t")
+            if fields[-1].startswith("used"):
+                used.add(fields[0])
 
     # SORT LOGIC AND SPARES
     # Centres are kept in doubled database units so that every distance is an exact integer.
@@ -119,6 +125,8 @@ def measure(args):
             if cell:
                 if master != LIBRARY_PREFIX + cell.group(3):
                     raise ReachError(f"spare {name} is a {master}")
+                if name in used:
+                    continue
                 spares.setdefault(cell.group(3), []).append(centre)
                 clusters.add(int(cell.group(1)))
             elif tie:
@@ -182,6 +190,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", action="append", required=True, type=parse_reach, metavar="CELL=UM")
     parser.add_argument("--report")
+    parser.add_argument("--used", help="spare-cell list; the spares it marks used are left out")
     args = parser.parse_args()
     cells = [cell for cell, _ in args.reach]
     if len(set(cells)) != len(cells):
