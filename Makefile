@@ -24,7 +24,7 @@ BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_TOP   := $(call design_field,["bench"]["top"])
 
 .PHONY: all kit synth floorplan pdn gpl place cts route finish equivalence bench early \
-        check-floorplan scan-shift reset-x check-512 signoff signoff-ci mutants ci tools-check \
+        check-floorplan scan-shift reset-x reset-x-bad check-512 signoff signoff-ci mutants ci tools-check \
         views eco picture worst-paths clean FORCE
 
 all: place
@@ -794,6 +794,28 @@ scan-shift: $(FLOW_DIR)/3_place.v
 
 reset-x: $(KIT_DIR)/manifest.sha256
 	SIM="$(SIM_RUN)" scripts/run_reset_x.sh
+
+# The reset check must fail on a 1.2 netlist whose spare_008_00 flop has D and RESET_B open,
+# and on an RTL copy whose FABRIC_STATUS[2] reads 1
+RESET_X_BAD := $(ECO2_DIR)/checks/reset_x_bad
+
+reset-x-bad: $(KIT_DIR)/manifest.sha256 $(ECO2_FLOW)/6_finish.v
+	@rm -rf $(RESET_X_BAD); mkdir -p $(RESET_X_BAD)/rtl
+	sed '/^ sky130_fd_sc_hd__sdfrtp_1 spare_008_00_sdfrtp_1 /,/;$$/{s/(\.D([^)]*),/(/;/\.RESET_B(/d}' $(ECO2_FLOW)/6_finish.v \
+	  > $(RESET_X_BAD)/6_finish.v
+	sed "s/{30'd0, fifo_empty, core_ready}/{29'd0, 1'b1, fifo_empty, core_ready}/" rtl/ahb_slave.sv > $(RESET_X_BAD)/rtl/ahb_slave.sv
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1] if f == "rtl/ahb_slave.sv" else f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(RESET_X_BAD)/rtl/ahb_slave.sv $(RESET_X_BAD)/design.json
+	! cmp -s rtl/ahb_slave.sv $(RESET_X_BAD)/rtl/ahb_slave.sv
+	! cmp -s $(ECO2_FLOW)/6_finish.v $(RESET_X_BAD)/6_finish.v
+	@failed=0; \
+	SIM="$(SIM_RUN)" RESET_X_DIR=$(RESET_X_BAD)/spare scripts/run_reset_x.sh $(RESET_X_BAD)/6_finish.v > $(RESET_X_BAD)/spare.txt 2>&1 \
+	  && failed=1; cat $(RESET_X_BAD)/spare.txt; \
+	grep -q "spare_008_00_sdfrtp_1.Q is x" $(RESET_X_BAD)/spare.txt || failed=1; \
+	SIM="$(SIM_RUN)" DESIGN=$(RESET_X_BAD)/design.json RESET_X_DIR=$(RESET_X_BAD)/status scripts/run_reset_x.sh \
+	  > $(RESET_X_BAD)/status.txt 2>&1 && failed=1; cat $(RESET_X_BAD)/status.txt; \
+	grep -q "FABRIC_STATUS\[2\] (transfer_cut) reads 1" $(RESET_X_BAD)/status.txt || failed=1; \
+	test $$failed -eq 0 && echo "reset-x-bad: both bad inputs were caught" || { echo "reset-x-bad: a bad input passed"; exit 1; }
 
 check-512:
 	scripts/check_no_512.sh

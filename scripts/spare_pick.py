@@ -281,6 +281,18 @@ def main():
             mark = "  LONG"
             failed = True
         report.append(f"{net:40s} {driver:9s} {len(spots):3d} pins {span:7.1f} um{mark}")
+    # Each cell's distance to the farthest of its connections, each taken to its nearest pin
+    for entry in cells:
+        spot = placed[entry["function"]]
+        farthest = 0.0
+        for pin, net in entry["pins"].items():
+            others = list(start_points.get(net, []))
+            others += [place_of(owner) for owner, _ in new_pins.get(net, []) if owner != entry["function"]]
+            if others:
+                farthest = max(farthest, min(distance(spot, other) for other in others))
+        name = chosen[entry["function"]]
+        report.append(f"cell: {name:24s} {entry['function']:16s} cluster {SPARE_CELL.match(name).group(1)} "
+                      f"{farthest:7.1f} um")
     for link in scan:
         report.append(f"scan: {link['flop']} into chain {link['chain']} between {link['before']} and "
                       f"{link['after']}, {link['detour']:.1f} um more, enable {link['enable']}")

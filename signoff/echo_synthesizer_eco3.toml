@@ -127,7 +127,8 @@ reason = "flops are swapped to scan flops after the floorplan and chained after 
 [frozen]
 start = "$eco2/6_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
-reason = "spare cells are rewired in metal: their inputs leave the cluster ties for nets of the fix, and three spare flops join fabric_clk scan chains"
+layers = ["met5", "via4"]
+reason = "spare cells are rewired in metal: their inputs leave the cluster ties for nets of the fix, and three spare flops join fabric_clk scan chains. The fix routes on met1 to met4 and keeps off the grid's met5 and via4"
 
 # GOALS OF THE FIX
 # From the plan: no cell added, removed, moved or resized, and only the nets of the connection

@@ -7,6 +7,7 @@ module reset_x_tb;
   localparam realtime RESET_LENGTH  = 256.0;
   localparam int      RUN_CYCLES    = 512;     // core cycles, past the 256-cycle histogram clear
   localparam int      MAX_MESSAGES  = 20;
+  localparam logic [11:0] FABRIC_STATUS = 12'h004;
 
   // CLOCKS
   logic core_clk   = 1'b0;
@@ -85,6 +86,8 @@ module reset_x_tb;
   int    errors   = 0;
   int    samples  = 0;
   int    reads    = 0;
+  int    status_reads  = 0;
+  int    spare_samples = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -103,6 +106,23 @@ module reset_x_tb;
     samples++;
   endfunction
 
+  // SPARE FLOPS
+  // The run script lists the netlist's spare flops in an include file of its work folder.
+`ifdef RESET_X_SPARES
+  `include "reset_x_spares.svh"
+`else
+  localparam int SPARE_FLOPS = 0;
+`endif
+
+  function automatic void check_spares(string edge_name);
+`ifdef RESET_X_SPARES
+    foreach (spare_q[i]) begin
+      if ($isunknown(spare_q[i])) fail($sformatf("%s.Q is %b at %s", spare_names[i], spare_q[i], edge_name));
+    end
+    spare_samples++;
+`endif
+  endfunction
+
   function automatic void expect_value(string name, logic value, logic expected);
     if (value !== expected) begin
       fail($sformatf("%s is %b in reset, expected %b", name, value, expected));
@@ -111,15 +131,22 @@ module reset_x_tb;
 
   // CONTROL OUTPUTS
   always @(posedge core_clk) begin
-    if (checking) check_controls("core_clk");
+    if (checking) begin
+      check_controls("core_clk");
+      check_spares("core_clk");
+    end
   end
 
   always @(posedge fabric_clk) begin
-    if (checking) check_controls("fabric_clk");
+    if (checking) begin
+      check_controls("fabric_clk");
+      check_spares("fabric_clk");
+    end
   end
 
   // QUALIFIED DATA
-  logic read_data_phase = 1'b0;
+  logic        read_data_phase = 1'b0;
+  logic [11:0] read_address    = '0;
 
   always @(posedge fabric_clk) begin
     if (read_data_phase && hreadyout === 1'b1) begin
@@ -128,10 +155,15 @@ module reset_x_tb;
       end else if ($isunknown(hrdata)) begin
         fail($sformatf("hrdata is %h at the end of a read", hrdata));
       end
+      if (read_address == FABRIC_STATUS) begin
+        if (hrdata[2] !== 1'b0) fail($sformatf("FABRIC_STATUS[2] (transfer_cut) reads %b, expected 0", hrdata[2]));
+        status_reads++;
+      end
       reads++;
     end
     if (hready === 1'b1) begin
       read_data_phase <= hsel === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b0;
+      read_address    <= haddr;
     end
   end
 
@@ -227,6 +259,10 @@ module reset_x_tb;
     run_core_cycles(16);
 
     if (reads != 3 * 11) fail($sformatf("%0d reads ended, expected 33", reads));
+    if (status_reads != 3) fail($sformatf("%0d reads of FABRIC_STATUS ended, expected 3", status_reads));
+    if (SPARE_FLOPS > 0) begin
+      $display("reset_x: %0d spare flops read at %0d edges", SPARE_FLOPS, spare_samples);
+    end
     if (errors > 0) begin
       $error("reset_x: FAIL, %0d errors in %0d samples", errors, samples);
     end else begin
