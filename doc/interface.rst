@@ -368,10 +368,10 @@ not the slave's state.
 
 Because ``fabric_rst_n`` asserts the reset asynchronously, the master and the bit agree on an
 edge only if the port falls either after that edge or long enough before it for ``hreadyout``
-to meet its output budget. For a fall between 8.0 ns plus the path delay from ``fabric_rst_n``
-to ``hreadyout`` before an edge and the edge itself, the master may take the transfer as ended
-at that edge while the bit is set at the next one, or the reverse. The delay is given with the
-release 1.3 timing in the plan.
+to meet its output budget. That is 13.2 ns: the 8.0 ns budget plus 5.2 ns from
+``fabric_rst_n`` to ``hreadyout`` at the slow corner (the flag's own path is shorter). For a
+fall less than 13.2 ns before an edge, the master may take the transfer as ended at that edge
+while the bit is set at the next one, or the reverse.
 
 A cut core-side write is settled within four ``core_clk`` cycles (48.8 ns) after
 ``fabric_rst_n`` falls. The core crossing clear rises by the third core edge after the fall

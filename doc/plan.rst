@@ -964,3 +964,299 @@ Its goals are 2,881 cells added, none removed or moved, and 291 nets rerouted. `
 eco2-reach`` measures from the final DEF the distance from every logic cell to the nearest spare
 of each type and fails above R (950 um for the flop). ``make eco2-reach-bad`` removes cluster
 100 from a copy of the DEF and passes only if the reach check then fails.
+
+Release 1.3 metal fix
+---------------------
+
+Release 1.2 is with chip integration and its base layers are committed. Release 1.3 makes the
+cut of a transfer by a fabric reset visible to a master that is not reset with the block (review
+finding E3), in metal and via layers alone, on the spare cells of release 1.2. The behaviour is
+specified in the interface specification, section Transfers cut by a fabric reset. No cell is
+added, removed, moved or resized, and fill stays.
+
+Change in RTL
+~~~~~~~~~~~~~
+
+The patch ``eco/release_1_3/rtl.patch`` applies to the 1.1 copy. In ``u_ahb_slave`` three flops
+without reset are added:
+
+- ``data_open`` follows an open data phase from the ports and the slave's own response:
+  ``take | (data_open & ~hready)``, where ``take`` is ``hsel & hready & htrans[1]``.
+- ``data_first`` is ``take`` delayed by one cycle. A data phase that ends OKAY out of reset in
+  its first cycle is a fabric-side word access, because a core-side access waits in START and
+  any other transfer gets ERROR. Bit 2 of ``acc_addr`` then tells FABRIC_STATUS from ID, so the
+  clear needs no address decode.
+- ``transfer_cut`` is cleared while the fabric view of ``core_rst_n`` (``fabric_run[1]`` of
+  ``u_reset_control``) is low, set on ``okay_end & ~rst_n`` and otherwise cleared by
+  ``okay_end & data_first & rst_n & acc_write & acc_addr[2] & hwdata[2]``, where ``okay_end``
+  is ``data_open & hready & ~hresp``. Setting wins over the write-1 clear.
+
+``hrdata`` takes ``transfer_cut`` as bit 2 of FABRIC_STATUS, and ID becomes 0x4543_4833 (bit 0
+only). ``u_reset_control`` brings ``fabric_run[1]`` out as ``core_run_fabric``. The flag is
+derived from the ports and not from ``state``, because the reset clears ``state`` at once and a
+flop of ``state`` would miss a cut in the START cycle (review of the outline, G2).
+
+Change in cells
+~~~~~~~~~~~~~~~
+
+``eco/release_1_3/fix.tsv`` gives the change as 22 gates and three flops of the mix, with the
+nets of release 1.2 that they tap. ``scripts/spare_pick.py`` writes
+``eco/release_1_3/connections.tsv`` from it and from the 1.2 layout: each gate takes the free
+spare of its cell whose summed distance to the nearest pin of each of its nets is least, and the
+choice is repeated until it settles. ``make eco3-connections`` makes the table again and
+compares it with the committed one. The table is the one input of the layout stage.
+
+The slave sits at the west edge between y = 600 and 870 um, but ``hsel``, ``htrans`` and
+``hready`` enter at y = 1,240 um, and the three spare flops on ``fabric_clk`` leaves are those of
+clusters 008, 010 and 014. Two rules follow from the drive of the mix and from review finding F2
+of release 1.2. A gate that drives 150 um or more of wire is ``nand2_1``, ``inv_1`` or
+``buf_4``, and the script fails otherwise. A weak start driver is tapped beside itself, with a
+``buf_4`` of its own cluster (``hready`` in cluster 013, the ``data_first`` output in cluster
+008).
+
+.. list-table:: Spares used (distance from the spare to the nearest pin of its farthest net)
+   :header-rows: 1
+   :widths: 26 18 10 12 34
+
+   * - Spare
+     - Function
+     - Cluster
+     - Distance
+     - Connections
+   * - spare_014_00_sdfrtp_1
+     - ``data_open``
+     - 014
+     - 119 um
+     - D ``data_open_next``, leaf ``clknet_leaf_11_fabric_clk``
+   * - spare_008_00_sdfrtp_1
+     - ``data_first``
+     - 008
+     - 183 um
+     - D from ``take`` through ``buf_4`` of cluster 009, leaf ``clknet_leaf_1_fabric_clk``
+   * - spare_010_00_sdfrtp_1
+     - ``transfer_cut``
+     - 010
+     - 9 um
+     - D ``transfer_cut_next``, leaf ``clknet_leaf_18_fabric_clk``
+   * - spare_013_01_buf_4
+     - ``hready`` taken south
+     - 013
+     - 291 um
+     - A ``net6273`` (``input6273``, clkbuf_1)
+   * - spare_009_01_buf_4
+     - ``take`` to ``data_first``
+     - 009
+     - 368 um
+     - A ``net6232`` (``rebuffer6232``, clkinv_8)
+   * - spare_008_02_buf_4
+     - ``data_first`` taken north
+     - 008
+     - 473 um
+     - A ``data_first``
+   * - spare_004_09_inv_1, spare_004_03_a21oi_1, spare_014_09_inv_1
+     - ``data_open`` next state
+     - 004, 014
+     - 7 to 130 um
+     - ``~((data_open & ~hready) | take)`` and its inverse
+   * - spare_004_08_inv_1, spare_004_02_nand3_1
+     - ``okay_end`` (low)
+     - 004
+     - 83, 95 um
+     - A of the inverter on ``net6452`` (``_29597_``, a2111o_1, before the hresp buffer)
+   * - spare_011_06_nor2_1
+     - set term
+     - 011
+     - 118 um
+     - ``okay_end & ~rst_n``, with ``net2313`` (rst_n, clkbuf_8)
+   * - spare_011_02_nand3_1, spare_011_07_nor2_1, spare_002_02_nand3_1
+     - clear term (low)
+     - 011, 002
+     - 89 to 473 um
+     - ``acc_write``, ``acc_addr[2]``, ``net6287`` (hwdata[2], buf_1), ``data_first``, rst_n
+   * - spare_002_03_a21oi_1, spare_002_09_inv_1
+     - hold or set
+     - 002
+     - 88, 118 um
+     - ``~((transfer_cut & ~clear) | set)`` and its inverse
+   * - spare_010_05_nand2_1, spare_010_09_inv_1
+     - core reset clear
+     - 010
+     - 111, 12 um
+     - with ``fabric_run[1]``
+   * - spare_010_03_nand3_1, spare_010_10_inv_1, spare_010_06_nand2_1
+     - read bit 2
+     - 010
+     - 35 to 76 um
+     - ``net6252`` (take and fabric hit, inv_1), ``net5575`` (haddr[2], buf_6), old D ``_02086_``
+   * - spare_011_09_inv_1, spare_010_04_a21oi_1, spare_002_08_inv_1
+     - ID bit 0
+     - 011, 010, 002
+     - 110 to 190 um
+     - old D ``_02081_`` or (fabric hit and not ``haddr[2]``)
+
+In all, 25 spares of eight clusters: three ``sdfrtp_1``, three ``buf_4``, eight ``inv_1``, three
+``a21oi_1``, four ``nand3_1``, two ``nor2_1`` and two ``nand2_1``. The read path of bits 0 and 2
+keeps the old D logic and ORs the new term after it. At the address phase of a fabric-side read
+the old term is 0 for bit 2, and for bit 0 it is ``core_ready`` of FABRIC_STATUS, so the new term
+gives 1 for ID alone.
+
+Connections cut
+~~~~~~~~~~~~~~~
+
+- the D pins of ``hrdata[0]`` and ``hrdata[2]``, which leave ``_02081_`` and ``_02086_`` for the
+  new OR gates;
+- every input of the 25 spares, which leaves its cluster's tie low, and the RESET_B pins of the
+  three flops, which take the tie's HI output on a new net ``spare_<cluster>_tie_high``;
+- three scan links (below).
+
+The layout stage fails if any other net of release 1.2 changes. 54 nets are routed again: the
+25 new nets, 3 tie-high nets, 8 tie-low nets, 12 tapped nets, the 2 old D nets, 3 scan link
+nets and 3 scan-enable nets. The router holds every other wire and keeps to met1 to met4, as
+every signal of the block does. Met5 and via4, which carry only the grid, are unchanged.
+
+Drive of the tapped nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the layout stage's own extraction at ss_100C_1v60, before (release 1.2) and after. Every
+slew is below the 1.0 ns limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 15 15
+
+   * - Net
+     - Driver
+     - Pins
+     - Load (fF)
+     - Slew (ns)
+   * - ``net6232`` (take)
+     - rebuffer6232, clkinv_8
+     - 4 to 6
+     - 70 to 132
+     - 0.154 to 0.294
+   * - ``net6273`` (hready)
+     - input6273, clkbuf_1
+     - 3 to 4
+     - 6 to 17
+     - 0.120 to 0.331
+   * - ``net6452`` (hresp)
+     - _29597_, a2111o_1
+     - 2 to 3
+     - 11 to 30
+     - 0.182 to 0.421
+   * - ``net2313`` (rst_n)
+     - rebuffer2313, clkbuf_8
+     - 25 to 27
+     - 128 to 143
+     - 0.343 to 0.381
+   * - ``net6287`` (hwdata[2])
+     - input6287, buf_1
+     - 2 to 3
+     - 21 to 23
+     - 0.397 to 0.435
+   * - ``net5575`` (haddr[2])
+     - rebuffer5575, buf_6
+     - 6 to 8
+     - 107 to 127
+     - 0.352 to 0.403
+   * - ``net6252`` (take and fabric hit)
+     - rebuffer6252, inv_1
+     - 3 to 5
+     - 10 to 28
+     - 0.137 to 0.355
+   * - ``acc_write``
+     - its flop, sdfxtp_1
+     - 3 to 4
+     - 13 to 22
+     - 0.207 to 0.335
+   * - ``acc_addr[2]``
+     - its flop, sdfxtp_1
+     - 3 to 4
+     - 28 to 48
+     - 0.417 to 0.702
+   * - ``fabric_run[1]``
+     - its flop, sdfxtp_2
+     - 3 to 4
+     - 44 to 60
+     - 0.356 to 0.473
+   * - ``_02081_``, ``_02086_`` (old D of hrdata 0, 2)
+     - a221o_1, a22o_1
+     - 2
+     - 3 to 14, 3 to 10
+     - 0.097 to 0.233, 0.088 to 0.173
+   * - scan enables ``net4693``, ``net4773``, ``net7324``
+     - buf_2, inv_2, inv_2
+     - 12 to 14
+     - 65 to 81
+     - 0.469 to 0.579 at most
+
+New flops
+~~~~~~~~~
+
+The three used flops are the only spare flops on ``fabric_clk`` leaves, each on a free-running
+leaf that release 1.2 gave it, so no clock pin moves and the clock tree is unchanged (review
+finding F3 of release 1.2 does not arise). RESET_B takes the cluster tie's HI output, so the
+flops have no reset, as in the RTL. Their D logic is above.
+
+Scan
+~~~~
+
+Full scan holds (review of the outline, G5). Each used flop is inserted in a ``fabric_clk``
+chain between two neighbours on its own leaf, so that shift hold sees no skew between them: one
+link is cut, the earlier flop's Q also drives the new flop's SCD, the new flop's Q drives the
+later flop's SCD, and SCE joins the scan-enable net of the later flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 44 20
+
+   * - Flop
+     - Chain
+     - Between
+     - Detour
+   * - spare_014_00_sdfrtp_1
+     - 8
+     - ``u_register_bridge.held_wdata[14]`` and ``[13]``
+     - 120 um
+   * - spare_010_00_sdfrtp_1
+     - 8
+     - ``u_ahb_slave.hrdata[0]`` and ``hrdata[5]``
+     - 92 um
+   * - spare_008_00_sdfrtp_1
+     - 9
+     - ``u_tile_fifo.storage[5][0]`` and ``storage[5][3]``
+     - 69 um
+
+Chains 8 and 9 go from 338 and 341 flops to 340 and 342, far below the 1,250 of the shift
+budget. The chain report and the hand-off's chain file are traced from the layout, so they
+follow. Hold in mode shift at ff_n40C_1v95 stays at +0.099 ns for ``fabric_clk`` in the layout
+stage's timing; no spare ``buf_4`` is needed as a delay.
+
+Reset near an edge
+~~~~~~~~~~~~~~~~~~
+
+``fabric_rst_n`` reaches ``hreadyout`` through the reset synchronizer's clear, the slave's state
+flops and two gates, 5.18 ns at ss_100C_1v60 in the 1.3 layout, and the flag's D in 7.88 ns. A
+master that must see ``hreadyout`` 8.0 ns before an edge (its output budget) therefore sees a
+reset that falls up to 13.2 ns before the edge either at that edge or at the next, and the flag
+may take it at the other one. Outside that window, and for a fall after the edge, the master and
+the flag agree. The interface specification states the window.
+
+Settle bound of a cut write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clear`` rises by the third ``core_clk`` edge after ``fabric_rst_n`` falls (two stages of
+``u_core_run`` and the ``core_clear`` flop) and masks the bridge's request edge from then on, so
+a cut core-side write is performed within four core cycles (48.8 ns) of the fall or not at all.
+The reset lasts at least 256 ns, so the outcome is settled before the slave takes a transfer
+after the release.
+
+Targets of the fix
+~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``signoff/echo_synthesizer_eco3.toml`` holds ports, pins, pin order,
+outline, base layers, placement and clock tree against the 1.2 finished DEF, with no exception,
+and met5 and via4 in ``layers``. Its goals are no cell added, removed, moved or resized and 54
+nets rerouted, set from this plan, and four fault patches of the RTL that the new bench case
+must catch. ``make eco3-reach`` reports the reach of the spares left free, without failing:
+clusters 002, 004, 008, 010, 011 and 014 give up some of their cells.
