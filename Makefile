@@ -725,14 +725,15 @@ eco3-signoff-ci: $(POWER_SOURCES) $(ECO3_SRC)/sources.sha256
 eco3-mutants: $(POWER_SOURCES) $(ECO3_SRC)/sources.sha256
 	$(ECO3_SIGNOFF) --only mutants,coverage --out build/signoff/eco3_mutants
 
-# SIGN-OFF OF THE THREE RELEASES
+# SIGN-OFF OF THE FOUR RELEASES
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
-# the same for the release 1.1 change on top of it and for the release 1.2 spare cells on top of
-# that, with the reach of the spares. Every part runs, and the target fails if any part failed.
+# the same for the release 1.1 change on top of it, for the release 1.2 spare cells on top of
+# that, with the reach of the spares, and for the release 1.3 fix on the spares. Every part
+# runs, and the target fails if any part failed.
 ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco=$(ECO1_FLOW) $(SIGNOFF_FLAGS)
 
 signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_NETLIST) $(ECO1_SRC)/sources.sha256 \
-         $(ECO2_FLOW)/6_finish.v
+         $(ECO2_FLOW)/6_finish.v $(ECO3_FLOW)/6_finish.v $(ECO3_NETLIST) $(ECO3_SRC)/sources.sha256
 	@failed=0; \
 	$(SIGNOFF) || failed=1; \
 	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=build/checks/scan_shift_final \
@@ -758,7 +759,27 @@ signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_
 	SIM="$(SIM_RUN)" RESET_X_DIR=$(ECO2_DIR)/checks/reset_x_final scripts/run_reset_x.sh $(ECO2_FLOW)/6_finish.v || failed=1; \
 	$(MAKE) --no-print-directory eco2-handoff || failed=1; \
 	READ_BACK_DIR=$(ECO2_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO2_HANDOFF) || failed=1; \
+	$(MAKE) --no-print-directory reset-x-bad || failed=1; \
+	$(MAKE) --no-print-directory eco3-start-bad || failed=1; \
+	$(MAKE) --no-print-directory eco3-connections || failed=1; \
+	$(ECO3_SIGNOFF) || failed=1; \
+	$(MAKE) --no-print-directory eco3-equivalence || failed=1; \
+	$(MAKE) --no-print-directory eco3-reach || failed=1; \
+	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=$(ECO3_DIR)/checks/scan_shift \
+	  scripts/run_scan_shift.sh $(ECO3_FLOW)/6_finish.v $(ECO3_FLOW)/reports/eco3_finish/scan_chains.txt || failed=1; \
+	SIM="$(SIM_RUN)" DESIGN=$(ECO3_DESIGN) RESET_X_DIR=$(ECO3_DIR)/checks/reset_x scripts/run_reset_x.sh || failed=1; \
+	SIM="$(SIM_RUN)" RESET_X_DIR=$(ECO3_DIR)/checks/reset_x_final scripts/run_reset_x.sh $(ECO3_FLOW)/6_finish.v || failed=1; \
+	$(MAKE) --no-print-directory eco3-handoff || failed=1; \
+	READ_BACK_DIR=$(ECO3_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO3_HANDOFF) || failed=1; \
 	exit $$failed
+
+# Files that a stage writes beside its database
+$(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+$(ECO1_FLOW)/6_finish.def $(ECO1_FLOW)/6_final.v: $(ECO1_FLOW)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+$(ECO2_FLOW)/6_finish.def $(ECO2_FLOW)/6_final.v $(ECO2_FLOW)/spare_cells.tsv: $(ECO2_FLOW)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # The changed layout's netlist without taps and fill, as for release 1.0
 $(ECO1_FLOW)/6_finish.v: $(ECO1_FLOW)/6_finish.odb
@@ -828,7 +849,7 @@ tools-check:
 # Every step runs even after a failure, and the summary counts them. Mutants need a passing
 # testbench, so they are counted as failed without a run while the bench fails.
 CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift reset-x check-512 \
-            eco1-signoff-ci eco1-mutants eco2-signoff-ci
+            eco1-signoff-ci eco1-mutants eco2-signoff-ci eco3-signoff-ci
 CI_LOG   := build/ci_scratch/steps.txt
 
 ci:
