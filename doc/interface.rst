@@ -233,7 +233,7 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - FABRIC_STATUS
      - fabric
      - RO, W1C
-     - 
+     - bit 2: 0
      - [0] core_ready: the core side is out of reset and its crossing is open (RO);
        [1] fifo_empty (RO); [2] transfer_cut, a transfer ended OKAY in a fabric reset (W1C,
        release 1.3, section Transfers cut by a fabric reset)
@@ -338,7 +338,9 @@ following, as in every release:
 - A transfer in its data phase when the reset asserts is left at once. The slave's state is
   cleared, so ``hreadyout`` rises and ``hresp`` falls, and the data phase ends with OKAY at
   the next rising edge. A read then returns 0. This holds for a core-side access waiting on
-  the bridge and for a transfer in its ERROR response alike.
+  the bridge and for a transfer in its ERROR response alike. A transfer cut in the first
+  cycle of its ERROR response thus shows ``hresp`` high with ``hreadyout`` low and then ends
+  OKAY, so a master must take the response at the end of the data phase as the final one.
 - A transfer whose address phase is taken at the first rising edge of the reset gets a
   zero-wait OKAY. It is not performed, and a read returns 0.
 - A transfer whose address phase is taken at a later edge of the reset, or in the two cycles
@@ -349,15 +351,23 @@ The first two kinds end with OKAY although the transfer may not have been perfor
 core-side write may also have crossed to the core already, and is then performed there. The
 response alone therefore cannot tell the master whether a write took effect.
 
-From release 1.3, ``FABRIC_STATUS[2]`` (``transfer_cut``) records such endings. The bit is set
-at every rising edge of ``fabric_clk`` at which a data phase of the slave ends with OKAY
-(``hready`` high and ``hresp`` low) while the slave is in reset, whatever the address and for
-reads too. The slave tracks its open data phase from ``hsel``, ``htrans``, ``hready`` and its
-own response, in flops that no reset clears, so the bit follows what the master samples and
-not the slave's state.
+From release 1.3, ``FABRIC_STATUS[2]`` (``transfer_cut``) records such endings. The slave
+tracks its open data phase from ``hsel``, ``htrans``, ``hready`` and its own response, in flops
+that no reset clears, so the bit follows what the master samples and not the slave's state. A
+data phase opens at the edge that takes an address phase (``hsel``, ``hready`` and
+``htrans[1]`` high, so IDLE and BUSY transfers open none). Out of reset it closes at the next
+edge with ``hready`` high, and while the slave is in reset it stays open. The bit is set at
+every rising edge of ``fabric_clk`` at which a data phase is open, ``hready`` is high and
+``hresp`` is low while the slave is in reset, whatever the address and for reads too.
+
+- Every transfer that ends with OKAY while the slave is in reset sets the bit.
+- A transfer taken during the reset that gets the ERROR response also sets the bit if the slave
+  is still in reset at the edge after the response ends. Such a transfer was not performed, so
+  the bit then reports a cut that did no harm. Software treats the bit as "a transfer may have
+  been cut".
 
 - The fabric reset leaves the bit unchanged.
-- The core reset clears it, from the second or third fabric edge after ``core_rst_n`` falls
+- The core reset clears it, from the third or fourth fabric edge after ``core_rst_n`` falls
   until the same delay after it rises. The core reset wins over a new event. The bit reads 0
   after power-up, where both resets are asserted with both clocks running.
 - Writing 1 to bit 2 clears it, and writing 0 leaves it. The clear takes effect at the edge
@@ -366,22 +376,24 @@ not the slave's state.
   event wins over the clear.
 - A read never changes the bit.
 
-Because ``fabric_rst_n`` asserts the reset asynchronously, the master and the bit agree on an
-edge only if the port falls either after that edge or long enough before it for ``hreadyout``
-to meet its output budget. That is 13.2 ns: the 8.0 ns budget plus 5.2 ns from
-``fabric_rst_n`` to ``hreadyout`` at the slow corner (the flag's own path is shorter). For a
-fall less than 13.2 ns before an edge, the master may take the transfer as ended at that edge
-while the bit is set at the next one, or the reverse.
+Because ``fabric_rst_n`` asserts the reset asynchronously, the master and the bit take the end
+of a cut data phase at the same edge only if the port falls either after that edge or long
+enough before it for ``hreadyout`` and ``hresp`` to meet their output budget. That is 13.7 ns:
+the 8.0 ns budget plus 5.7 ns from ``fabric_rst_n`` to the later of the two at the slow corner.
+For a fall less than 13.7 ns before an edge, the bit may be set one edge after the master
+takes the OKAY, or one edge before. It is never missed, since the data phase stays open for the
+whole reset.
 
-A cut core-side write is settled within four ``core_clk`` cycles (48.8 ns) after
-``fabric_rst_n`` falls. The core crossing clear rises by the third core edge after the fall
-and masks the request from then on, so a write that had crossed by then is performed and any
-other is dropped. Since the reset lasts at least 256 ns, the outcome is fixed before the slave
+A cut core-side write is settled within 54 ns after ``fabric_rst_n`` falls. The core
+crossing clear rises by the fourth core edge after the fall (the port's path into the
+synchronizer, two stages and the clear flop) and masks the request from then on, so a write
+that had crossed by then is performed, at the next core edge at the latest, and any other is
+dropped. Since the reset lasts at least 256 ns, the outcome is fixed before the slave
 takes its first transfer after the release.
 
 After a fabric reset, software recovers as follows:
 
-1. Read ``FABRIC_STATUS``. If bit 2 is 0, no transfer ended OKAY during the reset.
+1. Read ``FABRIC_STATUS``. If bit 2 is 0, no transfer was cut by the reset.
 2. Otherwise wait until ``FABRIC_STATUS.core_ready`` reads 1, and clear bit 2 by writing 0x4.
 3. Write again the read/write registers (CELL_SIZE, AMP_SHIFT, SPECKLE_SEED, REFLECTIVITY,
    GAIN) of every transfer that may have been cut.

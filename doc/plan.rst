@@ -981,7 +981,8 @@ The patch ``eco/release_1_3/rtl.patch`` applies to the 1.1 copy. In ``u_ahb_slav
 without reset are added:
 
 - ``data_open`` follows an open data phase from the ports and the slave's own response:
-  ``take | (data_open & ~hready)``, where ``take`` is ``hsel & hready & htrans[1]``.
+  ``take | (data_open & ~(hready & rst_n))``, where ``take`` is ``hsel & hready & htrans[1]``.
+  It stays open while the slave is in reset (see Reset near an edge).
 - ``data_first`` is ``take`` delayed by one cycle. A data phase that ends OKAY out of reset in
   its first cycle is a fabric-side word access, because a core-side access waits in START and
   any other transfer gets ERROR. Bit 2 of ``acc_addr`` then tells FABRIC_STATUS from ID, so the
@@ -1053,11 +1054,12 @@ of release 1.2. A gate that drives 150 um or more of wire is ``nand2_1``, ``inv_
      - 008
      - 473 um
      - A ``data_first``
-   * - spare_004_09_inv_1, spare_004_03_a21oi_1, spare_014_09_inv_1
+   * - spare_004_05_nand2_1, spare_004_03_a21oi_1, spare_014_09_inv_1
      - ``data_open`` next state
      - 004, 014
-     - 7 to 130 um
-     - ``~((data_open & ~hready) | take)`` and its inverse
+     - 111 to 130 um
+     - ``~(hready & rst_n)`` with ``net2313``, ``~((data_open & ~(hready & rst_n)) | take)``
+       and its inverse
    * - spare_004_08_inv_1, spare_004_02_nand3_1
      - ``okay_end`` (low)
      - 004
@@ -1094,8 +1096,8 @@ of release 1.2. A gate that drives 150 um or more of wire is ``nand2_1``, ``inv_
      - 110 to 190 um
      - old D ``_02081_`` or (fabric hit and not ``haddr[2]``)
 
-In all, 25 spares of eight clusters: three ``sdfrtp_1``, three ``buf_4``, eight ``inv_1``, three
-``a21oi_1``, four ``nand3_1``, two ``nor2_1`` and two ``nand2_1``. The read path of bits 0 and 2
+In all, 25 spares of eight clusters: three ``sdfrtp_1``, three ``buf_4``, seven ``inv_1``, three
+``a21oi_1``, four ``nand3_1``, two ``nor2_1`` and three ``nand2_1``. The read path of bits 0 and 2
 keeps the old D logic and ORs the new term after it. At the address phase of a fabric-side read
 the old term is 0 for bit 2, and for bit 0 it is ``core_ready`` of FABRIC_STATUS, so the new term
 gives 1 for ID alone.
@@ -1110,7 +1112,7 @@ Connections cut
 - three scan links (below).
 
 The layout stage fails if any other net of release 1.2 changes. 54 nets are routed again: the
-25 new nets, 3 tie-high nets, 8 tie-low nets, 12 tapped nets, the 2 old D nets, 3 scan link
+25 new nets, 3 tie-high nets, 8 tie-low nets, 10 tapped nets, the 2 old D nets, 3 scan link
 nets and 3 scan-enable nets. The router holds every other wire and keeps to met1 to met4, as
 every signal of the block does. Met5 and via4, which carry only the grid, are unchanged.
 
@@ -1235,21 +1237,34 @@ stage's timing; no spare ``buf_4`` is needed as a delay.
 Reset near an edge
 ~~~~~~~~~~~~~~~~~~
 
-``fabric_rst_n`` reaches ``hreadyout`` through the reset synchronizer's clear, the slave's state
-flops and two gates, 5.18 ns at ss_100C_1v60 in the 1.3 layout, and the flag's D in 7.88 ns. A
-master that must see ``hreadyout`` 8.0 ns before an edge (its output budget) therefore sees a
-reset that falls up to 13.2 ns before the edge either at that edge or at the next, and the flag
-may take it at the other one. Outside that window, and for a fall after the edge, the master and
-the flag agree. The interface specification states the window.
+When ``fabric_rst_n`` cuts a data phase, ``hready`` rises at an arbitrary time within the cycle,
+and ``data_open`` and ``transfer_cut`` sample it through paths about 1 ns apart at ss. Had
+``data_open`` closed on ``hready`` alone, a rise between its sampling window and that of
+``transfer_cut`` would close the data phase at an edge where the flag missed it, and the flag
+would never be set (review finding H1). ``data_open`` therefore stays open while ``rst_n`` is
+low, and the flag is set at the edge where the master takes the OKAY or at the next one. This
+needs ``rst_n`` at the new ``nand2_1`` before any rise of ``hready`` that the reset causes. Both
+start at ``net2313``, which clears the state flops, and ``hready`` comes back through a state
+flop's clear, two gates, the output buffer, the bus and the input buffer, so it is later by
+construction.
+
+With the timer's preset and clear arcs turned on and the block's constraints, ``fabric_rst_n``
+reaches ``hreadyout`` in 5.23 ns and ``hresp`` in 5.72 ns at ss_100C_1v60 in the 1.3 layout,
+``data_open`` D (through ``rst_n``) in 3.90 ns and ``transfer_cut`` D in 7.92 ns. A master that
+must see the response 8.0 ns before an edge (its output budget) therefore takes the end of a
+data phase cut up to 13.7 ns before the edge at that edge or at the next, and the flag may take
+it one edge apart. The interface specification states the window. The sign-off timing leaves
+these arcs off, as the flow does, since no clocked path runs through them.
 
 Settle bound of a cut write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_clear`` rises by the third ``core_clk`` edge after ``fabric_rst_n`` falls (two stages of
-``u_core_run`` and the ``core_clear`` flop) and masks the bridge's request edge from then on, so
-a cut core-side write is performed within four core cycles (48.8 ns) of the fall or not at all.
-The reset lasts at least 256 ns, so the outcome is settled before the slave takes a transfer
-after the release.
+``fabric_rst_n`` reaches the first stage of ``u_core_run`` in up to 4.4 ns at ss, so the fall is
+caught at the first or second core edge after it, the second stage follows one edge later, and
+``core_clear`` rises by the fourth core edge and masks the bridge's request edge from then on. A
+cut core-side write is therefore performed by the fifth core edge, within about 54 ns of the
+fall, or not at all. The reset lasts at least 256 ns, so the outcome is settled before the slave
+takes a transfer after the release.
 
 Targets of the fix
 ~~~~~~~~~~~~~~~~~~

@@ -8,8 +8,8 @@ transfer_cut	sdfrtp_1	spare_010_00_sdfrtp_1	Q=eco3_transfer_cut D=eco3_transfer_
 hready_far	buf_4	cluster=013	X=eco3_hready A=net6273
 take_far	buf_4	-	X=eco3_take_far A=net6232
 first_far	buf_4	cluster=008	X=eco3_data_first_far A=eco3_data_first
-hready_n	inv_1	-	Y=eco3_hready_n A=eco3_hready
-open_next_n	a21oi_1	-	Y=eco3_data_open_next_n A1=eco3_data_open A2=eco3_hready_n B1=net6232
+open_keep_n	nand2_1	-	Y=eco3_open_keep_n A=eco3_hready B=net2313
+open_next_n	a21oi_1	-	Y=eco3_data_open_next_n A1=eco3_data_open A2=eco3_open_keep_n B1=net6232
 open_next	inv_1	-	Y=eco3_data_open_next A=eco3_data_open_next_n
 hresp_n	inv_1	-	Y=eco3_hresp_n A=net6452
 okay_end_n	nand3_1	-	Y=eco3_okay_end_n A=eco3_data_open B=eco3_hready C=eco3_hresp_n
