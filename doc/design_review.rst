@@ -273,8 +273,8 @@ and leakage against the power and IR figures.
      - The sketch now places the fix in ``u_ahb_slave``, where the OKAY comes from, with a
        fabric flop and the ERROR forced at ``fabric_rst_n``, from two clusters; the
        specification must first decide the outcome. The mix serves that sketch too.
-     - open: the E3 change, with a bench run of a fabric reset in each cycle of a core-side
-       write against a master that is not reset
+     - release 1.3 (section Release 1.3 metal fix): the E3 change, with the bench case
+       ``transfer_cut`` of a fabric reset in each cycle against a master that is not reset
    * - F2
      - R is derived from nor2_1 at its median load, but o21ai_0 and a221oi_1 are weaker (17
        and 16 fF at 1.0 ns), and 35% of driven nets cannot take 120 um of new wire. In the 1.1
@@ -319,3 +319,130 @@ against 1.92 pF for conb_1, with a metal-to-gate area ratio of 1.54 at most. The
 8.8 nW at tt_025C_1v80; the 32 clock pins add about 0.16 mW, and IR drop moves from 0.640% to
 0.641%. The review did not run the sign-off command, the router or the simulator.
 
+
+Release 1.3 metal fix
+---------------------
+
+The outline of release 1.3 (the fix of E3 in metal, on the 1.2 spares) was reviewed against
+the released RTL of the slave, the register bridge and the reset control, the interface
+specification and the 1.2 plan, before the specification was written. Its findings shaped the
+specification and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A master issues two back-to-back writes. The reset clears the state of the first while
+       it waits, so it ends OKAY, and the second is taken and ends OKAY without being
+       performed. No core-side access is in flight at its end, so a flag set only for an
+       access in flight misses it. Cut reads return 0 with OKAY, and the outline's premise
+       that hreadyout stays high in reset is wrong once a transfer is taken from the second
+       reset cycle on.
+     - serious
+     - The flag is set for every data phase that ends OKAY in the reset, whatever its
+       address, reads included. The specification states the released answers.
+     - bench case ``transfer_cut`` (back-to-back core and fabric transfers, 208 resets);
+       fault ``flag_core_access_only``
+   * - G2
+     - The state is cleared asynchronously, so a flop of "state is START or WAIT" misses a
+       cut in the START cycle, and a flop fed from the next state races the clear.
+     - serious
+     - The flag follows the data phase from the ports and the response, in flops without
+       reset (``data_open``, ``data_first``).
+     - bench case ``transfer_cut`` at four phases of each cycle; the gate-level bench on the
+       1.3 netlist; the four-state reset check
+   * - G3
+     - A poll of FABRIC_STATUS during the reset, or a read whose data phase a second reset
+       cuts, would clear a flag cleared on read.
+     - serious
+     - Bit 2 is write-1-to-clear, taken at the OKAY end of the write out of reset, and a cut
+       wins over the clear.
+     - bench case ``transfer_cut`` (polls in the reset, a clear cut by a second reset); fault
+       ``flag_cleared_on_read``
+   * - G4
+     - Repeating a cut STATUS write-1-to-clear after recovery clears an event that came again.
+     - moderate
+     - The recovery sequence rewrites only read/write registers and treats each set STATUS bit
+       as new.
+     - interface specification; bench case ``transfer_cut`` (cut STATUS clears)
+   * - G5
+     - Leaving a used flop off the chains relaxes full scan.
+     - moderate
+     - Each used flop is inserted between two neighbours of a ``fabric_clk`` chain on its own
+       leaf.
+     - scan shift check on the 1.3 netlist; timing in mode shift
+
+The plan of the fix, the specification, the RTL patch, the connection table and the laid-out
+fix (netlists, DEFs and the layout stage's reports) were then reviewed by working these cases
+through the gates: G1 to G4 against the plan's gates, a reset near an edge, the frozen table
+against what the change does, each tapped net's slew and routed length, the scan links, the
+settle bound of a cut write, power-up and the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``data_open`` and ``transfer_cut`` sample ``hready`` through paths 1.83 and 2.74 to
+       3.11 ns long at ss. A core-side write waits, the next bus cycle takes nothing, and the
+       reset makes ``hready`` rise about 1.7 ns before edge E: ``data_open`` sees the end and
+       closes, ``transfer_cut`` misses it, and at E+1 no data phase is open. The cut is never
+       flagged.
+     - serious
+     - ``data_open`` stays open while ``rst_n`` is low (a ``nand2_1`` of ``hready`` and
+       ``rst_n`` in place of an inverter), so the flag is set at E or E+1. ``rst_n`` reaches
+       that gate before any ``hready`` rise that the reset causes, by construction. An ERROR
+       taken in the reset then also sets the bit if the reset holds one more edge, which the
+       specification states.
+     - equivalence of the 1.3 layout netlist to the revised RTL; bench case ``transfer_cut``;
+       no timed simulation covers the race itself (listed open)
+   * - H2
+     - The window near an edge counted the path to ``hreadyout`` alone. A transfer cut in its
+       ERROR response shows the later ``hresp`` (5.72 ns at ss, up from 5.16 in release 1.2,
+       since ``net6452`` is now tapped).
+     - minor
+     - The window is taken from the later of the two: 13.7 ns.
+     - interface specification and plan, from the timer
+   * - H3
+     - The settle bound assumed the fall is caught at the first core edge. With 4.4 ns from the
+       port to the first stage, ``core_clear`` rises at the fourth edge and a write can still be
+       performed at the fifth, about 54 ns after the fall.
+     - minor
+     - Bound corrected to 54 ns; the conclusion (settled within the 256 ns reset) stands.
+     - bench case ``transfer_cut`` (each cut write reads the same from its first answered read
+       on); the bound itself is not measured at the ports
+   * - H4
+     - The core reset clears the flag from the third or fourth fabric edge, not the second or
+       third.
+     - minor
+     - Specification corrected.
+     - bench case ``transfer_cut`` (core reset)
+   * - H5
+     - The plan counted 12 tapped nets, where 10 are tapped and the 54 rerouted nets add up.
+     - minor
+     - Plan corrected.
+     - goal ``nets_rerouted`` = 54
+
+The review found no fault in the following. Every tapped net is the signal the plan names, with
+its polarity (traced through the 1.2 netlist). The gates give the RTL's function, with the set
+winning over the clear and the core reset over both, and read bits 0 and 2 keep the old terms.
+From 1.2 to 1.3, 33 instances change connections, as in the table, and no cell is added,
+removed or resized. Components, pins, special nets and vias of the DEF are unchanged, exactly 54
+nets differ, none on met5 or via4, and no clock net changes. The scan enables are ``scan_en``
+in true polarity, each link joins neighbours on one leaf, and hold in shift at ff on the six new
+links is 0.298 to 0.421 ns. Every new or tapped net slews below 0.71 ns at ss, no gate other than
+``nand2_1``, ``inv_1`` or ``buf_4`` drives 150 um of routed wire (121 um at most), and the
+``data_open`` output runs 215 um, within the 360 um of finding F3. The flag is 0 after both
+resets with clocks running. The review ran no simulation and no sign-off, and did not compare
+the GDS.

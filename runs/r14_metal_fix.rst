@@ -1,0 +1,105 @@
+R25 to R28: release 1.3 metal fix
+==================================
+
+The fix of review finding E3 is made by ``make eco3`` on the finished layout of release 1.2,
+from the connection table that ``scripts/spare_pick.py`` writes (``doc/plan.rst``, section
+"Release 1.3 metal fix"). Each layout stage run took under two minutes with eight threads.
+
+R25: one rewired spare through the sign-off checks
+--------------------------------------------------
+
+Before the layout stage was settled, ``make eco3-trial`` rewired one spare gate onto a start
+net (``spare_004_08_inv_1``, input on ``net6452`` before the ``hresp`` output buffer, output
+open) and routed the two touched nets. ``signoff run signoff/echo_synthesizer_eco3.toml --only
+logic,timing,layout`` with the trial layout as ``eco3`` and, since the function is that of
+release 1.2, the 1.1 RTL and synthesis as ``design`` and ``synth``. The first run found the 1.1
+synthesis not yet built in this build folder (size and equiv could not run); the logic checks
+were run again once it was (``--only size,equiv,rtl,frozen``)::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  frozen       9 of 9 items passed
+           pass base_layers: 0 changes
+           pass placement: 0 changes
+           pass clock_tree: 0 changes
+           pass layer/met5: 0 changes
+           pass layer/via4: 0 changes
+   PASS  equiv        6 of 6 items passed
+           note: outputs not compared: scan_out[0], scan_out[1], ... and 5 more
+   PASS  rtl          6 of 6 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+What the checks do with a rewired spare: ``frozen`` counts no cell as changed and holds the
+base layers, placement, clock tree, met5 and via4, so the configuration needs no ``except``;
+``nets_rerouted`` counts the tapped net and the tie net the input left. ``equiv`` and ``rtl``
+take a gate that drives nothing without an entry. ``drc`` and ``lvs`` were not part of the
+groups run. No pending row or ``tool:`` row followed.
+
+R26: first layout of the fix
+----------------------------
+
+``make eco3`` on the first connection table (commit ``cecae0b``): 25 spares used, 54 nets
+touched, no router violation, no cell added or moved. Chains 8 and 9 traced at 340 and 342
+flops, with 29 free spare flops outside the chains. The netlist of the layout is equivalent to
+the 1.3 RTL of that commit (``make eco3-equivalence``, exit 0). Timing of the layout stage
+(its own extraction), before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene, check, clock
+     - Release 1.2 (ns)
+     - R26 (ns)
+   * - func ss, setup, core_clk
+     - +0.982
+     - +0.982
+   * - func ss, setup, fabric_clk
+     - +3.777
+     - +2.558
+   * - func ff, hold, core_clk
+     - +0.115
+     - +0.115
+   * - func ff, hold, fabric_clk
+     - +0.097
+     - +0.099
+   * - shift ss, setup, fabric_clk
+     - +35.777
+     - +34.558
+   * - shift ff, hold, fabric_clk
+     - +0.097
+     - +0.099
+
+The fabric_clk setup path now runs from the ``hready`` port through the new ``data_open`` logic.
+Every touched net slews below 0.71 ns at ss (``reports/eco3_finish/net_drive_after.txt``).
+
+The review of the plan and this layout (``doc/design_review.rst``, H1 to H5) found that
+``data_open`` and ``transfer_cut`` sample ``hready`` through paths about 1 ns apart, so a cut
+whose ``hready`` rise fell between their sampling windows was never flagged (H1). No zero-delay
+simulation shows it; the review found it from the timer's path delays.
+
+R27: layout with the data phase held in reset
+---------------------------------------------
+
+``data_open`` now closes only on ``hready & rst_n`` (commit ``073481b``): ``spare_004_09_inv_1``
+is left free and ``spare_004_05_nand2_1`` takes ``hready`` and ``rst_n`` (``net2313``). The
+layout has the same 54 touched nets and the same figures as R26 to within 1 ps, and its
+netlist is equivalent to the revised RTL (``make eco3-equivalence``, exit 0).
+
+- ``build/eco3/flow/6_finish.def``: ``5a168a517a4088a5f830b262bd8235a359f4aa8a8580e812c6c38a77bcfedc7c``
+- ``build/eco3/flow/6_final.v``: ``53f6ea5bd419460f3c5aeeea0dc72aa21041006f67c2189db0c044e25f598e92``
+
+With the timer's preset and clear arcs on (a probe, not part of sign-off), ``fabric_rst_n``
+reaches ``hreadyout`` in 5.23 ns and ``hresp`` in 5.72 ns at ss, ``data_open`` D in 3.90 ns and
+``transfer_cut`` D in 7.92 ns; the window of 13.7 ns in the interface specification comes from
+these. The same probe reports the paths from ``fabric_rst_n`` to ``hreadyout`` and ``hresp``
+against the port's 11.837 ns bound less the 8.0 ns output delay (-1.39 and -1.88 ns). Those
+paths pass through asynchronous clears and carry no clocked data, and the sign-off timing does
+not trace them; the window is what they mean for a master.
+
+Not covered: no timed (SDF) simulation of a reset falling near an edge was run, so the order of
+``rst_n`` and ``hready`` at the new ``nand2_1`` rests on the path structure (both start at
+``net2313``, and ``hready`` returns through a state flop's clear, the output and input buffers
+and the bus).
