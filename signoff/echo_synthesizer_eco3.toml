@@ -175,3 +175,8 @@ fails = "bench"
 patch = "tests/cases/faults_1_3/flag_cleared_on_read.patch"
 build = "make eco3-src"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_3/data_open_ignores_reset.patch"
+build = "make eco3-src"
+fails = "bench"

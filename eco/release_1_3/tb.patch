@@ -255,7 +255,7 @@
      expect_status(32'hFFFF_FFFF, 32'd0, "after reset");
      write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
      expect_status(32'hFFFF_FFFF, 32'd0, "after a write of ones");
-@@ -2599,6 +2755,610 @@
+@@ -2599,6 +2755,710 @@
      expect_reset_state("after a core reset during a ramp with table_write_busy set");
    endtask
  
@@ -274,6 +274,7 @@
 +  int cut_writes_performed = 0;
 +  int cut_writes_dropped = 0;
 +  int cut_flag_clear = 0;              // resets after which transfer_cut stayed clear
++  int cut_by_error = 0;                // resets whose only cut was an ERROR response
 +  longint latest_refusal = 0;          // core-side, in edges after fabric_rst_n rose
 +  longint earliest_answer = 1000;
 +
@@ -413,6 +414,48 @@
 +    end
 +  endfunction
 +
++  // transfer_cut from the transfers of a job, edge by edge. The slave is in reset at edges
++  // fall + 1 to rise + 2. A data phase opens at an address phase with htrans[1] high and,
++  // while the slave is in reset, stays open past the edge at which it ends.
++  function automatic bit cut_by_rule(ahb_job job, longint fall, longint rise);
++    bit open;
++    bit ready;
++    bit error;
++    bit take;
++    bit in_reset;
++    bit cut;
++    longint last;
++
++    last = job.first_edge;
++    foreach (job.responses[n]) begin
++      last = (job.responses[n].end_cycle > last) ? job.responses[n].end_cycle : last;
++    end
++    open = 1'b0;
++    cut = 1'b0;
++    for (longint at = job.first_edge; at <= last; at++) begin
++      ready = 1'b1;
++      error = 1'b0;
++      take = 1'b0;
++      foreach (job.responses[n]) begin
++        if (at > job.responses[n].start_cycle && at < job.responses[n].end_cycle) begin
++          ready = 1'b0;
++        end
++        if (at == job.responses[n].end_cycle) begin
++          error = job.responses[n].error;
++        end
++        if (at == job.responses[n].start_cycle && job.requests[n].select && job.requests[n].trans[1]) begin
++          take = 1'b1;
++        end
++      end
++      in_reset = at > fall && at <= rise + 2;
++      if (open && ready && !error && in_reset) begin
++        cut = 1'b1;
++      end
++      open = take || (open && !(ready && !in_reset));
++    end
++    return cut;
++  endfunction
++
 +  // Checks each transfer of a job that ran through a fabric reset, and brings the expected
 +  // registers and transfer_cut up to date. With core_reset_too the core reset was asserted
 +  // over the fabric reset, so it wins over every cut and the core-side registers are reset.
@@ -421,6 +464,8 @@
 +    longint fall;
 +    longint rise;
 +    bit reached;
++    bit cut;
++    bit okay_in_reset;
 +    ahb_request_t r;
 +    ahb_response_t s;
 +    string label;
@@ -428,6 +473,8 @@
 +    fall = reset_applied ? cut_fall_cycle : 64'h3FFF_FFFF_FFFF_FFFF;
 +    rise = reset_applied ? cut_rise_cycle : 64'h3FFF_FFFF_FFFF_FFFF;
 +    reached = 1'b0;
++    cut = cut_by_rule(job, fall, rise);
++    okay_in_reset = 1'b0;
 +    pending_cut = 1'b0;
 +    check(job.responses.size() == job.requests.size(),
 +          $sformatf("%s: %0d responses to %0d transfers", where, job.responses.size(), job.requests.size()));
@@ -446,6 +493,12 @@
 +        if (core_reset_too) begin
 +          cut_flag = 1'b0;
 +        end
++        else if (cut) begin
++          cut_flag = 1'b1;
++        end
++      end
++      if (r.select && r.trans[1] && !s.error && s.end_cycle > fall && s.end_cycle <= rise + 2) begin
++        okay_in_reset = 1'b1;
 +      end
 +      if (!r.select || r.trans != HTRANS_NONSEQ) begin
 +        check(!s.error && s.waits == 0, {label, ": unselected transfer without a zero-wait OKAY"});
@@ -459,7 +512,6 @@
 +              $sformatf("%s: error %0b ending %0d edges after the fall, expected OKAY at the first edge",
 +                        label, s.error, s.end_cycle - fall));
 +        check(r.write || s.rdata == 32'd0, $sformatf("%s: cut read returns %08h", label, s.rdata));
-+        cut_flag = !core_reset_too;
 +        cut_events++;
 +        if (r.write && core_side(r) && !core_reset_too) begin
 +          pending_cut = 1'b1;
@@ -474,7 +526,6 @@
 +              $sformatf("%s: error %0b after %0d wait states, expected a zero-wait OKAY", label, s.error,
 +                        s.waits));
 +        check(r.write || s.rdata == 32'd0, $sformatf("%s: read returns %08h", label, s.rdata));
-+        cut_flag = !core_reset_too;
 +        cut_events++;
 +      end
 +      else if (s.start_cycle <= rise + 2) begin
@@ -495,6 +546,9 @@
 +    end
 +    if (reset_applied && !cut_flag) begin
 +      cut_flag_clear++;
++    end
++    if (reset_applied && cut && !okay_in_reset) begin
++      cut_by_error++;
 +    end
 +    check(!pending_cut, $sformatf("%s: no read after the release showed the cut write to %03h", where,
 +                                  pending_address));
@@ -618,6 +672,37 @@
 +    check_cut_job(job, where);
 +  endtask
 +
++  // One transfer taken `offset` edges after the last edge before fabric_rst_n rises, with the
++  // bus unselected before and after it and FABRIC_STATUS read once the slave is out of reset
++  task automatic cut_single_transfer(ahb_request_t r, int offset, bit expected, string where);
++    ahb_job job;
++    int phase;
++    int index;
++
++    phase = 35;
++    index = 2 + (2 * fabric_half_ps * phase / 100 + RESET_NS * 1000) / (2 * fabric_half_ps) + offset;
++    job = new_cut_job(TAIL_NONE);
++    for (int n = 0; n < index; n++) begin
++      job.requests.push_back(request(ADDRESS_ID, 1'b0, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, 1'b0));
++    end
++    job.requests.push_back(r);
++    for (int n = 0; n < 4 - offset; n++) begin
++      job.requests.push_back(request(ADDRESS_ID, 1'b0, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, 1'b0));
++    end
++    job.requests.push_back(request(ADDRESS_FABRIC_STATUS, 1'b0));
++    run_cut_job(job, 2, phase);
++    check_cut_job(job, where);
++    check(job.responses[index].start_cycle - cut_rise_cycle == offset,
++          $sformatf("%s: address phase %0d edges after the port rose, meant for %0d", where,
++                    job.responses[index].start_cycle - cut_rise_cycle, offset));
++    check(cut_flag == expected, $sformatf("%s: transfer_cut expected %0b by the rule", where, expected));
++    expect_transfer_cut(expected, {"after a ", where});
++    if (expected) begin
++      wait_core_ready();
++      clear_transfer_cut(where);
++    end
++  endtask
++
 +  // FABRIC_STATUS write of `data` with the reset falling in `cycle`, the bus quiet after it
 +  task automatic cut_status_write(bit [31:0] data, int cycle, int phase, string where);
 +    ahb_job job;
@@ -636,8 +721,8 @@
 +    status_model = value;
 +  endtask
 +
-+  // FABRIC_STATUS polled through a core reset. The reset clears transfer_cut from the second
-+  // or third edge after its fall, and a read may show the flag of the edge before its address
++  // FABRIC_STATUS polled through a core reset. The reset clears transfer_cut from the third
++  // or fourth edge after its fall, and a read shows the flag of the edge before its address
 +  // phase.
 +  function automatic void check_core_reset_poll(ahb_response_t s, longint fall, longint rise, int n);
 +    string label;
@@ -645,11 +730,11 @@
 +                      s.start_cycle - fall);
 +    check(okay(s) && s.waits == 0 && s.rdata[31:3] == 29'd0,
 +          $sformatf("%s: OKAY %0b, %0d wait states, %08h", label, okay(s), s.waits, s.rdata));
-+    if (s.start_cycle <= fall + 1) begin
++    if (s.start_cycle <= fall + 3) begin
 +      check(s.rdata[2] == 1'b1, $sformatf("%s: %08h, transfer_cut cleared before the core reset acts", label,
 +                                          s.rdata));
 +    end
-+    if (s.start_cycle >= fall + 4) begin
++    if (s.start_cycle >= fall + 5) begin
 +      check(s.rdata[2] == 1'b0, $sformatf("%s: %08h, transfer_cut set", label, s.rdata));
 +    end
 +    if (s.start_cycle >= fall + 4 && s.start_cycle <= rise) begin
@@ -707,6 +792,7 @@
 +    end
 +    $display("[%0t] %0d cut transfers, cut writes %0d performed and %0d dropped, transfer_cut clear after %0d resets",
 +             $time, cut_events, cut_writes_performed, cut_writes_dropped, cut_flag_clear);
++    $display("[%0t] transfer_cut set by an ERROR response alone after %0d resets", $time, cut_by_error);
 +    $display("[%0t] core-side transfers refused up to edge %0d after the release, answered from edge %0d",
 +             $time, latest_refusal, earliest_answer);
 +
@@ -763,6 +849,20 @@
 +            $sformatf("back-to-back FABRIC_STATUS read %0d: %08h, expected 00000007", n, responses[n].rdata));
 +    end
 +    clear_transfer_cut("by software");
++
++    // single transfers in the reset
++    $display("[%0t] single transfers in a reset with the bus otherwise unselected", $time);
++    cut_single_transfer(request(ADDRESS_ID, 1'b0), -10, 1'b1, "read with its ERROR response in mid-reset");
++    cut_single_transfer(request(ADDRESS_ID, 1'b0), -1, 1'b1,
++                        "read with its ERROR response ending one edge before the slave leaves reset");
++    cut_single_transfer(request(ADDRESS_FABRIC_STATUS, 1'b0), 0, 1'b0,
++                        "read with its ERROR response ending in the last cycle of the reset");
++    cut_single_transfer(request(ADDRESS_CELL_SIZE, 1'b1, 32'h0000_0033), 1, 1'b0,
++                        "write taken one edge after the port rose");
++    cut_single_transfer(request(ADDRESS_ID, 1'b0, 32'd0, HSIZE_WORD, HTRANS_IDLE), -10, 1'b0,
++                        "selected IDLE transfer in mid-reset");
++    cut_single_transfer(request(ADDRESS_ID, 1'b0, 32'd0, HSIZE_WORD, HTRANS_BUSY), -1, 1'b0,
++                        "selected BUSY transfer late in the reset");
 +
 +    // recovery with its clearing write cut by a second reset
 +    $display("[%0t] recovery from a cut write, its clearing write cut by a second reset", $time);
@@ -866,7 +966,7 @@
    // Each test runs in a process of its own, which keeps every compiled process small
    event run_started;
    event run_finished;
-@@ -2683,6 +3443,14 @@
+@@ -2683,6 +3543,14 @@
      end
    end
  
@@ -881,7 +981,7 @@
    // RUN SELECTION
    initial begin
      int unsigned seed;
-@@ -2705,6 +3473,7 @@
+@@ -2705,6 +3573,7 @@
        "reset_both":        watchdog_cycles = 30_000;
        "echo_backpressure": watchdog_cycles = 70_000;
        "table_flag":        watchdog_cycles = 200_000;
