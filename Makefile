@@ -13,6 +13,7 @@ SYNTH_DIR  := build/synth
 FLOW_DIR   ?= build/flow
 STAMPS     ?= build/stamps
 THREADS    ?= 8
+PYTHON_EXE ?= python3
 SDC        := constraints/func.sdc
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -547,7 +548,7 @@ ECO3_START       := eco/release_1_2.sha256
 ECO3_CONNECTIONS ?= eco/release_1_3/connections.tsv
 eco3_field        = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("$(ECO3_DESIGN)"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
 
-.PHONY: eco3-src eco3-synth eco3-bench eco3 eco3-connections eco3-trial eco3-start-bad eco3-equivalence eco3-reach \
+.PHONY: eco3-src eco3-synth eco3-bench eco3 eco3-connections eco3-trial eco3-masks eco3-masks-bad eco3-start-bad eco3-equivalence eco3-reach \
         eco3-views eco3-handoff eco3-read-back eco3-pictures eco3-signoff-ci eco3-mutants
 
 $(eval $(call content_stamp,eco3_src,$(ECO1_SRC)/sources.sha256 $(ECO3_PATCHES)))
@@ -667,6 +668,19 @@ eco3-start-bad: $(ECO2_FLOW)/6_finish.odb
 eco3-equivalence: $(ECO3_FLOW)/6_finish.odb $(ECO3_NETLIST)
 	$(EQUIV) $(ECO3_DIR)/equivalence $(ECO3_FLOW)/6_final.v $(ECO3_SYNTH)/hints $(KIT_DIR) $(ECO3_RTL)
 
+# The base layers of the 1.3 GDS against those of 1.2, and, as the case that must fail, those of
+# 1.2 against 1.1, where the spare cells were added
+eco3-masks: $(ECO3_FLOW)/6_finish.odb
+	$(PYTHON_EXE) scripts/mask_xor.py $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/6_final.gds --top $(TOP) \
+	  | tee $(ECO3_FLOW)/reports/eco3_finish/mask_xor.txt
+
+eco3-masks-bad: $(ECO2_FLOW)/6_finish.odb
+	@mkdir -p $(ECO3_DIR)/masks_bad
+	@if $(PYTHON_EXE) scripts/mask_xor.py $(ECO1_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.gds --top $(TOP) \
+	     > $(ECO3_DIR)/masks_bad/mask_xor.txt; then \
+	  cat $(ECO3_DIR)/masks_bad/mask_xor.txt; echo "eco3-masks-bad: the mask comparison passed layouts that differ"; exit 1; \
+	else cat $(ECO3_DIR)/masks_bad/mask_xor.txt; echo "eco3-masks-bad: the mask comparison failed on layouts that differ, as it must"; fi
+
 # Reach of the spares still free, reported for the next fix
 eco3-reach: $(ECO3_FLOW)/6_finish.odb
 	python3 scripts/spare_reach.py --def $(ECO3_FLOW)/6_finish.def $(SPARE_LEFS) $(SPARE_REACH) \
@@ -765,6 +779,8 @@ signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_
 	$(ECO3_SIGNOFF) || failed=1; \
 	$(MAKE) --no-print-directory eco3-equivalence || failed=1; \
 	$(MAKE) --no-print-directory eco3-reach || failed=1; \
+	$(MAKE) --no-print-directory eco3-masks || failed=1; \
+	$(MAKE) --no-print-directory eco3-masks-bad || failed=1; \
 	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=$(ECO3_DIR)/checks/scan_shift \
 	  scripts/run_scan_shift.sh $(ECO3_FLOW)/6_finish.v $(ECO3_FLOW)/reports/eco3_finish/scan_chains.txt || failed=1; \
 	SIM="$(SIM_RUN)" DESIGN=$(ECO3_DESIGN) RESET_X_DIR=$(ECO3_DIR)/checks/reset_x scripts/run_reset_x.sh || failed=1; \

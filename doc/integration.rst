@@ -58,6 +58,42 @@ and connects the output. It must leave the wells, diffusion, poly, licon and li1
 since those are the base layers; the spares' pins are reached from met1 through mcon. A spare flop's clock pin may move to another leaf of its domain in metal. The
 first such fix planned is that of review finding E3.
 
+Release 1.3
+-----------
+
+Release 1.3 fixes review finding E3 in metal alone, on the spare cells of release 1.2. A
+master that is not reset with the block now finds in ``FABRIC_STATUS[2]`` (``transfer_cut``)
+that a fabric reset ended one of its transfers with OKAY, and ID reads 0x4543_4833. The
+interface specification, section "Transfers cut by a fabric reset", gives the rule and the
+software sequence. For the chip:
+
+- Only metal and via masks change: mcon, met1 to met4 and via to via3, on the 54 nets that the
+  fix routes again. The fix draws no li1 wire: each new contact is an mcon with its 0.17 um
+  li1 pad, at an access point of a cell's li1 pin. ``make eco3-masks`` compares the base layers
+  of the 1.3 GDS with those of 1.2 (nwell, diff, tap, poly, licon1, li1, nsdm, psdm, npc, hvi)
+  and finds no difference, so the pads lie inside the pins. Met5 and via4 (the grid) are those
+  of release 1.2, and every cell stands where it stood, fill included.
+- Nothing changes at the pins or in the outline; the LEF's pins and pin order are those of
+  release 1.2.
+- 25 spares take part (three ``sdfrtp_1``, three ``buf_4``, seven ``inv_1``, three
+  ``a21oi_1``, four ``nand3_1``, two ``nor2_1``, three ``nand2_1``) in clusters 002, 004, 008,
+  009, 010, 011, 013 and 014 at the west end. The spare-cell list of the package marks each
+  spare used, with its function and connections, or free.
+- The timing models change on ``fabric_clk``: the AHB-Lite inputs ``hsel``, ``hready``,
+  ``htrans[1]``, ``haddr[2]`` and ``hwdata[2]`` gain loads and new paths to three flops, and
+  ``hresp`` a load before its output buffer. ``core_clk`` paths are unchanged.
+- Scan chains 8 and 9 take the three used flops and grow from 338 and 341 flops to 340 and
+  342; the package's chain file gives the new order.
+- Every view is new; ``make eco3-handoff`` builds them into ``build/eco3/handoff/``, whose
+  manifest names release 1.3.
+
+After a fabric reset the software reads ``FABRIC_STATUS``; if bit 2 is set it waits for
+``core_ready``, clears bit 2 by writing 0x4, writes again the read/write registers of every
+transfer that may have been cut, reads ``STATUS`` and treats each set W1C bit as a new event,
+and reads ``FABRIC_STATUS`` again. A reset that falls less than 13.7 ns before a
+``fabric_clk`` edge may set the bit one edge apart from the edge at which the master takes the
+OKAY; the bit is never missed.
+
 Hand-off package
 ----------------
 
