@@ -103,3 +103,82 @@ Not covered: no timed (SDF) simulation of a reset falling near an edge was run, 
 ``rst_n`` and ``hready`` at the new ``nand2_1`` rests on the path structure (both start at
 ``net2313``, and ``hready`` returns through a state flop's clear, the output and input buffers
 and the bus).
+
+R28: whole sign-off of the fix
+------------------------------
+
+``signoff run signoff/echo_synthesizer_eco3.toml --out build/signoff/eco3_whole`` on R27's
+layout, six threads, 36 minutes::
+
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      22 of 22 items passed      (transfer_cut on the synthesis and the 1.3 layout)
+   PASS  coverage     3 of 3 items passed        (lines 99.442 %, branches 98.384 %)
+   PASS  mutants      2 of 2 items passed        (30 of 30, 19 of 20 in control logic)
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       9 of 9 items passed        (ports, pins, pin_order, outline, base_layers,
+                                                  placement, clock_tree, layer/met5, layer/via4:
+                                                  0 changes each)
+   PASS  goals        9 of 9 items passed        (cells_added 0, cells_removed 0, cells_moved 0,
+                                                  cells_resized 0, nets_rerouted 54)
+   PASS  faults       5 of 5 items passed        (no_flag, data_open_ignores_reset,
+                                                  flag_core_access_only,
+                                                  flag_cleared_by_fabric_reset,
+                                                  flag_cleared_on_read)
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed        (0.64078 % vccd1, 0.57906 % vssd1)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for echo_synthesizer_eco3
+   SIGNOFF FAIL echo_synthesizer_eco3 (not signed off): 31 passed; failed: record
+
+As for release 1.2, ``--record --only bench,size,placement,slack,power,routing,exceptions,sdc``
+and then ``--record --only constrained``, each with its own ``--out``, wrote the
+configuration's rows into ``runs/signoff.csv`` from the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R21)
+     - Release 1.3 (R28)
+   * - setup, func, ss_100C_1v60
+     - +1.185 ns
+     - +1.185 ns
+   * - hold, func, ff_n40C_1v95
+     - +0.097 ns
+     - +0.097 ns
+   * - hold, func, ss_100C_1v60
+     - +0.369 ns
+     - +0.372 ns
+   * - setup and hold, shift
+     - +8.140, +0.097 ns
+     - +8.138, +0.097 ns
+   * - port skew, core_clk and fabric_clk, ss
+     - 0.132 ns, not recorded
+     - 0.132 ns, 0.036 ns
+   * - power, workload, tt_025C_1v80
+     - 147.50 mW
+     - 147.5 mW
+   * - IR drop, vccd1
+     - 0.641 %
+     - 0.641 %
+   * - timed endpoints
+     - 36,490
+     - 36,502
+   * - synthesized cells
+     - 34,307 (1.1 RTL)
+     - 34,507 (1.3 RTL)
+
+The project's own checks on R27's layout: ``make eco3-equivalence`` (exit 0), scan shift 10
+passed with the 29 free spare flops listed outside the chains, the four-state reset check on the
+1.3 RTL and netlist with 32 spare flops read, ``make eco3-masks`` (no base-layer difference)
+and ``make eco3-masks-bad`` (85,023 differing polygons between 1.1 and 1.2, failing as it
+must), ``make reset-x-bad``, and ``make eco3-reach`` (free spares: nand3_1 up to 171.5 um,
+buf_4 141.3 um, a21oi_1 139.0 um, inv_1 132.4 um, nand2_1 123.9 um, nor2_1 122.3 um from a
+logic cell near the slave, against R = 120 um; a22oi_1 106.6 um and sdfrtp_1 910.3 um). The
+first build of the 1.3 package stopped in the scan chain file writer, which did not read the
+"free spare flops" wording of the chain report; the writer now takes it.
+
+``runs/worst_paths.rst`` is regenerated from R28.

@@ -238,13 +238,51 @@ area counts standard cells without fill and taps.
      - -
      - -
      - ``r13_spare_cells.rst``
+   * - R25 release 1.3 trial: one spare rewired, ``--only logic,timing,layout``
+     - trial layout, 19 then 4 checks passed (frozen, equiv, rtl with a rewired spare)
+     - +1.185
+     - 0
+     - +0.097
+     - -
+     - -
+     - 487,242
+     - ``r14_metal_fix.rst``
+   * - R26 release 1.3, first layout of the fix (commit ``cecae0b``)
+     - layout stage, equivalent to the 1.3 RTL; review found H1
+     - +0.982 (stage timing)
+     - 0
+     - +0.099 (fabric_clk, stage timing)
+     - -
+     - 0 (router)
+     - 487,242
+     - ``r14_metal_fix.rst``
+   * - R27 release 1.3, layout with the data phase held in reset (commit ``073481b``)
+     - layout stage, equivalent to the revised RTL; base layers equal to 1.2
+     - +0.982 (stage timing)
+     - 0
+     - +0.099 (fabric_clk, stage timing)
+     - -
+     - 0 (router)
+     - 487,242
+     - ``r14_metal_fix.rst``
+   * - R28 release 1.3: whole sign-off of R27's layout, then ``--record`` of the checks that
+       give the figures
+     - GDS; every check passed but the record, which had no rows yet; rows then recorded
+     - +1.185
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 487,242
+     - ``r14_metal_fix.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
-R17's layout, with ``--record``) and of R22 for release 1.2. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+R17's layout, with ``--record``), of R22 for release 1.2 and of R28 for release 1.3. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
 ``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
 ``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
 ``make eco1-pictures`` from R16's final DEF, which R19 rebuilt byte for byte.
-``runs/eco2_layout.png`` (the spare clusters, boxed, with their tie nets and leaves) and
+``runs/eco2_layout.png`` (each spare cluster as a filled marker) and
 ``runs/eco2_cluster.png`` (cluster 100 with its tie net) are drawn by ``make eco2-pictures``
-from R21's final DEF.
+from R21's final DEF. ``runs/eco3_fix.png`` (the used spares filled and named, with the wires of
+the 54 rerouted nets) is drawn by ``make eco3-pictures`` from R27's final DEF.

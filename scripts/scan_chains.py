@@ -10,7 +10,7 @@ HEADER = re.compile(r"chain\s+clock\s+flops\s+first\s+last\s+last known after re
 SUMMARY = re.compile(r"(\d+)\s+(core_clk|fabric_clk)\s+(\d+)\s+(\S+)\s+(\S+)\s+(shown|reset only)")
 SECTION = re.compile(r"chain (\d+), scan_in\[(\d+)\] to scan_out\[(\d+)\], flop and location in um")
 FLOP = re.compile(r"  (\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)")
-OUTSIDE = re.compile(r"outside the chains: (\d+) spare flops, (.+)")
+OUTSIDE = re.compile(r"outside the chains: (\d+) (?:free )?spare flops, (.+)")
 OUTSIDE_FLOP = re.compile(r"  (spare_\S+)")
 
 

@@ -6,8 +6,9 @@ cell's backscatter into a 512-bin slant-range histogram, turns the histogram int
 beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
 10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
 AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. The current release is
-1.2, which adds spare cells to the layout of release 1.1; release 1.1 added a table write flag
-to STATUS on the layout of release 1.0.
+1.3, which flags transfers cut by a fabric reset in `FABRIC_STATUS[2]`, made in metal on the
+spare cells of release 1.2. Release 1.2 added those spare cells to the layout of release 1.1,
+and release 1.1 added a table write flag to STATUS on the layout of release 1.0.
 
 ![Routed layout](runs/eco1_layout.png)
 
@@ -16,7 +17,8 @@ T3 stand in the first two columns, the histogram banks in the middle and the tra
 F0 to F3 in the last two; the geometry lanes fill the space between columns 2 and 3. The
 picture is drawn by `make eco1-pictures` from the final DEF of run R17; releases 1.0 and 1.2
 look the same at this scale (`runs/layout.png`, run R11). The spare clusters of release 1.2 are
-drawn apart in `runs/eco2_layout.png` (run R21).
+drawn apart in `runs/eco2_layout.png` (run R21), and the region of the release 1.3 fix in
+`runs/eco3_fix.png` (run R27).
 
 ## Release 1.0
 
@@ -111,6 +113,14 @@ The whole sign-off of that layout (R21) passed every check but the record, which
 of the configuration yet; they were then recorded from the same layout (R22). The runs are
 recorded in `runs/r13_spare_cells.rst`.
 
+The release 1.2 finished layout, which make rebuilds and which release 1.3 starts from, has
+these checksums (`eco/release_1_2.sha256`, checked before the fix is made):
+
+| File of release 1.2 | SHA-256 |
+|---|---|
+| `build/eco2/flow/6_finish.def` | `edb493d6005267b64e6446f722e128af846909c54fc4c5abe3cc09b8ae7cf80b` |
+| `build/eco2/flow/6_final.v` (the hand-off netlist) | `2160e891cddc9d96c1fee6fc44bc4cd048a402888a7ee433188930487b2fb467` |
+
 | Change from 1.1 | Release 1.2 (R21) |
 |---|---|
 | clusters | 259 on a staggered grid of 95 um, each within 25 um of its grid point |
@@ -133,35 +143,81 @@ it failing without cluster 100. `make eco2-handoff` builds the 1.2 package in
 `echo_synthesizer_spare_cells.tsv` (name, cell, cluster, place, tie of each input);
 `doc/integration.rst`, section "Release 1.2", says what changes for the chip.
 
+## Release 1.3
+
+Release 1.3 fixes review finding E3 in metal and via layers alone. A master that is not reset
+with the block saw OKAY when a fabric reset cut its transfer and could not tell whether a
+write took effect; `FABRIC_STATUS[2]` (`transfer_cut`, W1C) now records every data phase that
+ends OKAY while the slave is in reset, and ID reads 0x4543_4833. The interface specification
+(`doc/interface.rst`, section "Transfers cut by a fabric reset") gives the rule, the window
+near a clock edge, the settle bound of a cut write and the software's recovery sequence. The
+RTL and bench changes are patches in `eco/release_1_3/` that make applies to a copy of the 1.1
+sources. `make eco3` checks the 1.2 layout against the checksums above, then rewires 25 spare
+cells from the connection table `eco/release_1_3/connections.tsv` (written by
+`scripts/spare_pick.py` from `eco/release_1_3/fix.tsv`), routes the touched nets with every
+other wire held and finishes the layout: no cell is added, removed, moved or resized, and fill
+stays. The plan is in `doc/plan.rst`, section "Release 1.3 metal fix", its reviews (G1 to G5,
+H1 to H5) in `doc/design_review.rst`, and the runs in `runs/r14_metal_fix.rst`.
+
+Release 1.3 is declared on the commit that adds this section, on the layout of R27, which
+passed the whole sign-off but the record (R28) before the record's rows were written. Its
+clean-checkout `make clean; make signoff` and `signoff run signoff/echo_synthesizer_eco3.toml
+--release` are the release run, recorded in `runs/r14_metal_fix.rst` once done.
+
+| Change from 1.2 | Release 1.3 (R28) |
+|---|---|
+| spares used | 25 of 8 clusters: 3 sdfrtp_1, 3 buf_4, 7 inv_1, 3 a21oi_1, 4 nand3_1, 2 nor2_1, 3 nand2_1 |
+| cells added, removed, moved, resized | none (frozen: ports, pins, pin order, outline, base layers, placement, clock tree, met5, via4) |
+| base layers in the GDS | no difference from 1.2 on nwell to li1 and the implants (`make eco3-masks`) |
+| connections cut | D of `hrdata[0]` and `hrdata[2]`, three scan links, the spares' ties |
+| nets rerouted | 54: 25 new, 3 tie high, 8 tie low, 10 tapped, 2 old D nets, 3 scan links, 3 scan enables |
+| worst slew of a touched net | 0.702 ns at ss (`acc_addr[2]`, from 0.417 ns) |
+| scan chains 8, 9 | 338, 341 to 340, 342 flops |
+| setup slack, func, ss | +1.185 ns to +1.185 ns (core_clk); fabric_clk +3.777 to +2.557 ns in the layout stage's timing |
+| hold slack, func, ff | +0.097 ns to +0.097 ns |
+| setup, hold, shift | +8.140 to +8.138 ns, +0.097 to +0.097 ns |
+| power | 147.50 mW to 147.50 mW (estimate) |
+| IR drop, vccd1 | 0.641% to 0.641% |
+
+The sign-off configuration is `signoff/echo_synthesizer_eco3.toml`, on the 1.3 RTL, bench and
+synthesis, with goals of no cell added, removed, moved or resized and 54 nets rerouted, and five
+fault patches of the RTL that the new bench case `transfer_cut` must catch. `make
+eco3-handoff` builds the 1.3 package in `build/eco3/handoff/`, with the spare-cell list marking
+each spare used or free, and `doc/integration.rst`, section "Release 1.3", says what changes
+for the chip. The reach of the spares left free is reported, not required: the fix used cells
+of clusters at the west end, so some cells there are now up to 171 um from a free nand3_1
+(`make eco3-reach`).
+
 ## Status
 
-The three releases are signed off at their targets. The figures of release 1.0 come from R11
+The four releases are signed off at their targets. The figures of release 1.0 come from R11
 (commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
 from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
 release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release run on commit
-`29ce5ab`, and R24. The run records are in `runs/`.
+`29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27, commit `073481b`).
+The run records are in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) |
-|---|---|---|---|---|
-| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path |
-| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met |
-| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss |
-| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns |
-| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns |
-| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt |
-| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles |
-| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles |
-| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs |
-| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) |
-| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) |
-| layers | signals met1 to met4, grid met4 and met5 | met | met | met |
-| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added |
-| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same |
-| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low |
-| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 |
-| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.5 mW (estimate) |
-| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28) |
+|---|---|---|---|---|---|
+| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) |
+| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) |
+| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss | +0.097 ns at ff, +0.372 ns at ss |
+| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns |
+| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns | met; within 0.132 ns (core_clk) and 0.036 ns (fabric_clk, the new `data_open` flop among the port registers) |
+| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt | unchanged (frozen check); clock-pin slew 117 ps at tt |
+| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles | 3,795 cycles |
+| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles | 3,699 to 3,779 cycles per ramp in run `workload` |
+| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs | held in all eleven runs |
+| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) | 0.64% on vccd1, 0.58% on vssd1 (estimate) |
+| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
+| layers | signals met1 to met4, grid met4 and met5 | met | met | met | met; the fix keeps to met1 to met4, met5 and via4 unchanged |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL; no cell added, 25 spares used |
+| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same | the same; base layers of the GDS equal to 1.2 |
+| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low | chains 8 and 9 at 340 and 342 with the three used flops; 29 free spare flops on no chain |
+| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 | lines 99.4%, branches 98.4% (1.3 RTL) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; five faults of the fix caught |
+| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.50 mW (estimate) | 147.5 mW (estimate) |
+| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) | read-back 5 passed, 0 failed; 14 files with the spare-cell list |
 
 Notes and open points:
 
@@ -203,10 +259,24 @@ Notes and open points:
   descriptors at the full rate every table write sets `table_write_busy`. A load that must be
   clean is made with the descriptor stream held (`doc/interface.rst`, "Table write flag";
   review finding E1).
-- Open in all three releases: a fabric reset during a core-side AHB write ends the transfer with
+- Releases 1.0 to 1.2: a fabric reset during a core-side AHB write ends the transfer with
   OKAY for a master that is not reset with the slave, and the write may be lost or still be
-  performed. The interface specification now says so; the RTL is that of release 1.0, which
-  the changes were not to alter (review finding E3). Release 1.2 carries the spares for its fix.
+  performed (review finding E3). Release 1.3 closes E3: `FABRIC_STATUS[2]` flags every such
+  ending, the bench case `transfer_cut` checks it on the RTL and on the 1.3 netlist, and five
+  faults of the fix fail it (R28).
+- Release 1.3: the data phase is held open through the reset so that the flag cannot miss a
+  cut whose `hready` rise falls between the sampling windows of two flops (review finding H1).
+  That order rests on the path structure; no timed simulation of a reset near an edge was run,
+  and the zero-delay bench sees the reverted tracker only through its ERROR-only cases. A
+  transfer taken in the reset that gets ERROR also sets the bit when the reset holds one more
+  edge, as the specification states.
+- Release 1.3: with the timer's preset and clear arcs on (a probe outside sign-off),
+  `fabric_rst_n` reaches `hresp` in 5.72 ns at ss, so a master and the flag may take a cut one
+  edge apart for a fall within 13.7 ns of an edge; the specification states this window.
+- Release 1.3: the fix used spares of clusters 002 to 014 at the west end, so the free spares
+  no longer reach every logic cell within R there (up to 171 um for nand3_1, reported by
+  `make eco3-reach`). A later fix near the slave takes spares from farther clusters, with
+  buffers.
 
 ## Building and testing
 
@@ -220,8 +290,9 @@ illegal macro or an unconnected supply), the equivalence proof of the placed net
 the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the scan shift
 simulation and the check that nothing refers to the withdrawn 512x32 macro. For release 1.1 it
 then applies the change's patches to a copy and runs the change's lock, design, bench and
-coverage checks and its mutants on it, and for release 1.2 the lock and design checks of its
-configuration. It takes about nine minutes.
+coverage checks and its mutants on it, for release 1.2 the lock and design checks of its
+configuration, and for release 1.3 the lock, design and bench checks on the 1.3 copy. The 1.3
+coverage, mutants, faults and layout checks run in `make signoff`.
 
 Other targets:
 
@@ -234,7 +305,7 @@ Other targets:
 | `make read-back`, `make read-back-bad` | the read-back of the package, and its run on spoiled copies |
 | `make eco` | the scripted ECO stage on the finished layout |
 | `make bench` | the nine testbench runs in the four-state simulator |
-| `make signoff` | for release 1.0, then 1.1, then 1.2: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start checks on spoiled starts and, for 1.2, the reach check and its failing case; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for release 1.0, then 1.1, 1.2 and 1.3: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start checks on spoiled starts, for 1.2 the reach check and its failing case, the reset check's failing cases, and for 1.3 the connection table, the equivalence proof, the base-layer comparison and its failing case and the reach of the free spares; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-src`, `make eco1-bench` | the patched copy of the sources in `build/eco1/src/`, and the ten runs of the change's bench on it |
 | `make eco1` | the change's layout stages on the 1.0 finished database, in `build/eco1/flow/` |
 | `make eco1-equivalence` | the proof of the changed netlist against the patched RTL |
@@ -245,9 +316,17 @@ Other targets:
 | `make eco2-reach`, `make eco2-reach-bad` | the reach of the spares on the final DEF, and its run without cluster 100, which must fail |
 | `make eco2-handoff`, `make eco2-read-back` | the 1.2 hand-off package in `build/eco2/handoff/` with the spare-cell list, and its read-back |
 | `make eco2-start-bad`, `make eco2-equivalence` | the start check on a 1.1 start that differs, which must fail; the proof of the 1.2 netlist against the release 1.1 RTL |
-| `make eco2-pictures` | `runs/eco2_layout.png` (clusters boxed) and `runs/eco2_cluster.png` (cluster 100 with its tie net) |
+| `make eco2-pictures` | `runs/eco2_layout.png` (clusters as filled markers) and `runs/eco2_cluster.png` (cluster 100 with its tie net) |
+| `make eco3-src`, `make eco3-bench` | the 1.3 copy of the sources in `build/eco3/src/`, and the eleven runs of its bench |
+| `make eco3-connections` | the connection table made again from the 1.2 layout and compared with `eco/release_1_3/connections.tsv` |
+| `make eco3`, `make eco3-trial` | the fix on the 1.2 finished database, in `build/eco3/flow/`; the one-gate layout trial in `build/eco3/trial/` |
+| `make eco3-equivalence`, `make eco3-masks`, `make eco3-masks-bad` | the proof of the 1.3 netlist against the 1.3 RTL; the base layers of the 1.3 GDS against 1.2, and of 1.2 against 1.1, which must differ |
+| `make eco3-start-bad`, `make eco3-reach` | the start check on a 1.2 start that differs, which must fail; the reach of the free spares, reported |
+| `make eco3-handoff`, `make eco3-read-back` | the 1.3 hand-off package in `build/eco3/handoff/` and its read-back |
+| `make eco3-pictures` | `runs/eco3_fix.png`, the used spares and the rerouted nets |
+| `make reset-x-bad` | the four-state reset check on a spoiled 1.2 netlist and a spoiled RTL, which must fail |
 | `make picture` | `runs/layout.png` from the final DEF |
-| `make worst-paths RUN=name` | `runs/worst_paths.rst` from the last sign-off run (`WORST_PATHS_FROM=build/signoff/echo_synthesizer_eco1` or `_eco2` for releases 1.1 and 1.2) |
+| `make worst-paths RUN=name` | `runs/worst_paths.rst` from the last sign-off run (`WORST_PATHS_FROM=build/signoff/echo_synthesizer_eco1`, `_eco2` or `_eco3` for releases 1.1 to 1.3) |
 
 make redoes a stage when the content of its inputs changes. `build/` may be a link to a folder
 outside the checkout.
