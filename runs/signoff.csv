@@ -41,3 +41,17 @@ echo_synthesizer_eco2,setup_slack_ns,1.18483
 echo_synthesizer_eco2,synth_cells,34307
 echo_synthesizer_eco2,timed_endpoints,36490
 echo_synthesizer_eco2,wire_length_um,2.44597e+06
+echo_synthesizer_eco3,bench_ramp_cycles,3795
+echo_synthesizer_eco3,cell_area_um2,487242
+echo_synthesizer_eco3,core_area_um2,5.27832e+06
+echo_synthesizer_eco3,die_area_um2,5.32694e+06
+echo_synthesizer_eco3,excepted_endpoints,6036
+echo_synthesizer_eco3,exceptions,16
+echo_synthesizer_eco3,hold_slack_ns,0.096679
+echo_synthesizer_eco3,max_delays_ns,36.837
+echo_synthesizer_eco3,period_ns,12.207
+echo_synthesizer_eco3,power_mw,147.497
+echo_synthesizer_eco3,setup_slack_ns,1.18483
+echo_synthesizer_eco3,synth_cells,34507
+echo_synthesizer_eco3,timed_endpoints,36502
+echo_synthesizer_eco3,wire_length_um,2.44956e+06

@@ -225,7 +225,7 @@ Notes and open points:
   paths that touch them is an estimate. The worst setup path touches no SRAM pin: core_clk is
   limited by its own register-to-register group (+1.192 ns in 1.0, +1.190 ns in 1.1), then by
   reset recovery (+2.514 and +2.513 ns), as `runs/worst_paths.rst` lists for every mode and
-  corner of release 1.2 (+1.185 ns for its core_clk group).
+  corner of release 1.3 (+1.185 ns for its core_clk group, run R28).
 - The timing models' clock-to-output arcs carry no on-chip variation derate (see Hand-off),
   so the chip must derate the block instance.
 - The design is one flat level, so flat timing across a hierarchy does not apply: the sign-off
