@@ -1272,6 +1272,7 @@ Targets of the fix
 The sign-off configuration ``signoff/echo_synthesizer_eco3.toml`` holds ports, pins, pin order,
 outline, base layers, placement and clock tree against the 1.2 finished DEF, with no exception,
 and met5 and via4 in ``layers``. Its goals are no cell added, removed, moved or resized and 54
-nets rerouted, set from this plan, and four fault patches of the RTL that the new bench case
+nets rerouted, set from this plan, and five fault patches of the RTL that the new bench case
 must catch. ``make eco3-reach`` reports the reach of the spares left free, without failing:
-clusters 002, 004, 008, 010, 011 and 014 give up some of their cells.
+clusters 002, 004, 008, 009, 010, 011, 013 and 014 give up some of their cells, and cells near the
+slave are up to 171 um from a free nand3_1.
