@@ -432,7 +432,20 @@ settle bound of a cut write, power-up and the core reset.
      - The plan counted 12 tapped nets, where 10 are tapped and the 54 rerouted nets add up.
      - minor
      - Plan corrected.
-     - goal ``nets_rerouted`` = 54
+     - goal ``nets_rerouted`` (54, and 56 after the fix of R1 below)
+   * - R1
+     - Found by the project's four-state reset check in release run R29, not by the review:
+       after the H1 fix, ``data_open`` holds its value through the fabric reset, so from
+       power-up it stays unknown (in silicon, random) until the slave leaves reset. The check
+       read ``spare_014_00_sdfrtp_1`` Q as x at six edges. With the core reset released before
+       the fabric reset, a random 1 would set the flag after power-up.
+     - serious
+     - The fabric view of the core reset also closes ``data_open`` (``nand3_1`` with
+       ``fabric_run[1]`` through a ``buf_4``, ``nand2_1`` with ``~take``), so power-up leaves it
+       0. A data phase spanning the end of a core reset and then cut is not flagged, as the
+       specification states.
+     - the four-state reset check on the 1.3 netlist (R30); equivalence of the layout to the
+       revised RTL
 
 The review found no fault in the following. Every tapped net is the signal the plan names, with
 its polarity (traced through the 1.2 netlist). The gates give the RTL's function, with the set

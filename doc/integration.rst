@@ -67,7 +67,7 @@ that a fabric reset ended one of its transfers with OKAY, and ID reads 0x4543_48
 interface specification, section "Transfers cut by a fabric reset", gives the rule and the
 software sequence. For the chip:
 
-- Only metal and via masks change: mcon, met1 to met4 and via to via3, on the 54 nets that the
+- Only metal and via masks change: mcon, met1 to met4 and via to via3, on the 56 nets that the
   fix routes again. The fix draws no li1 wire: each new contact is an mcon with its 0.17 um
   li1 pad, at an access point of a cell's li1 pin. ``make eco3-masks`` compares the base layers
   of the 1.3 GDS with those of 1.2 (nwell, diff, tap, poly, licon1, li1, nsdm, psdm, npc, hvi)
@@ -75,8 +75,8 @@ software sequence. For the chip:
   of release 1.2, and every cell stands where it stood, fill included.
 - Nothing changes at the pins or in the outline; the LEF's pins and pin order are those of
   release 1.2.
-- 25 spares take part (three ``sdfrtp_1``, three ``buf_4``, seven ``inv_1``, three
-  ``a21oi_1``, four ``nand3_1``, two ``nor2_1``, three ``nand2_1``) in clusters 002, 004, 008,
+- 27 spares take part (three ``sdfrtp_1``, four ``buf_4``, seven ``inv_1``, two
+  ``a21oi_1``, five ``nand3_1``, two ``nor2_1``, four ``nand2_1``) in clusters 002, 004, 008,
   009, 010, 011, 013 and 014 at the west end. The spare-cell list of the package marks each
   spare used, with its function and connections, or free.
 - The timing models change on ``fabric_clk``: the AHB-Lite inputs ``hsel``, ``hready``,

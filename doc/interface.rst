@@ -356,7 +356,10 @@ tracks its open data phase from ``hsel``, ``htrans``, ``hready`` and its own res
 that no reset clears, so the bit follows what the master samples and not the slave's state. A
 data phase opens at the edge that takes an address phase (``hsel``, ``hready`` and
 ``htrans[1]`` high, so IDLE and BUSY transfers open none). Out of reset it closes at the next
-edge with ``hready`` high, and while the slave is in reset it stays open. The bit is set at
+edge with ``hready`` high, and while the slave is in reset it stays open. The core reset closes
+it too, from the same edge at which it clears the bit, so that no value from power-up is held
+through a fabric reset that is released after the core reset. A transfer whose data phase spans
+the end of a core reset and is then cut by a fabric reset is therefore not flagged. The bit is set at
 every rising edge of ``fabric_clk`` at which a data phase is open, ``hready`` is high and
 ``hresp`` is low while the slave is in reset, whatever the address and for reads too.
 

@@ -981,8 +981,10 @@ The patch ``eco/release_1_3/rtl.patch`` applies to the 1.1 copy. In ``u_ahb_slav
 without reset are added:
 
 - ``data_open`` follows an open data phase from the ports and the slave's own response:
-  ``take | (data_open & ~(hready & rst_n))``, where ``take`` is ``hsel & hready & htrans[1]``.
-  It stays open while the slave is in reset (see Reset near an edge).
+  ``take | (data_open & ~(hready & rst_n) & core_run)``, where ``take`` is
+  ``hsel & hready & htrans[1]``. It stays open while the slave is in reset (see Reset near an
+  edge), and the fabric view of the core reset closes it, so that a value from power-up is not
+  held through a fabric reset released after the core reset (run R29).
 - ``data_first`` is ``take`` delayed by one cycle. A data phase that ends OKAY out of reset in
   its first cycle is a fabric-side word access, because a core-side access waits in START and
   any other transfer gets ERROR. Bit 2 of ``acc_addr`` then tells FABRIC_STATUS from ID, so the
@@ -1000,7 +1002,7 @@ flop of ``state`` would miss a cut in the START cycle (review of the outline, G2
 Change in cells
 ~~~~~~~~~~~~~~~
 
-``eco/release_1_3/fix.tsv`` gives the change as 22 gates and three flops of the mix, with the
+``eco/release_1_3/fix.tsv`` gives the change as 24 gates and three flops of the mix, with the
 nets of release 1.2 that they tap. ``scripts/spare_pick.py`` writes
 ``eco/release_1_3/connections.tsv`` from it and from the 1.2 layout: each gate takes the free
 spare of its cell whose summed distance to the nearest pin of each of its nets is least, and the
@@ -1054,12 +1056,13 @@ of release 1.2. A gate that drives 150 um or more of wire is ``nand2_1``, ``inv_
      - 008
      - 473 um
      - A ``data_first``
-   * - spare_004_05_nand2_1, spare_004_03_a21oi_1, spare_014_09_inv_1
+   * - spare_004_05_nand2_1, spare_010_02_buf_4, spare_014_10_inv_1, spare_014_03_nand3_1,
+       spare_014_05_nand2_1
      - ``data_open`` next state
-     - 004, 014
-     - 111 to 130 um
-     - ``~(hready & rst_n)`` with ``net2313``, ``~((data_open & ~(hready & rst_n)) | take)``
-       and its inverse
+     - 004, 010, 014
+     - 11 to 328 um
+     - ``~(hready & rst_n)`` with ``net2313``; ``fabric_run[1]`` taken north by ``buf_4``;
+       ``~take``; ``~(data_open & ~(hready & rst_n) & core_run)``; ``take`` or the hold
    * - spare_004_08_inv_1, spare_004_02_nand3_1
      - ``okay_end`` (low)
      - 004
@@ -1096,8 +1099,8 @@ of release 1.2. A gate that drives 150 um or more of wire is ``nand2_1``, ``inv_
      - 110 to 190 um
      - old D ``_02081_`` or (fabric hit and not ``haddr[2]``)
 
-In all, 25 spares of eight clusters: three ``sdfrtp_1``, three ``buf_4``, seven ``inv_1``, three
-``a21oi_1``, four ``nand3_1``, two ``nor2_1`` and three ``nand2_1``. The read path of bits 0 and 2
+In all, 27 spares of eight clusters: three ``sdfrtp_1``, four ``buf_4``, seven ``inv_1``, two
+``a21oi_1``, five ``nand3_1``, two ``nor2_1`` and four ``nand2_1``. The read path of bits 0 and 2
 keeps the old D logic and ORs the new term after it. At the address phase of a fabric-side read
 the old term is 0 for bit 2, and for bit 0 it is ``core_ready`` of FABRIC_STATUS, so the new term
 gives 1 for ID alone.
@@ -1111,8 +1114,8 @@ Connections cut
   three flops, which take the tie's HI output on a new net ``spare_<cluster>_tie_high``;
 - three scan links (below).
 
-The layout stage fails if any other net of release 1.2 changes. 54 nets are routed again: the
-25 new nets, 3 tie-high nets, 8 tie-low nets, 10 tapped nets, the 2 old D nets, 3 scan link
+The layout stage fails if any other net of release 1.2 changes. 56 nets are routed again: the
+27 new nets, 3 tie-high nets, 8 tie-low nets, 10 tapped nets, the 2 old D nets, 3 scan link
 nets and 3 scan-enable nets. The router holds every other wire and keeps to met1 to met4, as
 every signal of the block does. Met5 and via4, which carry only the grid, are unchanged.
 
@@ -1271,7 +1274,7 @@ Targets of the fix
 
 The sign-off configuration ``signoff/echo_synthesizer_eco3.toml`` holds ports, pins, pin order,
 outline, base layers, placement and clock tree against the 1.2 finished DEF, with no exception,
-and met5 and via4 in ``layers``. Its goals are no cell added, removed, moved or resized and 54
+and met5 and via4 in ``layers``. Its goals are no cell added, removed, moved or resized and 56
 nets rerouted, set from this plan, and five fault patches of the RTL that the new bench case
 must catch. ``make eco3-reach`` reports the reach of the spares left free, without failing:
 clusters 002, 004, 008, 009, 010, 011, 013 and 014 give up some of their cells, and cells near the

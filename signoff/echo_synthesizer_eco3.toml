@@ -151,8 +151,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 54
-max = 54
+min = 56
+max = 56
 
 # FAULTS
 # Each patch spoils the fix in the RTL copy, and the bench must fail on it.

@@ -8,11 +8,13 @@ transfer_cut	sdfrtp_1	spare_010_00_sdfrtp_1	Q=eco3_transfer_cut D=eco3_transfer_
 hready_far	buf_4	cluster=013	X=eco3_hready A=net6273
 take_far	buf_4	-	X=eco3_take_far A=net6232
 first_far	buf_4	cluster=008	X=eco3_data_first_far A=eco3_data_first
-open_keep_n	nand2_1	-	Y=eco3_open_keep_n A=eco3_hready B=net2313
-open_next_n	a21oi_1	-	Y=eco3_data_open_next_n A1=eco3_data_open A2=eco3_open_keep_n B1=net6232
-open_next	inv_1	-	Y=eco3_data_open_next A=eco3_data_open_next_n
+open_keep_n	nand2_1	cluster=004	Y=eco3_open_keep_n A=eco3_hready B=net2313
+core_run_far	buf_4	cluster=010	X=eco3_core_run_far A=u_reset_control.u_fabric_run.sync_stage\[1\]\[1\]
+take_n	inv_1	cluster=014	Y=eco3_take_n A=net6232
+open_hold_n	nand3_1	cluster=014	Y=eco3_open_hold_n A=eco3_data_open B=eco3_open_keep_n C=eco3_core_run_far
+open_next	nand2_1	cluster=014	Y=eco3_data_open_next A=eco3_take_n B=eco3_open_hold_n
 hresp_n	inv_1	-	Y=eco3_hresp_n A=net6452
-okay_end_n	nand3_1	-	Y=eco3_okay_end_n A=eco3_data_open B=eco3_hready C=eco3_hresp_n
+okay_end_n	nand3_1	cluster=004	Y=eco3_okay_end_n A=eco3_data_open B=eco3_hready C=eco3_hresp_n
 cut_event	nor2_1	-	Y=eco3_cut_event A=eco3_okay_end_n B=net2313
 clear_data_n	nand3_1	-	Y=eco3_clear_data_n A=u_ahb_slave.acc_write B=u_ahb_slave.acc_addr\[2\] C=net6287
 clear_okay	nor2_1	-	Y=eco3_clear_okay A=eco3_okay_end_n B=eco3_clear_data_n

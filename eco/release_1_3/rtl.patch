@@ -17,7 +17,7 @@
  
    typedef enum logic [2:0] {
      IDLE,       // ready, OKAY
-@@ -98,12 +99,44 @@
+@@ -98,12 +99,45 @@
      end
    end
  
@@ -25,7 +25,8 @@
 +  // The reset clears the state at once and ends a data phase with OKAY. These flops carry no
 +  // reset, so they follow the data phase as the master sees it at the ports across the reset.
 +  // An open data phase stays open while the slave is in reset: hready then rises at any time,
-+  // and data_open must not close at an edge that transfer_cut misses.
++  // and data_open must not close at an edge that transfer_cut misses. The core reset closes it,
++  // so that a value from power-up cannot be held through a fabric reset released last.
 +  logic data_open;     // no reset
 +  logic data_first;    // no reset
 +  logic okay_end;
@@ -39,7 +40,7 @@
 +  assign cut_clear = okay_end & data_first & rst_n & acc_write & acc_addr[2] & hwdata[2];
 +
 +  always_ff @(posedge clk) begin
-+    data_open <= take | (data_open & ~(hready & rst_n));
++    data_open <= take | (data_open & ~(hready & rst_n) & core_run);
 +    data_first <= take;
 +  end
 +
