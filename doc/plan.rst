@@ -1278,4 +1278,4 @@ and met5 and via4 in ``layers``. Its goals are no cell added, removed, moved or 
 nets rerouted, set from this plan, and five fault patches of the RTL that the new bench case
 must catch. ``make eco3-reach`` reports the reach of the spares left free, without failing:
 clusters 002, 004, 008, 009, 010, 011, 013 and 014 give up some of their cells, and cells near the
-slave are up to 171 um from a free nand3_1.
+slave are up to 197 um from a free nand3_1.

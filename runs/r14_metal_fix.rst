@@ -182,3 +182,87 @@ first build of the 1.3 package stopped in the scan chain file writer, which did 
 "free spare flops" wording of the chain report; the writer now takes it.
 
 ``runs/worst_paths.rst`` is regenerated from R28.
+
+R29: release run of commit 4a440d6
+----------------------------------
+
+A clean clone of commit ``4a440d6`` with an empty build folder: ``make clean; make signoff``,
+and, once the 1.3 netlist was built, ``signoff run signoff/echo_synthesizer_eco3.toml
+--release`` on the same layout beside it. The four layouts rebuilt with their checksums (1.0
+``1666f14c``/``879f5269``, 1.1 ``7ea6b974``/``6286527e``, 1.2 ``edb493d6``/``2160e891``) and
+1.3 byte for byte as R27 (``5a168a51``/``53f6ea5b``)::
+
+   SIGNOFF PASS echo_synthesizer: 30 passed
+   SIGNOFF PASS echo_synthesizer_eco1: 32 passed
+   SIGNOFF PASS echo_synthesizer_eco2: 31 passed
+   SIGNOFF PASS echo_synthesizer_eco3: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS echo_synthesizer_eco3: 32 passed (--release, exit 0 after 2,115 s)
+
+The project's checks: scan shift 10 passed on each netlist, read-back 5 passed on each of the
+four packages, the four-state reset check on every RTL and on the 1.0 to 1.2 netlists, the
+start checks and the reach, reset and mask checks failing on their bad inputs as they must, the
+reach of 1.2 passing and the 1.3 equivalence and base-layer comparison passing. The four-state
+reset check failed on the 1.3 netlist::
+
+   ERROR: tests/reset_x/reset_x_tb.sv:95: reset_x: both resets: spare_014_00_sdfrtp_1.Q is x at core_clk
+   ERROR: tests/reset_x/reset_x_tb.sv:267: reset_x: FAIL, 6 errors in 3712 samples
+   make signoff exit 2 after 7995 s
+
+The cause is the H1 fix itself: ``data_open`` holds its value while the slave is in reset, so
+from power-up it held an unknown value until the slave left reset. The bench and the sign-off
+do not see it, since in both the flop is known before it matters; in silicon a random 1 would
+set the flag after power-up when the core reset is released before the fabric reset (review
+table, R1). The fix closes the tracker with the fabric view of the core reset (commit
+``0605fb5``), and release 1.3 moves to that commit.
+
+R30: the fix of R29's finding
+-----------------------------
+
+``make eco3`` from the revised table: 27 spares (``spare_004_03_a21oi_1`` and
+``spare_014_09_inv_1`` left free; ``spare_010_02_buf_4``, ``spare_014_10_inv_1``,
+``spare_014_03_nand3_1`` and ``spare_014_05_nand2_1`` used), 56 nets rerouted, no router
+violation, no cell added or moved. The layout netlist is equivalent to the revised RTL, the
+four-state reset check passes on it with the 32 spare flops read, and the bench passes 11 of 11.
+Stage timing: fabric_clk setup at ss +2.533 ns (R27 +2.557), hold at ff +0.100 ns; every
+touched net below 0.71 ns of slew.
+
+- ``build/eco3/flow/6_finish.def``: ``fbc0d22d260ade7c97dd16fc6022b1e1c54132ed12966caf1e7ad6efeba4ec4b``
+- ``build/eco3/flow/6_final.v``: ``158104be64f97eece1a0d36ce6af2c6c6dc5fd50569a67fcc4f3a00444107b80``
+
+``signoff run signoff/echo_synthesizer_eco3.toml --out build/signoff/eco3_r30`` on this layout,
+six threads, 28 minutes::
+
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  coverage     3 of 3 items passed        (lines 99.442 %, branches 98.384 %)
+   PASS  mutants      2 of 2 items passed        (30 of 30, 19 of 20)
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  frozen       9 of 9 items passed        (0 changes in each kept item, met5 and via4)
+   PASS  goals        9 of 9 items passed        (cells added, removed, moved, resized 0;
+                                                  nets_rerouted 56)
+   PASS  slack        45 of 45 items passed      (setup +1.1848 ns; hold +0.096292 ns at ff)
+   PASS  ir           2 of 2 items passed        (0.64078 %, 0.57906 %)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  record       16 of 16 items passed
+   ERROR faults       0 of 5 items passed
+           error no_flag: the fault's build failed, which is no catch (...)
+   SIGNOFF FAIL echo_synthesizer_eco3 (not signed off): 31 passed; failed: faults
+
+The fault patches' hunks still named the line of ``data_open`` before the revision, so the
+build refused them as applying only with an offset. Their context was made again against the
+revised RTL patch (commit ``ae46637``), without changing any fault (``data_open_ignores_reset``
+keeps the core reset term and drops ``rst_n`` alone), and ``--only faults`` with its own
+``--out`` was run again:
+``PASS faults 5 of 5 items passed`` (no_flag, data_open_ignores_reset, flag_core_access_only,
+flag_cleared_by_fabric_reset, flag_cleared_on_read, each failing the bench). So every check of
+the configuration passed on R30's layout, in two runs rather than one.
+
+The project's 1.3 checks on this layout: ``make eco3-connections`` (table equal), scan shift 10
+passed with 29 free spare flops outside, the four-state reset check on the 1.3 RTL and netlist
+(32 spare flops read), ``make eco3-start-bad`` failing as it must, ``make eco3-masks`` (0
+differing polygons on the base layers), ``make eco3-equivalence`` (exit 0), ``make
+eco3-read-back`` (5 passed, 0 failed), and ``make eco3-reach`` (nand3_1 up to 197.0 um from a
+free spare near the slave, reported). The whole ``make clean; make signoff`` was not repeated
+on commit ``0605fb5`` or ``ae46637``, and ``--release`` was not run on R30's layout.

@@ -275,6 +275,27 @@ area counts standard cells without fill and taps.
      - 0
      - 487,242
      - ``r14_metal_fix.rst``
+   * - R29 release 1.3, clean clone of commit ``4a440d6``: make signoff of the four releases
+       and ``--release`` of the fix's configuration
+     - GDS, SIGNOFF PASS for all four and ``--release`` SIGNOFF PASS; make exited 2, the
+       four-state reset check found ``data_open`` unknown after power-up on the 1.3 netlist
+     - +1.192 (1.0), +1.190 (1.1), +1.185 (1.2, 1.3)
+     - 0
+     - +0.096 (1.0, 1.1), +0.097 (1.2, 1.3)
+     - 0
+     - 0
+     - 472,885 (1.0), 472,955 (1.1), 487,242 (1.2, 1.3)
+     - ``r14_metal_fix.rst``
+   * - R30 release 1.3, the tracker closed by the core reset (commit ``0605fb5``): layout,
+       whole sign-off of the fix and the project's 1.3 checks
+     - GDS; every check passed, faults in a second run once their patches were made again
+     - +1.185
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 487,242
+     - ``r14_metal_fix.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
@@ -285,4 +306,4 @@ R17's layout, with ``--record``), of R22 for release 1.2 and of R28 for release 
 ``runs/eco2_layout.png`` (each spare cluster as a filled marker) and
 ``runs/eco2_cluster.png`` (cluster 100 with its tie net) are drawn by ``make eco2-pictures``
 from R21's final DEF. ``runs/eco3_fix.png`` (the used spares filled and named, with the wires of
-the 54 rerouted nets) is drawn by ``make eco3-pictures`` from R27's final DEF.
+the 56 rerouted nets) is drawn by ``make eco3-pictures`` from R30's final DEF.

@@ -18,7 +18,7 @@ F0 to F3 in the last two; the geometry lanes fill the space between columns 2 an
 picture is drawn by `make eco1-pictures` from the final DEF of run R17; releases 1.0 and 1.2
 look the same at this scale (`runs/layout.png`, run R11). The spare clusters of release 1.2 are
 drawn apart in `runs/eco2_layout.png` (run R21), and the region of the release 1.3 fix in
-`runs/eco3_fix.png` (run R27).
+`runs/eco3_fix.png` (run R30).
 
 ## Release 1.0
 
@@ -152,52 +152,67 @@ ends OKAY while the slave is in reset, and ID reads 0x4543_4833. The interface s
 (`doc/interface.rst`, section "Transfers cut by a fabric reset") gives the rule, the window
 near a clock edge, the settle bound of a cut write and the software's recovery sequence. The
 RTL and bench changes are patches in `eco/release_1_3/` that make applies to a copy of the 1.1
-sources. `make eco3` checks the 1.2 layout against the checksums above, then rewires 25 spare
+sources. `make eco3` checks the 1.2 layout against the checksums above, then rewires 27 spare
 cells from the connection table `eco/release_1_3/connections.tsv` (written by
 `scripts/spare_pick.py` from `eco/release_1_3/fix.tsv`), routes the touched nets with every
 other wire held and finishes the layout: no cell is added, removed, moved or resized, and fill
 stays. The plan is in `doc/plan.rst`, section "Release 1.3 metal fix", its reviews (G1 to G5,
 H1 to H5) in `doc/design_review.rst`, and the runs in `runs/r14_metal_fix.rst`.
 
-Release 1.3 is declared on the commit that adds this section, on the layout of R27, which
-passed the whole sign-off but the record (R28) before the record's rows were written. Its
-clean-checkout `make clean; make signoff` and `signoff run signoff/echo_synthesizer_eco3.toml
---release` are the release run, recorded in `runs/r14_metal_fix.rst` once done.
+Release 1.3 is commit `ae46637`, on the layout of R30, which commit `0605fb5` builds; `ae46637`
+changes only the context of the fault patches. Its release run is not complete. The
+release run R29 on a clean checkout of the previous candidate, commit `4a440d6` (layout of
+R27), rebuilt releases 1.0 to 1.2 with their checksums and gave SIGNOFF PASS for
+`echo_synthesizer`, `echo_synthesizer_eco1`, `echo_synthesizer_eco2` and
+`echo_synthesizer_eco3`, and `--release` of the 1.3 configuration passed too, but the
+four-state reset check found the data-phase tracker unknown after power-up on the 1.3 netlist,
+so `make signoff` exited 2. Commit `0605fb5` fixes that (review table, R1): on its layout
+the whole sign-off of the fix passed every check, the faults in a second run after their
+patches were made again against the revised RTL patch (R30), and the project's 1.3 checks
+passed: equivalence, scan shift, four-state reset on RTL and netlist, start check, base-layer
+comparison, connection table and read-back of the package. `--release` was not run again on
+R30's layout. CI on `0605fb5` from a clean clone with an empty HOME passed 14 of 14 in 754 s.
+The whole `make clean; make signoff` was not repeated on `0605fb5` or `ae46637`, so the
+release's done-when
+(a clean-checkout run of the release commit) is still open for 1.3; releases 1.0 to 1.2 passed
+it in R29 and their sources are unchanged since.
 
-| Change from 1.2 | Release 1.3 (R28) |
+| Change from 1.2 | Release 1.3 (R30) |
 |---|---|
-| spares used | 25 of 8 clusters: 3 sdfrtp_1, 3 buf_4, 7 inv_1, 3 a21oi_1, 4 nand3_1, 2 nor2_1, 3 nand2_1 |
+| spares used | 27 of 8 clusters: 3 sdfrtp_1, 4 buf_4, 7 inv_1, 2 a21oi_1, 5 nand3_1, 2 nor2_1, 4 nand2_1 |
 | cells added, removed, moved, resized | none (frozen: ports, pins, pin order, outline, base layers, placement, clock tree, met5, via4) |
 | base layers in the GDS | no difference from 1.2 on nwell to li1 and the implants (`make eco3-masks`) |
 | connections cut | D of `hrdata[0]` and `hrdata[2]`, three scan links, the spares' ties |
-| nets rerouted | 54: 25 new, 3 tie high, 8 tie low, 10 tapped, 2 old D nets, 3 scan links, 3 scan enables |
-| worst slew of a touched net | 0.702 ns at ss (`acc_addr[2]`, from 0.417 ns) |
+| nets rerouted | 56: 27 new, 3 tie high, 8 tie low, 10 tapped, 2 old D nets, 3 scan links, 3 scan enables |
+| worst slew of a touched net | 0.704 ns at ss (`acc_addr[2]`, from 0.417 ns) |
 | scan chains 8, 9 | 338, 341 to 340, 342 flops |
-| setup slack, func, ss | +1.185 ns to +1.185 ns (core_clk); fabric_clk +3.777 to +2.557 ns in the layout stage's timing |
+| setup slack, func, ss | +1.185 ns to +1.185 ns (core_clk); fabric_clk +3.777 to +2.533 ns in the layout stage's timing |
 | hold slack, func, ff | +0.097 ns to +0.097 ns |
 | setup, hold, shift | +8.140 to +8.138 ns, +0.097 to +0.097 ns |
 | power | 147.50 mW to 147.50 mW (estimate) |
 | IR drop, vccd1 | 0.641% to 0.641% |
 
 The sign-off configuration is `signoff/echo_synthesizer_eco3.toml`, on the 1.3 RTL, bench and
-synthesis, with goals of no cell added, removed, moved or resized and 54 nets rerouted, and five
+synthesis, with goals of no cell added, removed, moved or resized and 56 nets rerouted, and five
 fault patches of the RTL that the new bench case `transfer_cut` must catch. `make
 eco3-handoff` builds the 1.3 package in `build/eco3/handoff/`, with the spare-cell list marking
 each spare used or free, and `doc/integration.rst`, section "Release 1.3", says what changes
 for the chip. The reach of the spares left free is reported, not required: the fix used cells
-of clusters at the west end, so some cells there are now up to 171 um from a free nand3_1
+of clusters at the west end, so some cells there are now up to 197 um from a free nand3_1
 (`make eco3-reach`).
 
 ## Status
 
-The four releases are signed off at their targets. The figures of release 1.0 come from R11
+Releases 1.0 to 1.2 are signed off at their targets; release 1.3 is signed off by the sign-off
+command on its layout, with its clean-checkout release run open (see Release 1.3). The figures of release 1.0 come from R11
 (commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
 from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
 release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release run on commit
-`29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27, commit `073481b`).
+`29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27) and are equal in
+R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 differs only in hold at ff, +0.096 ns.
 The run records are in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28) |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) |
 |---|---|---|---|---|---|
 | core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) |
 | fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) |
@@ -211,7 +226,7 @@ The run records are in `runs/`.
 | static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) | 0.64% on vccd1, 0.58% on vssd1 (estimate) |
 | outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
 | layers | signals met1 to met4, grid met4 and met5 | met | met | met | met; the fix keeps to met1 to met4, met5 and via4 unchanged |
-| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL; no cell added, 25 spares used |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL (R28); no cell added, 27 spares used |
 | DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same | the same; base layers of the GDS equal to 1.2 |
 | scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low | chains 8 and 9 at 340 and 342 with the three used flops; 29 free spare flops on no chain |
 | coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 | lines 99.4%, branches 98.4% (1.3 RTL) |
@@ -263,7 +278,10 @@ Notes and open points:
   OKAY for a master that is not reset with the slave, and the write may be lost or still be
   performed (review finding E3). Release 1.3 closes E3: `FABRIC_STATUS[2]` flags every such
   ending, the bench case `transfer_cut` checks it on the RTL and on the 1.3 netlist, and five
-  faults of the fix fail it (R28).
+  faults of the fix fail it (R28, R30).
+- Release 1.3: the core reset closes the data-phase tracker so that power-up leaves it at 0
+  (found by the four-state reset check in R29). A transfer whose data phase spans the end of a
+  core reset and is then cut by a fabric reset is not flagged, as the specification states.
 - Release 1.3: the data phase is held open through the reset so that the flag cannot miss a
   cut whose `hready` rise falls between the sampling windows of two flops (review finding H1).
   That order rests on the path structure; no timed simulation of a reset near an edge was run,
@@ -274,7 +292,7 @@ Notes and open points:
   `fabric_rst_n` reaches `hresp` in 5.72 ns at ss, so a master and the flag may take a cut one
   edge apart for a fall within 13.7 ns of an edge; the specification states this window.
 - Release 1.3: the fix used spares of clusters 002 to 014 at the west end, so the free spares
-  no longer reach every logic cell within R there (up to 171 um for nand3_1, reported by
+  no longer reach every logic cell within R there (up to 197 um for nand3_1 in R30, reported by
   `make eco3-reach`). A later fix near the slave takes spares from farther clusters, with
   buffers.
 
