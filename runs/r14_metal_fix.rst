@@ -265,4 +265,15 @@ passed with 29 free spare flops outside, the four-state reset check on the 1.3 R
 differing polygons on the base layers), ``make eco3-equivalence`` (exit 0), ``make
 eco3-read-back`` (5 passed, 0 failed), and ``make eco3-reach`` (nand3_1 up to 197.0 um from a
 free spare near the slave, reported). The whole ``make clean; make signoff`` was not repeated
-on commit ``0605fb5`` or ``ae46637``, and ``--release`` was not run on R30's layout.
+on commit ``0605fb5`` or ``ae46637``.
+
+R31: ``--release`` on R30's layout
+----------------------------------
+
+``signoff run signoff/echo_synthesizer_eco3.toml --release --out build/signoff/eco3_r31_release``
+from the work tree of commit ``ae46637`` on R30's layout, ten threads, 31 minutes::
+
+   PASS  faults       5 of 5 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS echo_synthesizer_eco3: 32 passed; not applicable: rebuilt, levels

@@ -296,6 +296,16 @@ area counts standard cells without fill and taps.
      - 0
      - 487,242
      - ``r14_metal_fix.rst``
+   * - R31 release 1.3, ``--release`` of the fix's configuration on R30's layout (work tree of
+       ``ae46637``)
+     - SIGNOFF PASS, 32 passed, nothing open
+     - +1.185
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 487,242
+     - ``r14_metal_fix.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on

@@ -170,8 +170,9 @@ so `make signoff` exited 2. Commit `0605fb5` fixes that (review table, R1): on i
 the whole sign-off of the fix passed every check, the faults in a second run after their
 patches were made again against the revised RTL patch (R30), and the project's 1.3 checks
 passed: equivalence, scan shift, four-state reset on RTL and netlist, start check, base-layer
-comparison, connection table and read-back of the package. `--release` was not run again on
-R30's layout. CI on `0605fb5` from a clean clone with an empty HOME passed 14 of 14 in 754 s.
+comparison, connection table and read-back of the package. `signoff run
+signoff/echo_synthesizer_eco3.toml --release` on R30's layout, from the work tree of `ae46637`,
+then gave SIGNOFF PASS with nothing open, 32 checks passed, faults included (R31). CI on `0605fb5` from a clean clone with an empty HOME passed 14 of 14 in 754 s.
 The whole `make clean; make signoff` was not repeated on `0605fb5` or `ae46637`, so the
 release's done-when
 (a clean-checkout run of the release commit) is still open for 1.3; releases 1.0 to 1.2 passed
