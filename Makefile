@@ -739,6 +739,87 @@ eco3-signoff-ci: $(POWER_SOURCES) $(ECO3_SRC)/sources.sha256
 eco3-mutants: $(POWER_SOURCES) $(ECO3_SRC)/sources.sha256
 	$(ECO3_SIGNOFF) --only mutants,coverage --out build/signoff/eco3_mutants
 
+# SPEED GRADE 98.304 MHZ (RELEASE 2.0)
+# A new netlist and layout of the release 1.3 function with core_clk at 10.172 ns, closed from the
+# RTL on the outline, pins and macro places of 1.x. The sources are a copy of the release 1.3
+# sources with the patches in eco/release_2_0 applied, and the layout runs the stage scripts of
+# 1.x with GRADE=fast, which selects the grade's SDCs, slack targets and area guard.
+FAST_NAME     := $(TOP)_fast
+FAST_CONFIG   := signoff/$(FAST_NAME).toml
+FAST_DESIGN   := eco/release_2_0/design.json
+FAST_DIR      := build/fast
+FAST_SRC      := $(FAST_DIR)/src
+FAST_PATCHES  := $(sort $(wildcard eco/release_2_0/*.patch))
+FAST_RTL      := $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(RTL))
+FAST_SYNTH    := $(FAST_DIR)/synth
+FAST_NETLIST  := $(FAST_SYNTH)/$(TOP).v
+FAST_SDC      := constraints/func_fast.sdc
+FAST_FLOW     := $(FAST_DIR)/flow
+FAST_ENV       = FLOW_DIR=$(FAST_FLOW) THREADS=$(THREADS) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) KIT=$(KIT) GRADE=fast
+fast_field     = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("$(FAST_DESIGN)"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
+
+.PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-route fast-finish fast-bench
+
+$(eval $(call content_stamp,fast_src,$(ECO3_SRC)/sources.sha256 $(FAST_PATCHES)))
+
+fast-src: $(FAST_SRC)/sources.sha256
+
+$(FAST_SRC)/sources.sha256: $(STAMPS)/fast_src.sha256
+	rm -rf $(FAST_SRC)
+	@mkdir -p $(FAST_SRC)
+	cd $(ECO3_SRC) && cp -r rtl tb model tests $(CURDIR)/$(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do \
+	  patch -d $(FAST_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(FAST_SRC)/patch.log 2>&1 \
+	    || { cat $(FAST_SRC)/patch.log; echo "fast: $$patch does not apply"; exit 1; }; \
+	  ! grep -q -E "offset|fuzz" $(FAST_SRC)/patch.log || { cat $(FAST_SRC)/patch.log; echo "fast: $$patch applies only loosely"; exit 1; }; \
+	done
+	cd $(FAST_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
+
+$(eval $(call content_stamp,fast_synth,$(FAST_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl tools/cells_by_unit.tcl $(KIT_DIR)/manifest.sha256))
+
+fast-synth: $(FAST_NETLIST)
+
+# The flat netlist for the layout, and a pass that keeps the units for the area by unit
+$(FAST_NETLIST): $(STAMPS)/fast_synth.sha256
+	@mkdir -p $(FAST_SYNTH)
+	rm -rf $(FAST_SYNTH)/hints $(FAST_SYNTH)/units
+	KIT=$(KIT) SDC=$(FAST_SDC) RTL="$(FAST_RTL)" SYNTH_DIR=$(FAST_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_FLAT) > $(FAST_SYNTH)/flat.log 2>&1 || { tail -n 20 $(FAST_SYNTH)/flat.log; exit 1; }
+	KIT=$(KIT) SDC=$(FAST_SDC) RTL="$(FAST_RTL)" SYNTH_DIR=$(FAST_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_UNITS) > $(FAST_SYNTH)/units.log 2>&1 || { tail -n 20 $(FAST_SYNTH)/units.log; exit 1; }
+	$(UNIT_TABLE) $(TOP) $(FAST_SYNTH)/units/usage.txt $(FAST_SYNTH)/units/$(TOP).v $(FAST_SYNTH)/cells_by_unit.txt
+	scripts/check_no_512.sh $@
+
+# Layout stages, each from the checkpoint before it, as for 1.x
+fast_start_1_floorplan := $(FAST_NETLIST)
+fast_start_2_pdn       := $(FAST_FLOW)/1_floorplan.odb
+fast_start_3_gpl       := $(FAST_FLOW)/2_pdn.odb
+fast_start_3_place     := $(FAST_FLOW)/3_gpl.odb
+fast_start_4_cts       := $(FAST_FLOW)/3_place.odb
+fast_start_5_route     := $(FAST_FLOW)/4_cts.odb
+fast_start_6_finish    := $(FAST_FLOW)/5_route.odb
+
+define fast_stage
+$(eval $(call content_stamp,fast_$(1),flow/$(1).tcl $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 $(fast_start_$(1))))
+
+$(FAST_FLOW)/$(1).odb: $(STAMPS)/fast_$(1).sha256
+	@mkdir -p $(FAST_FLOW)/logs $(FAST_FLOW)/reports/$(1)
+	$(FAST_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(FAST_FLOW)/logs/$(1).log > /dev/null \
+	  || { tail -n 30 $(FAST_FLOW)/logs/$(1).log; exit 1; }
+	@test -f $(FAST_FLOW)/$(1).def || { echo "$(1) wrote no DEF"; exit 1; }
+	@touch $$@
+endef
+$(foreach stage,$(STAGES),$(eval $(call fast_stage,$(stage))))
+
+fast-floorplan: $(FAST_FLOW)/1_floorplan.odb
+fast-place:     $(FAST_FLOW)/3_place.odb
+fast-cts:       $(FAST_FLOW)/4_cts.odb
+fast-route:     $(FAST_FLOW)/5_route.odb
+fast-finish:    $(FAST_FLOW)/6_finish.odb
+
+$(FAST_FLOW)/6_finish.def $(FAST_FLOW)/6_final.v: $(FAST_FLOW)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
 # SIGN-OFF OF THE FOUR RELEASES
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
 # the same for the release 1.1 change on top of it, for the release 1.2 spare cells on top of

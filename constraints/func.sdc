@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name core_clk -period 12.207 [get_ports core_clk]
+# The core period is 12.207 ns (81.92 MHz) unless a speed grade's SDC sets core_period first,
+# as constraints/func_fast.sdc does for the 98.304 MHz grade. Every bound below follows it.
+if {![info exists core_period]} {
+    set core_period 12.207
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 16.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.37 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.48 [get_clocks fabric_clk]
@@ -50,7 +55,7 @@ if {$scan_ports_free} {
 # synchronizers. Each path is bounded by one core period less its setup uncertainty, so every bit of
 # a Gray pointer or a held word lands within one cycle of the faster clock and is stable before
 # its qualifier leaves the two-stage synchronizer.
-set crossing_bound [expr {12.207 - 0.37}]
+set crossing_bound [expr {$core_period - 0.37}]
 # Crossing bound, core to fabric (see above)
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Crossing bound, fabric to core (see above)

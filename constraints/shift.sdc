@@ -1,4 +1,9 @@
 # CLOCKS
+# The functional core period, for the crossing bound below: 12.207 ns unless a speed grade's SDC
+# sets core_period first, as constraints/shift_fast.sdc does for the 98.304 MHz grade.
+if {![info exists core_period]} {
+    set core_period 12.207
+}
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name fabric_clk -period 50.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.37 [get_clocks core_clk]
@@ -36,7 +41,7 @@ constrain_ports fabric_clk 10.0 10.0 $test_controls {} -add_delay
 # The shift clocks stay asynchronous to each other, and every chain shifts on one clock. What
 # functional crossing is left unmasked keeps the functional bound of one core period less its setup
 # uncertainty.
-set crossing_bound [expr {12.207 - 0.37}]
+set crossing_bound [expr {$core_period - 0.37}]
 # Crossing bound, core to fabric (see above)
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Crossing bound, fabric to core (see above)

@@ -67,7 +67,13 @@ set keepout_area [expr {$macro_count * ($sram_width + 2 * $macro_halo) * ($sram_
 
 # Each row holds a tap every two tap distances, in alternate phase, except beside the macros.
 set tap_density [expr {$tap_area / ($row_height * 2 * $tap_distance)}]
-if {$cell_area > $frozen_cell_area * (1 + $frozen_cell_slack)} {
+if {$grade eq "fast"} {
+  # The 98.304 MHz grade's own guard on the same outline
+  set cell_area_limit [expr {$fast_base_cell_area * (1 + $fast_cell_growth)}]
+  if {$cell_area > $cell_area_limit} {
+    utl::error FLW 21 [format "cell area %.1f um2 exceeds the speed grade's budget of %.1f um2" $cell_area $cell_area_limit]
+  }
+} elseif {$cell_area > $frozen_cell_area * (1 + $frozen_cell_slack)} {
   utl::error FLW 20 [format "cell area %.1f um2 outgrows the frozen outline's %.1f um2" $cell_area $frozen_cell_area]
 }
 set core_area [expr {($frozen_cell_area + $macro_area - $tap_density * $keepout_area) / ($core_utilization - $tap_density)}]
@@ -333,6 +339,9 @@ puts $file "Floorplan of $design"
 puts $file ""
 puts $file [format "%-44s %12.1f um2" "standard cells at RTL freeze, scan flops" $frozen_cell_area]
 puts $file [format "%-44s %12.1f um2" "standard cells now, flip-flops as scan flops" $cell_area]
+if {$grade eq "fast"} {
+  puts $file [format "%-44s %12.1f um2" "speed grade's budget, release 1.3 + [expr {round(100 * $fast_cell_growth)}]%" $cell_area_limit]
+}
 puts $file [format "%-44s %12.1f um2" "macros ($macro_count x $sram_master)" $macro_area]
 puts $file [format "%-44s %12.1f um2" "taps, estimated" [expr {$tap_density * ($core_area - $keepout_area)}]]
 puts $file [format "%-44s %12.1f um2" "core for [expr {100 * $core_utilization}]% utilization" $core_area]

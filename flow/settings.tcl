@@ -10,6 +10,17 @@ set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set tie_cells   {sky130_fd_sc_hd__conb_1}
 set dont_use    {*probe* *lpflow* *clkbufkapwr* *clkinvkapwr*}
 
+# SPEED GRADE
+# The 81.92 MHz grade (releases 1.x) is the default. GRADE=fast in the environment selects the
+# 98.304 MHz grade of release 2.0, with its own SDCs, slack targets and area guard; the outline,
+# floorplan and every other setting are those of 1.x.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "base"}]
+if {$grade ni {base fast}} {
+  error "settings.tcl: GRADE is base or fast, not $grade"
+}
+set flow_core_period [dict get {base 12.207 fast 10.172} $grade]   ;# ns
+set shift_sdc        [dict get {base constraints/shift.sdc fast constraints/shift_fast.sdc} $grade]
+
 # FLOORPLAN
 set core_utilization 0.45    ;# cells, taps and macros over the core
 set core_aspect      3.0     ;# width over height
@@ -17,6 +28,10 @@ set core_aspect      3.0     ;# width over height
 # scan flops). Later netlists keep that outline, and the floorplan stops if one outgrows it.
 set frozen_cell_area  415581.1 ;# um2
 set frozen_cell_slack 0.03     ;# growth allowed before the outline must be reopened
+# The 98.304 MHz grade keeps that outline and has its own guard: at most 15% more standard-cell
+# area, flip-flops as scan flops, than the release 1.3 synthesis measured the same way.
+set fast_base_cell_area 416157.9 ;# um2, the release 1.3 synthesis at the floorplan
+set fast_cell_growth    0.15
 set core_side_margin 10.12   ;# die to core, west and east (22 sites)
 set core_row_margin  {1 5}   ;# rows searched for the die-to-core margin north and south
 set outer_strip      60.0    ;# north and south, core edge to macro
@@ -83,7 +98,8 @@ set reset_ports   {core_rst_n fabric_rst_n}
 set reset_entry_inset 20.0   ;# from the core edge, for the reset synchronizers beside their clock pin
 set conb_padding  1          ;# sites each side of a tie cell
 set place_paths   20         ;# worst paths reported per clock
-set place_wns_target {core_clk -0.61 fabric_clk -0.80}
+# Worst placed setup slack accepted, 5% of each period (-0.61 ns at 12.207 ns, -0.51 at 10.172)
+set place_wns_target [list core_clk [format %.2f [expr {-0.05 * $flow_core_period}]] fabric_clk -0.80]
 
 # SCAN
 set scan_chains_core   {0 1 2 3 4 5 6 7}
@@ -100,7 +116,7 @@ set scan_sync_pattern  *sync_stage*
 # checks. Each mode is an SDC and whether the scan ports stay free.
 set corners          {slow fast}
 set corner_cells     [dict create slow $kit(lib_slow) fast $kit(lib_fast)]
-set modes            [dict create func [list $::env(SDC) 0] shift {constraints/shift.sdc 0} \
+set modes            [dict create func [list $::env(SDC) 0] shift [list $shift_sdc 0] \
                                   layout [list $::env(SDC) 1]]
 set scenes           {}
 foreach mode [dict keys $modes] {
@@ -128,7 +144,7 @@ set scan_enable_max_fanout 64
 set signal_layers        met1-met4
 set clock_layers         met3-met4
 set global_route_adjust  {met1 0.3 met2 0.3 met3 0.1 met4 0.1}
-set route_wns_limit      -0.12   ;# setup at global route, 1% of the core period
+set route_wns_limit      [format %.2f [expr {-0.01 * $flow_core_period}]]   ;# setup at global route, 1% of the core period
 set route_hold_limit     0.0
 set diode_cell           sky130_fd_sc_hd__diode_2
 set antenna_margin       30      ;# percent below the antenna ratios
