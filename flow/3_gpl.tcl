@@ -90,6 +90,89 @@ foreach port_name $reset_ports {
 }
 close $file
 
+# DOMAIN RESETS AT THEIR LOADS
+# Each domain reset leaves its synchronizer through the test-mode bypass mux and reaches every
+# register's reset pin and every clock-gate enable (which opens the gates in reset). At the
+# 98.304 MHz grade, with the synchronizer beside the east clock pin and the mux drawn toward the
+# west test_mode pin, the synchronized core reset took 3.5 ns of wire out and back before its
+# tree began, and missed the clock-gate enables by 2.2 ns. With reset_sync_at_loads, both
+# stages of each domain reset synchronizer and the cells from its last stage through inverters
+# and buffers to the mux go to the centre of the mux's loads. The raw reset then crosses as
+# data, under the crossing bound, and test_mode is held still in both modes, so its long wire
+# carries no timed edge. The peer synchronizers stay beside the clock pin.
+proc bypass_cells {flop} {
+  set cells {}
+  set net [[$flop findITerm Q] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__mux2i?_} $master]} {
+        lappend cells $inst
+        return $cells
+      }
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_} $master]} { set next $inst }
+    }
+    if {$next eq ""} { return {} }
+    lappend cells $next
+    set net ""
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq ""} { return {} }
+  }
+  return {}
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+if {$reset_sync_at_loads} {
+  set file [open $reports/reset_at_loads.txt w]
+  puts $file [format "%-62s %-28s %10s %10s" cell master x y]
+  foreach inst [$block getInsts] {
+    if {![regexp $reset_sync_last_regexp [$inst getName]]} { continue }
+    set cells [bypass_cells $inst]
+    set first [driver_of [[$inst findITerm D] getNet]]
+    if {[llength $cells] == 0 || $first eq ""} {
+      utl::error FLW 22 "no first stage or test-mode bypass mux found around [$inst getName]"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[output_net [lindex $cells end]] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    set x [expr {round($sum_x / $loads)}]
+    set y [expr {round($sum_y / $loads)}]
+    foreach cell [concat [list $first $inst] $cells] {
+      $cell setLocation $x $y
+      set x [expr {$x + [[$cell getMaster] getWidth]}]
+      puts $file [format "%-62s %-28s %10.2f %10.2f" [$cell getName] [[$cell getMaster] getName] \
+                    [um [lindex [$cell getLocation] 0]] [um $y]]
+    }
+    puts $file [format "%-62s %d" "  loads of the domain reset" $loads]
+  }
+  close $file
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 check_constraints

@@ -179,6 +179,36 @@ if {$clock_tree eq "trunk"} {
 }
 report_cts -out_file $reports/cts.rpt
 
+# ROOT DELAY
+# The chip clocks its ramp and echo registers at the mean core_clk arrival of release 1.x. The
+# 98.304 MHz grade's tree is shorter, so clock buffers in series at the root pin add the
+# difference at both corners (see the plan).
+set core [$block getCoreArea]
+set root_delay_cells {}
+foreach {clock cells} $clock_root_delay {
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+  set x [expr {$west ? [um [$core xMin]] + $reset_entry_inset : [um [$core xMax]] - $reset_entry_inset}]
+  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set index 0
+  foreach cell $cells {
+    set net_name [[[$block findBTerm $clock] getNet] getName]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] \
+      -location [list [expr {$west ? $x + 6.0 * $index : $x - 6.0 * $index}] $y] \
+      -buffer_name ${clock}_root_delay_$index -net_name ${clock}_root_delay_$index
+    set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} {
+      utl::error FLW 73 "the root delay of $clock did not take the loads of its pin"
+    }
+    lappend root_delay_cells [[lindex $loads 0] getInst]
+    incr index
+  }
+  figure ${clock}_root_delay_cells $index
+}
+foreach inst $root_delay_cells {
+  $inst setDoNotTouch 1
+}
+
 # PROPAGATED CLOCKS
 # Port delays follow the mean clock arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
