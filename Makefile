@@ -68,7 +68,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Each stage runs flow/STAGE.tcl from the repository root and reads the checkpoint before it.
 STAGES        := 1_floorplan 2_pdn 3_gpl 3_place 4_cts 5_route 6_finish
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl flow/eco2*.tcl flow/eco3*.tcl)
+AFTER_SCRIPTS := flow/views.tcl flow/eco.tcl $(wildcard flow/eco1*.tcl flow/eco2*.tcl flow/eco3*.tcl flow/fast_spares*.tcl)
 FLOW_COMMON   := $(filter-out $(STAGE_SCRIPTS) $(AFTER_SCRIPTS),$(wildcard flow/*)) $(wildcard pins/*) \
                  scripts/clock_report.tcl
 FLOW_ENV       = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) KIT=$(KIT)
@@ -790,6 +790,37 @@ $(FAST_NETLIST): $(STAMPS)/fast_synth.sha256
 	$(UNIT_TABLE) $(TOP) $(FAST_SYNTH)/units/usage.txt $(FAST_SYNTH)/units/$(TOP).v $(FAST_SYNTH)/cells_by_unit.txt
 	scripts/check_no_512.sh $@
 
+# Each run of the grade's bench on the copy, in the four-state simulator. The bench runs at
+# 12.207 ns unless told otherwise, so every run gets the periods of the grade's clocks, core_clk
+# first as in design.json.
+FAST_BENCH_PERIODS = $(shell python3 -c 'import json; c = json.load(open("$(FAST_DESIGN)"))["clocks"]; print("+period_ns=%s +fabric_period_ns=%s" % (c[0]["period_ns"], c[1]["period_ns"]))')
+
+fast-bench: $(KIT_DIR)/manifest.sha256 $(FAST_SRC)/sources.sha256
+	@test -n "$(FAST_BENCH_PERIODS)" || { echo "fast-bench: no clock periods in $(FAST_DESIGN)"; exit 1; }
+	@mkdir -p $(FAST_DIR)/bench
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(FAST_DESIGN)"))["bench"]["plusargs"]]' > $(FAST_DIR)/bench/runs.txt
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(FAST_DIR)/bench/$$name.log; start=$$(date +%s); \
+	  if $(SIM_RUN) $(call fast_field,["bench"]["files"]) $(call fast_field,["files"]) --top $(call fast_field,["bench"]["top"]) $$plusargs $(FAST_BENCH_PERIODS) > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "fast bench $$plusargs: pass ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "fast bench $$plusargs: FAIL ($$(( $$(date +%s) - start )) s), see $$log"; failed=1; \
+	  fi; \
+	done < $(FAST_DIR)/bench/runs.txt; exit $$failed
+
+# Four-state reset check at the grade's core period, on the RTL copy and on a layout netlist
+FAST_FINAL_NETLIST ?= $(FAST_FLOW)/6_finish.v
+
+.PHONY: fast-reset-x fast-reset-x-final
+
+fast-reset-x: $(KIT_DIR)/manifest.sha256 $(FAST_SRC)/sources.sha256
+	SIM="$(SIM_RUN)" DESIGN=$(FAST_DESIGN) RESET_X_DIR=$(FAST_DIR)/checks/reset_x scripts/run_reset_x.sh
+
+fast-reset-x-final: $(KIT_DIR)/manifest.sha256 $(FAST_FINAL_NETLIST)
+	SIM="$(SIM_RUN)" DESIGN=$(FAST_DESIGN) RESET_X_DIR=$(FAST_DIR)/checks/reset_x_final scripts/run_reset_x.sh $(FAST_FINAL_NETLIST)
+
 # Layout stages, each from the checkpoint before it, as for 1.x
 fast_start_1_floorplan := $(FAST_NETLIST)
 fast_start_2_pdn       := $(FAST_FLOW)/1_floorplan.odb
@@ -817,8 +848,164 @@ fast-cts:       $(FAST_FLOW)/4_cts.odb
 fast-route:     $(FAST_FLOW)/5_route.odb
 fast-finish:    $(FAST_FLOW)/6_finish.odb
 
+# RESET ORDER AT THE DATA_OPEN GATE
+# With preset and clear arcs, the fabric reset must reach the data_open gate before any hready
+# rise that it causes through the slave's clears, at ss and ff. The layout is read as it stands
+# and not built here. The bad case adds 10 ns to the wire into the gate's reset pin and passes
+# only if the check fails on the order.
+FAST_ORDER_FLOW ?= $(FAST_FLOW)
+FAST_ORDER_SDC  ?= $(FAST_SDC)
+FAST_ORDER_DIR  := $(FAST_DIR)/checks/reset_order
+FAST_ORDER_BAD  := $(FAST_DIR)/checks/reset_order_bad
+FAST_ORDER_ENV   = KIT=$(KIT) LAYOUT=$(FAST_ORDER_FLOW)/6_finish.odb SPEF=$(FAST_ORDER_FLOW)/6_final SDC=$(FAST_ORDER_SDC)
+
+.PHONY: fast-reset-order fast-reset-order-bad
+
+fast-reset-order:
+	@mkdir -p $(FAST_ORDER_DIR)
+	$(FAST_ORDER_ENV) REPORT=$(FAST_ORDER_DIR)/reset_order.txt $(PNR) -exit scripts/reset_order.tcl \
+	  > $(FAST_ORDER_DIR)/reset_order.log 2>&1 || { tail -n 20 $(FAST_ORDER_DIR)/reset_order.log; exit 1; }
+	@grep "^reset_order: " $(FAST_ORDER_DIR)/reset_order.log
+
+fast-reset-order-bad:
+	@mkdir -p $(FAST_ORDER_BAD)
+	@if $(FAST_ORDER_ENV) ORDER_EXTRA=scripts/reset_order_late.tcl REPORT=$(FAST_ORDER_BAD)/reset_order.txt \
+	     $(PNR) -exit scripts/reset_order.tcl > $(FAST_ORDER_BAD)/reset_order.log 2>&1; then \
+	  echo "fast-reset-order-bad: the order check passed a reset that arrives late"; exit 1; \
+	elif grep "^reset_order: FAIL the fabric reset reaches the data_open gate" $(FAST_ORDER_BAD)/reset_order.log; then \
+	  echo "fast-reset-order-bad: the order check failed on a late reset, as it must"; \
+	else tail -n 20 $(FAST_ORDER_BAD)/reset_order.log; echo "fast-reset-order-bad: the order check failed for another reason"; exit 1; fi
+
 $(FAST_FLOW)/6_finish.def $(FAST_FLOW)/6_final.v: $(FAST_FLOW)/6_finish.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(FAST_FLOW)/6_finish.v: $(FAST_FLOW)/6_finish.odb
+	KIT=$(KIT) DEF=$(FAST_FLOW)/6_finish.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
+	  > $(FAST_FLOW)/logs/6_finish_netlist.log 2>&1 || { tail -n 20 $(FAST_FLOW)/logs/6_finish_netlist.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# DROP-IN REFERENCE
+# The grade's sign-off compares ports, pins, pin order and outline with the release 1.3 layout,
+# which make rebuilds from the 1.0 sources. That start must carry the 1.3 release checksums, and
+# the check must fail on a start that differs by one line.
+FAST_START := eco/release_1_3.sha256
+
+.PHONY: fast-start fast-start-bad
+
+fast-start: $(ECO3_FLOW)/6_finish.odb
+	scripts/check_start.sh $(FAST_START) $(ECO3_FLOW)
+
+fast-start-bad: $(ECO3_FLOW)/6_finish.odb
+	rm -rf $(FAST_DIR)/start_bad
+	@mkdir -p $(FAST_DIR)/start_bad
+	cp $(ECO3_FLOW)/6_finish.def $(ECO3_FLOW)/6_final.v $(FAST_DIR)/start_bad/
+	echo "# a line that the release does not have" >> $(FAST_DIR)/start_bad/6_finish.def
+	@if scripts/check_start.sh $(FAST_START) $(FAST_DIR)/start_bad; then \
+	  echo "fast-start-bad: the start check passed a start that differs"; exit 1; \
+	else echo "fast-start-bad: the start check failed on a start that differs, as it must"; fi
+
+# Feed points of the grade's power grid, as for 1.x
+FAST_POWER_SOURCES := $(FAST_FLOW)/power_sources.toml
+
+$(FAST_POWER_SOURCES): $(FAST_FLOW)/2_pdn.odb
+	@mkdir -p $(dir $@)
+	{ echo "[power]"; grep '^sources\.' $(FAST_FLOW)/reports/2_pdn/power_sources.txt; } > $@.new
+	@grep -q '^sources\.vccd1 = ' $@.new && grep -q '^sources\.vssd1 = ' $@.new \
+	  || { echo "no feed points for vccd1 and vssd1 in the power grid report"; exit 1; }
+	mv $@.new $@
+
+# The grade's configuration
+FAST_SIGNOFF = signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco1=$(ECO1_FLOW) -D eco2=$(ECO2_FLOW) \
+  -D eco3=$(ECO3_FLOW) -D fast=$(FAST_FLOW) $(SIGNOFF_FLAGS)
+
+.PHONY: fast-signoff-ci
+
+fast-signoff-ci: $(FAST_POWER_SOURCES) $(FAST_SRC)/sources.sha256
+	$(FAST_SIGNOFF) --only lock,design,bench --out build/signoff/fast_ci
+
+
+# SPARE CELLS OF THE 98.304 MHZ GRADE (RELEASE 2.0)
+# Spare-cell clusters in the free sites of the grade's finished layout, placed and routed by a
+# stage after the finish as in release 1.2. Every spare flop is on a free-running leaf, every
+# tappable net has a spare buf_4 within the wire that its driver can still take, and the clusters
+# of the fabric zone hold the mix twice. FAST_SPARES_START may name a copy of the start.
+FAST_SPARES_DIR   := $(FAST_DIR)/spares
+FAST_SPARES_START ?= $(FAST_FLOW)
+FAST_SPARES_ENV    = FLOW_DIR=$(FAST_SPARES_DIR) START_DIR=$(FAST_SPARES_START) THREADS=$(THREADS) NETLIST=$(FAST_NETLIST) \
+                     SDC=$(FAST_SDC) KIT=$(KIT) GRADE=fast PYTHON_EXE=$(PYTHON_EXE)
+FAST_SPARES_REPORT := $(FAST_SPARES_DIR)/reports/fast_spares_finish
+
+.PHONY: fast-spares fast-spares-reach fast-spares-reach-bad
+
+$(eval $(call content_stamp,fast_spares_layout,flow/fast_spares.tcl flow/fast_spares_common.tcl flow/eco2_common.tcl \
+  scripts/spare_drive.py scripts/spare_reach.py $(FLOW_COMMON) $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 \
+  $(FAST_SPARES_START)/6_finish.def $(FAST_SPARES_START)/6_final_slow.spef))
+
+fast-spares: $(FAST_SPARES_DIR)/6_finish.odb
+
+# Clusters placed in free sites, with the tie nets and leaves to route
+$(FAST_SPARES_DIR)/fast_spares_placed.odb: $(STAMPS)/fast_spares_layout.sha256 $(FAST_SPARES_START)/6_finish.odb
+	rm -rf $(FAST_SPARES_DIR)
+	@mkdir -p $(FAST_SPARES_DIR)/logs $(FAST_SPARES_DIR)/reports/fast_spares
+	$(FAST_SPARES_ENV) $(PNR) -exit flow/fast_spares.tcl 2>&1 | tee $(FAST_SPARES_DIR)/logs/fast_spares.log > /dev/null \
+	  || { tail -n 30 $(FAST_SPARES_DIR)/logs/fast_spares.log; exit 1; }
+
+# The tie nets and leaves routed with every other wire held
+$(FAST_SPARES_DIR)/fast_spares_routed.def: $(FAST_SPARES_DIR)/fast_spares_placed.odb flow/fast_spares_route.tcl
+	$(FAST_SPARES_ENV) $(PNR) -exit flow/fast_spares_route.tcl 2>&1 | tee $(FAST_SPARES_DIR)/logs/fast_spares_route.log > /dev/null \
+	  || { tail -n 30 $(FAST_SPARES_DIR)/logs/fast_spares_route.log; exit 1; }
+
+$(FAST_SPARES_DIR)/fast_spares_spliced.def: $(FAST_SPARES_DIR)/fast_spares_routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(FAST_SPARES_DIR)/fast_spares_placed.def $< \
+	  $(FAST_SPARES_DIR)/reports/fast_spares/touched_nets.txt $@
+
+# Checks, extraction, timing against the start, clocks, the scan chain report, the drive table
+# and the GDS
+$(FAST_SPARES_DIR)/6_finish.odb: $(FAST_SPARES_DIR)/fast_spares_spliced.def flow/fast_spares_finish.tcl \
+                                 flow/fast_spares_common.tcl flow/eco2_common.tcl flow/eco1_common.tcl
+	$(FAST_SPARES_ENV) $(PNR) -exit flow/fast_spares_finish.tcl 2>&1 | tee $(FAST_SPARES_DIR)/logs/fast_spares_finish.log > /dev/null \
+	  || { tail -n 30 $(FAST_SPARES_DIR)/logs/fast_spares_finish.log; exit 1; }
+	@test -f $(FAST_SPARES_DIR)/6_finish.def -a -f $(FAST_SPARES_DIR)/6_final.gds || { echo "fast-spares wrote no DEF or GDS"; exit 1; }
+	cp $(FAST_SPARES_DIR)/reports/fast_spares/spare_cells.tsv $(FAST_SPARES_DIR)/spare_cells.tsv
+
+$(FAST_SPARES_DIR)/6_finish.def $(FAST_SPARES_DIR)/6_final.v $(FAST_SPARES_DIR)/spare_cells.tsv: $(FAST_SPARES_DIR)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(FAST_SPARES_DIR)/6_finish.v: $(FAST_SPARES_DIR)/6_finish.odb
+	KIT=$(KIT) DEF=$(FAST_SPARES_DIR)/6_finish.def NETLIST_OUT=$@ $(PNR) -exit scripts/netlist_from_def.tcl \
+	  > $(FAST_SPARES_DIR)/logs/6_finish_netlist.log 2>&1 || { tail -n 20 $(FAST_SPARES_DIR)/logs/6_finish_netlist.log; exit 1; }
+	scripts/check_no_512.sh $@
+
+# Reach of every type of the mix from every logic cell, as for release 1.2, and the distance from
+# every tappable net's driver to the nearest spare buf_4 against the net's own budget at
+# ss_100C_1v60. Each bad case leaves out one cluster, on which its check must fail: a full cluster
+# of the lanes for the reach, and a buffer beside a weak driver for the budget.
+FAST_SPARE_DRIVE := python3 scripts/spare_drive.py check --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                    --nets $(FAST_SPARES_REPORT)/drivers_after.tsv $(SPARE_LEFS)
+FAST_SPARES_DROPPED        ?= 300
+FAST_SPARES_DROPPED_BUFFER ?= 100
+
+fast-spares-reach: $(FAST_SPARES_DIR)/6_finish.odb
+	@failed=0; \
+	python3 scripts/spare_reach.py --def $(FAST_SPARES_DIR)/6_finish.def $(SPARE_LEFS) $(SPARE_REACH) \
+	  --report $(FAST_SPARES_REPORT)/reach.txt || failed=1; \
+	$(FAST_SPARE_DRIVE) --def $(FAST_SPARES_DIR)/6_finish.def --report $(FAST_SPARES_REPORT)/drive.txt > /dev/null || failed=1; \
+	head -n 2 $(FAST_SPARES_REPORT)/drive.txt; tail -n 1 $(FAST_SPARES_REPORT)/drive.txt; exit $$failed
+
+fast-spares-reach-bad: $(FAST_SPARES_DIR)/6_finish.odb
+	rm -rf $(FAST_DIR)/reach_bad
+	@mkdir -p $(FAST_DIR)/reach_bad
+	python3 scripts/def_drop_cluster.py $(FAST_SPARES_DIR)/6_finish.def $(FAST_SPARES_DROPPED) $(FAST_DIR)/reach_bad/reach.def
+	python3 scripts/def_drop_cluster.py $(FAST_SPARES_DIR)/6_finish.def $(FAST_SPARES_DROPPED_BUFFER) $(FAST_DIR)/reach_bad/drive.def
+	@failed=0; \
+	if python3 scripts/spare_reach.py --def $(FAST_DIR)/reach_bad/reach.def $(SPARE_LEFS) $(SPARE_REACH) \
+	     --report $(FAST_DIR)/reach_bad/reach.txt > /dev/null; then \
+	  echo "fast-spares-reach-bad: the reach check passed a layout without cluster $(FAST_SPARES_DROPPED)"; failed=1; \
+	else echo "fast-spares-reach-bad: the reach check failed without cluster $(FAST_SPARES_DROPPED), as it must"; fi; \
+	if $(FAST_SPARE_DRIVE) --def $(FAST_DIR)/reach_bad/drive.def --report $(FAST_DIR)/reach_bad/drive.txt > /dev/null; then \
+	  echo "fast-spares-reach-bad: the drive check passed a layout without cluster $(FAST_SPARES_DROPPED_BUFFER)"; failed=1; \
+	else echo "fast-spares-reach-bad: the drive check failed without cluster $(FAST_SPARES_DROPPED_BUFFER), as it must"; fi; \
+	exit $$failed
 
 # SIGN-OFF OF THE FOUR RELEASES
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then

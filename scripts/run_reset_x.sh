@@ -15,11 +15,11 @@ fail() {
 
 # SOURCES
 # The RTL comes from the design's own file list, the netlist in its place from the command line.
+design=${DESIGN:-design.json}
+[[ -f $design ]] || fail "missing $design"
 files=()
 if [[ -z $netlist ]]; then
     view=rtl
-    design=${DESIGN:-design.json}
-    [[ -f $design ]] || fail "missing $design"
     rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
         || fail "cannot read the file list of $design"
     while read -r file; do
@@ -87,6 +87,17 @@ EOF
     fi
     echo "reset_x: $spares spare flops in $netlist"
 fi
+
+# CLOCK
+# core_clk runs at the period in DESIGN for a netlist too, so give a speed grade's netlist its own
+# design file.
+period=$(python3 -c '
+import json, sys
+clocks = [c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"]
+print(float(clocks[0]["period_ns"]))
+' "$design") || fail "no core_clk period in $design"
+options+=("+period_ns=$period")
+echo "reset_x: core_clk at $period ns, from $design"
 
 # SIMULATION
 log=$work/reset_x_$view.log

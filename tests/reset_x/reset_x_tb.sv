@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam realtime CORE_PERIOD   = 12.207;
   localparam realtime FABRIC_PERIOD = 16.0;
   localparam realtime RESET_LENGTH  = 256.0;
   localparam int      RUN_CYCLES    = 512;     // core cycles, past the 256-cycle histogram clear
@@ -13,7 +12,13 @@ module reset_x_tb;
   logic core_clk   = 1'b0;
   logic fabric_clk = 1'b0;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  realtime core_period = 12.207;  // +period_ns for another speed grade
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
   always #(FABRIC_PERIOD / 2) fabric_clk = ~fabric_clk;
 
   // PORTS AT IDLE
@@ -233,7 +238,7 @@ module reset_x_tb;
     run_core_cycles(16);
 
     phase = "core reset alone";
-    #(CORE_PERIOD / 3);
+    #(core_period / 3);
     core_rst_n = 1'b0;
     #(RESET_LENGTH);
     expect_value("hreadyout", hreadyout, 1'b1);
