@@ -459,3 +459,78 @@ links is 0.298 to 0.421 ns. Every new or tapped net slews below 0.71 ns at ss, n
 ``data_open`` output runs 215 um, within the 360 um of finding F3. The flag is 0 after both
 resets with clocks running. The review ran no simulation and no sign-off, and did not compare
 the GDS.
+
+
+Release 2.0 speed grade
+-----------------------
+
+The outline of release 2.0 (the function of release 1.3 at 98.304 MHz, closed from the RTL and
+dropped into the 1.3 slot) was reviewed before the plan was written. Its findings shaped the plan,
+section Release 2.0 speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The outline budgeted time but not area, which is what limits a new netlist on a fixed
+       outline. The worst 1.3 path needs 0.85 ns more than 10.172 ns leaves, so synthesis must
+       speed it up, and nothing bounded the cells this costs or said when to stop sizing. The 3%
+       guard of the 1.x floorplan measures against the RTL freeze and gives no room of the grade's
+       own.
+     - serious
+     - A budget of the grade: at most 15% more standard-cell area than the 1.3 synthesis (the
+       floorplan's guard FLW-21), no global-route overflow, and the lanes zone within the
+       placement density. Growth beyond it goes into a pipeline stage, not into sizing.
+     - R32 (2.0% more area, by unit); R33 (overflow 0); FLW-21 on every 2.0 floorplan
+   * - K2
+     - The fix of H1 rests on ``rst_n`` reaching the gate of ``data_open`` before any ``hready``
+       rise that the reset causes. That order was shown only for the 1.3 layout, where both start
+       at one net of the spare-cell fix. The 2.0 netlist builds the gate and its reset branch
+       anew, and the reset synchronizers move, so a long ``rst_n`` branch could let ``hready``
+       rise first and a cut would never be flagged. The zero-delay bench cannot see it.
+     - serious
+     - The reset-order check runs on the 2.0 layout with the timer's preset and clear arcs on, at
+       ss and ff. It writes the delays from ``fabric_rst_n`` to the gate of ``data_open`` and to
+       ``hreadyout`` and ``hresp``, and fails if the reset reaches the gate after ``hready`` can
+       rise. The window of the interface specification is taken from the same report.
+     - ``make fast-reset-order`` on the 2.0 layout, and ``make fast-reset-order-bad`` for its
+       failing case (a late reset wire)
+   * - K3
+     - The grade's frozen check and start would rest on release 1.3, whose clean-checkout
+       ``make clean; make signoff`` had not been run, so the start that the lock compares with was
+       not shown to rebuild from the sources.
+     - serious
+     - A clean checkout of ``1cb39d8`` ran ``make clean; make signoff`` to exit 0 in 163 min 40 s,
+       with SIGNOFF PASS on all four configurations and 1.3 rebuilt with R30's checksums
+       (``fbc0d22d...`` for the DEF, ``158104be...`` for the netlist). The checksums are recorded
+       in ``eco/release_1_3.sha256`` and the README, and the start check compares the 1.3 layout
+       with them before the grade's sign-off. The 1.3 bench passed 11 of 11 cases on the 1.3 RTL
+       with ``+period_ns=10.172`` (ramp_cycles 3,795). ID stays 0x4543_4833 on its merit: the
+       function and register map are those of 1.3, and the grade is a part number.
+     - the clean-checkout run; ``make fast-start``, and ``make fast-start-bad`` for its failing
+       case
+   * - K4
+     - The drop-in held the geometry (outline, ports, pin shapes and pin order) but not the
+       clock arrival that the chip is built around. The chip's tree was balanced against a mean
+       ``core_clk`` arrival of 4.227 ns at ss and 1.586 ns at ff (R9). R33's tree arrived 0.538
+       and 0.209 ns earlier, which would come out of the chip's side of the ramp and echo budgets.
+     - serious
+     - The grade must arrive within 0.15 ns of both. Three ``clkbuf_8`` in series at the
+       ``core_clk`` root pin add about 0.55 ns at ss and 0.20 ns at ff, with ``GRADE=fast``
+       only.
+     - the finish stage's clock report, R34
+
+Checked and found sound: the ramp schedule and slot rule count core cycles, so the 4,096-cycle
+ramp holds at the new period. The crossing and reset bounds follow the core period in the
+constraints of both modes. The minimum reset length is counted in fabric cycles and stands. A
+full-rate tile still fits between two scans, and the ramp and echo budgets still leave room for a
+flip-flop at the port. ``fabric_clk`` arrived within 0.06 ns of its 1.x mean at both corners in
+R33. Every change of the flow and constraints keeps the 1.x values unless ``GRADE=fast`` is set,
+and the eleven fault patches of releases 1.1 and 1.3 apply to the 2.0 sources without offset or
+fuzz.

@@ -94,6 +94,42 @@ and reads ``FABRIC_STATUS`` again. A reset that falls less than 13.7 ns before a
 ``fabric_clk`` edge may set the bit one edge apart from the edge at which the master takes the
 OKAY; the bit is never missed.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 98.304 MHz speed grade of release 1.3, for ramps shorter than 50 us. It takes
+the slot of release 1.3 as it stands. The outline, pins, pin shapes, pin order, the LEF's pins and
+obstructions, the function, the register map and ID 0x4543_4833 are those of release 1.3, and so
+are ``fabric_clk``, the scan clocks, the port budgets in ns, the supplies and the minimum reset
+length. Software cannot tell the grades apart by ID, because the grade is a part number. The
+netlist and layout are new, closed from the RTL at the new period. For the chip:
+
+- ``core_clk`` runs at 98.304 MHz (10.172 ns). Echo samples leave at up to 12.288 MSa/s, and the
+  shortest ramp is 4,096 core cycles, 41.67 us.
+- The mean ``core_clk`` arrival at the block's registers, which the chip's tree is balanced
+  against (section Clocks), is held within 0.15 ns at ss_100C_1v60 and ff_n40C_1v95 by three
+  clock buffers in series at the root pin, which add about 0.55 ns at ss and 0.20 ns at ff.
+  Without them the 2.0 tree arrived at 3.689 ns (ss) and 1.377 ns (ff) (R33). ``fabric_clk``
+  arrives at 1.187 and 0.456 ns (R33), within 0.06 ns of release 1.x. The chip's tree and the
+  port budgets therefore stay as they are.
+- Every view is new: GDS, LEF, netlist, both timing models, both SPEF files and the SDC of each
+  mode, with ``core_clk`` at 10.172 ns. The LEF's pins are those of release 1.3. The caveats of
+  the models in section Hand-off package apply as to release 1.x.
+- The scan chains are stitched anew on the new netlist, ten chains on the same pins, and the
+  package's chain file gives their order and length.
+- Power rises with the clock, by about 20%, from 147.50 mW in release 1.3 (R30) to about 177 mW
+  at tt_025C_1v80 (estimate, scaled by the clock), and the supply current with it. Each SRAM is
+  taken at 9.6 mW.
+- Static drop scales with the current, from 0.64% on ``vccd1`` and 0.58% on ``vssd1`` (R9) to
+  about 0.77% and 0.70% (estimate), with the same 64 and 66 feed points. The chip must then keep its own
+  drop to the feed points within about 2.23% on ``vccd1`` and 2.30% on ``vssd1``.
+- At the full ramp rate the DMA must give the tile stream at least 54% of the fabric cycles
+  between two scans, against 45% for release 1.x (plan, section Release 2.0 speed grade).
+- The window near an edge and the settle bound of a cut write follow the new layout and period.
+  The interface specification, section Transfers cut by a fabric reset, gives their 2.0 values.
+- The 2.0 layout carries no spare cells until the spare-cell stage of the plan adds them, so a
+  fix on it before then needs new base layers.
+
 Hand-off package
 ----------------
 

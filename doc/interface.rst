@@ -191,6 +191,10 @@ Ports
 The slave answers every transfer the same way whatever its burst, protection or lock, so
 HBURST, HPROT and HMASTLOCK are not ports.
 
+Release 2.0 is the 98.304 MHz speed grade of release 1.3. Its ``core_clk`` runs at 98.304 MHz,
+so echo samples leave at up to 12.288 MSa/s and the shortest ramp of 4,096 core cycles lasts
+41.67 us. Its ports, handshakes, register map and ID (0x4543_4833) are those of release 1.3.
+
 Handshakes
 ----------
 
@@ -393,6 +397,20 @@ synchronizer, two stages and the clear flop) and masks the request from then on,
 that had crossed by then is performed, at the next core edge at the latest, and any other is
 dropped. Since the reset lasts at least 256 ns, the outcome is fixed before the slave
 takes its first transfer after the release.
+
+Release 2.0 follows the same rule with these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Release 2.0
+   * - window near an edge
+     - the 8.0 ns output budget plus the delay from ``fabric_rst_n`` to the later of ``hreadyout``
+       and ``hresp`` at the slow corner in the 2.0 layout (5.72 ns in release 1.3)
+   * - settle bound of a cut core-side write
+     - within 51 ns after ``fabric_rst_n`` falls, by the same count of core edges at 98.304 MHz
 
 After a fabric reset, software recovers as follows:
 

@@ -1279,3 +1279,240 @@ nets rerouted, set from this plan, and five fault patches of the RTL that the ne
 must catch. ``make eco3-reach`` reports the reach of the spares left free, without failing:
 clusters 002, 004, 008, 009, 010, 011, 013 and 014 give up some of their cells, and cells near the
 slave are up to 197 um from a free nand3_1.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is a second speed grade of the block, for ramps shorter than 50 us. It runs the
+function and register map of release 1.3 with ``core_clk`` at 98.304 MHz. The grade is a part
+number, so ID stays 0x4543_4833, as release 1.2 kept the ID of release 1.1. The chip takes it in
+the slot of release 1.3, with the same outline, ports, pin shapes, pin order and the ten SRAMs in
+their places. The netlist and layout are new and closed from the RTL at the new period, and
+releases 1.0 to 1.3 stay buildable with their checksums.
+
+Clock and rates
+~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 98.304 MHz (10.172 ns), still eight cycles per echo sample, so samples
+leave at 12.288 MSa/s. ``fabric_clk``, the scan shift clock, the corners, the uncertainties and
+the port budgets in ns are those of release 1.x. The ramp schedule counts core cycles, so its
+budget of 3,788 cycles and the 4,096 cycles of playout stand, and the shortest ramp the grade
+supports is 4,096 core cycles, 41.67 us. What follows from the shorter period:
+
+- The crossing bound is the core period less its setup uncertainty, 10.172 - 0.37 = 9.802 ns.
+  In mode ``func`` the reset ports take it as their reset bound. The 25.0 ns bound of the
+  test-mode paths in the layout is that of mode ``shift`` and stays.
+- The minimum reset length is counted in fabric cycles, the slower clock, so 256 ns stands. It
+  is now 25 core cycles.
+- The ramp and echo budgets of 4.9 and 4.3 ns leave 5.27 and 5.87 ns of the period, so those
+  ports still go straight into or out of a flip-flop.
+- A full-rate tile of 1,024 words at one word per fabric cycle takes 16.384 us, about 1,611 core
+  cycles, and still fits between two scans.
+
+The writer takes no word during a scan, nor while an unused tile waits, so at the full ramp rate
+the next tile must arrive between the end of one scan and the start of the next. With the scan
+at its flat-tile length of 1,130 cycles, the DMA must give the tile stream at least this share of
+the fabric cycles in that time:
+
+.. code-block:: text
+
+   share = 1,024 x 16 ns / ((4,096 - 1,130) x core period)
+
+That is 45% at 12.207 ns and 54% at 10.172 ns.
+
+Cut transfers
+~~~~~~~~~~~~~
+
+The rule of the ``transfer_cut`` flag is that of release 1.3. Two of its figures depend on the
+layout and the core period:
+
+- The window near an edge is the AHB-Lite output budget plus the delay from ``fabric_rst_n`` to
+  the later of ``hreadyout`` and ``hresp`` at ss (8.0 + 5.72 ns in release 1.3, section Reset
+  near an edge). The budget and ``fabric_clk`` are unchanged, so only the delay is new. The
+  reset-order check (``make fast-reset-order``) writes it for the 2.0 layout with the timer's
+  preset and clear arcs on, and the interface specification gives the window.
+- The settle bound of a cut core-side write is the delay d from ``fabric_rst_n`` to the first
+  stage of ``u_core_run`` plus four core periods, because the write is performed by the fifth
+  core edge after the fall. In release 1.3 that is 4.4 + 4 x 12.207 = 53.2 ns, stated as 54 ns.
+  The sign-off holds d within the reset bound, so the 2.0 bound is 9.802 + 4 x 10.172 = 50.5 ns
+  for any layout that passes sign-off, and we state 51 ns.
+
+The fix of review finding H1 needs ``rst_n`` at the gate of ``data_open`` before any rise of
+``hready`` that the reset causes. In release 1.3 this holds by construction, and the probe
+showed it for that layout (section Reset near an edge). The 2.0 netlist builds the gate and its
+reset branch anew, so ``make fast-reset-order`` checks the order on the 2.0 layout at ss and ff
+and fails if the reset reaches the gate after ``hready`` can rise (review finding K2). ``make
+fast-reset-order-bad`` delays the reset wire into the gate and must see the check fail.
+
+Area
+~~~~
+
+The grade keeps the outline of release 1.x, so standard-cell area is what limits it (review
+finding K1). We budget:
+
+- at most 15% more standard-cell area than the release 1.3 synthesis, both counted at the
+  floorplan with flip-flops as scan flip-flops, which gives 1.15 x 416,157.9 = 478,581.6 um2.
+  The floorplan stops above it (FLW-21). The 3% guard over the RTL freeze stays for releases 1.0
+  to 1.3.
+- no overflow in global route.
+- the lanes zone, which holds the geometry lanes, weight units and tables over the full height
+  and carries the longest paths, no denser than the placement density of 0.45.
+
+15% more cells take about 1.2% more of the core, so the floorplan's utilization stays at or below
+46.2%. Growth beyond the budget goes into a pipeline stage, not into sizing. A stage costs a
+cycle of latency, and the ramp budget has 308 cycles to spare.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The chip's tree was balanced against the mean ``core_clk`` arrival at the block's registers,
+4.227 ns at ss_100C_1v60 and 1.586 ns at ff_n40C_1v95 (R9, integration notes, section Clocks).
+Every port delay counts from that mean, so the grade must arrive within 0.15 ns of both (review
+finding K4). Otherwise the chip would have to rebuild its tree, which a drop-in excludes, or the
+difference would come out of the ramp and echo budgets. The check is the finish stage's clock
+report.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, by 98.304 / 81.92 = 1.2. Each SRAM is taken at 9.6 mW
+(8.0 mW scaled), as the grade's limits give, and the supply current rises by about 20%, from
+147.50 mW in release 1.3 (R30) to about 177 mW at tt_025C_1v80. Static drop scales with the
+current, from 0.64% on ``vccd1`` and 0.58% on ``vssd1`` (R9) to about 0.77% and 0.70%, well within the
+3% bar. The grid, its straps and its feed points are those of release 1.x, and the sign-off's IR
+check measures the drop on the 2.0 layout.
+
+Trial
+~~~~~
+
+Run R32 synthesized the 1.3 RTL unchanged at 10.172 ns and placed it on the 1.x floorplan, and
+R33 was the first full layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Run and step
+     - Setup, core_clk (ns)
+     - Other
+   * - R32 synthesis
+     - +0.020 (estimate)
+     - 424,459.6 um2 at the floorplan, 2.0% above release 1.3
+   * - R32 placement, 1.x floorplan
+     - -2.189
+     - 203 recovery checks fail, worst -1.511 ns
+   * - R32 placement, domain resets at their loads
+     - +0.362
+     - recovery +1.641 ns
+   * - R33 full layout
+     - +0.411 (func, ss)
+     - hold +0.125 ns (ff), global route overflow 0; mean core_clk arrival 3.689 ns (ss) and
+       1.377 ns (ff)
+
+The synthesis estimate was met by the geometry-lane squares and the weight-unit products, which
+carry the worst paths. Area by unit, from the synthesis before scan insertion (R32, release 1.3
+synthesized again at 12.207 ns for the comparison):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - 1.3 at 12.207 ns (um2)
+     - 2.0 at 10.172 ns (um2)
+     - Change
+   * - geometry lanes, two
+     - 109,227.3
+     - 115,771.1
+     - +6.0%
+   * - weight units, two
+     - 31,435.1
+     - 30,574.3
+     - -2.7%
+   * - weight tables
+     - 43,998.5
+     - 43,437.9
+     - -1.3%
+   * - histogram
+     - 42,430.7
+     - 43,320.3
+     - +2.1%
+   * - spectrum
+     - 42,702.2
+     - 43,578.0
+     - +2.1%
+   * - transform
+     - 43,817.0
+     - 44,383.8
+     - +1.3%
+   * - all other units
+     - 72,851.1
+     - 72,928.7
+     - +0.1%
+   * - total
+     - 386,461.9
+     - 393,994.1
+     - +1.9%
+
+The first placement failed on the synchronized core reset. It leaves its synchronizer, placed
+beside the ``core_clk`` pin at the east edge, through the test-mode bypass mux, and the placer had
+drawn that mux toward the ``test_mode`` pin at the west edge. The reset thus took 3.5 ns of
+buffered wire west and back before its tree began. The tree feeds the reset pins of the
+registers, whose recovery checks failed, and the clock-gate enables of the histogram and the
+transform (enable = datapath enable or ``~rst_n``, which opens the gates in reset), which failed
+setup. Placing the synchronizer and its bypass at the loads of the mux cleared both.
+
+R33 met setup, hold and global route, but its ``core_clk`` tree arrived 0.538 ns early at ss and
+0.209 ns early at ff, against K4. The layout changes below answer both findings.
+
+RTL
+~~~
+
+``eco/release_2_0`` holds no RTL patch, and the 2.0 sources are a copy of the 1.3 sources. The
+worst path of release 1.3, from the footprint scan into a geometry lane, had +1.185 ns of slack
+at 12.207 ns. It used 10.652 ns of the period after uncertainty, 0.850 ns more than 9.802 ns
+allows, and a pipeline stage was the fallback. Synthesis at the new period met it for 2.0% more
+area (R32), so the budget of K1 is hardly touched and no stage is needed. The bench and the fault
+patches of releases 1.1 and 1.3 apply to the copy as they are.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+Both changes are made only with ``GRADE=fast``.
+
+- Domain resets at their loads (``flow/3_gpl.tcl``). After global placement both stages of each
+  domain reset synchronizer, and the inverters, buffers and the bypass mux after its last stage,
+  move to the centre of the mux's loads. The raw reset then reaches its own synchronizer as data
+  under the reset bound, and ``test_mode`` is held still in both modes, so its long wire carries
+  no timed edge. The peer synchronizers stay beside their clock pins, as in release 1.x. The
+  stage lists the moved cells in ``reset_at_loads.txt``.
+- Root delay (``flow/4_cts.tcl``). Three ``clkbuf_8`` in series at the ``core_clk`` root pin add
+  about 0.55 ns at ss and 0.20 ns at ff, which brings R33's arrival within 0.015 ns of the chip's
+  at both corners. The buffers are marked do-not-touch so that repair leaves them.
+
+``GRADE=fast`` also selects the grade's SDCs, its slack targets at 5% and 1% of the period, and
+its area guard. With ``GRADE`` unset every stage takes its release 1.x values. That releases 1.0
+to 1.3 still rebuild byte for byte from the changed scripts is not yet shown. The clean-checkout
+run of review finding K3 ran on commit ``1cb39d8``, before these changes, so the next one shows
+it.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/echo_synthesizer_fast.toml`` checks the 2.0 RTL, bench, synthesis and layout against
+the grade's limits. Its ``[frozen]`` section starts from the checked 1.3 finished DEF and keeps
+ports, pins, pin order and outline, while cells, wires and the clock tree are new. ``make
+fast-start`` checks that start against the release 1.3 checksums before the sign-off, and ``make
+fast-start-bad`` shows that the check fails on a start that differs by one line. The eleven fault
+patches of releases 1.1 (six) and 1.3 (five) reach the 2.0 copy through the sources it is made
+from, and the bench must fail on each. The goals are one ramp within 4,096 cycles on the
+sustained workload and the die area of the 1.x slot.
+
+Spare cells
+~~~~~~~~~~~
+
+The 2.0 layout has no spare cells. A separate layout stage after the finish stage adds them by
+the scheme of release 1.2, with findings F2 and F3 fixed at their cause. The reach is derived
+from the weakest start driver that a fix may tap, not the commonest, and every spare flop takes a
+free-running leaf within the reach of its own Q. The fabric zone around the AHB-Lite slave,
+whose clusters the 1.3 fix drew on, gets more clusters. The stage's run gives the clusters,
+cells and reach.
