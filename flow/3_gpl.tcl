@@ -6,6 +6,12 @@ read_constraints
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cells -left $conb_padding -right $conb_padding
+foreach prefix $place_padded_units {
+  set padded [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match $prefix.* [$inst getName]] ? $inst : [continue]}
+  }]
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 global_placement -timing_driven -density $place_density
 
 # RESET SYNCHRONIZERS
@@ -97,7 +103,8 @@ close $file
 # west test_mode pin, the synchronized core reset took 3.5 ns of wire out and back before its
 # tree began, and missed the clock-gate enables by 2.2 ns. With reset_sync_at_loads, both
 # stages of each domain reset synchronizer and the cells from its last stage through inverters
-# and buffers to the mux go to the centre of the mux's loads. The raw reset then crosses as
+# and buffers to the mux go to the centre of the cells that the mux reaches through buffers and
+# inverters. The raw reset then crosses as
 # data, under the crossing bound, and test_mode is held still in both modes, so its long wire
 # carries no timed edge. The peer synchronizers stay beside the clock pin.
 proc bypass_cells {flop} {
@@ -133,6 +140,26 @@ proc output_net {inst} {
   return "NULL"
 }
 
+# Cells that a net reaches through buffers and inverters
+proc reset_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -153,9 +180,8 @@ if {$reset_sync_at_loads} {
     set sum_x 0.0
     set sum_y 0.0
     set loads 0
-    foreach iterm [[output_net [lindex $cells end]] getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      lassign [[$iterm getInst] getLocation] x y
+    foreach sink [reset_sinks [output_net [lindex $cells end]]] {
+      lassign [$sink getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       incr loads

@@ -179,21 +179,63 @@ if {$clock_tree eq "trunk"} {
 }
 report_cts -out_file $reports/cts.rpt
 
+# PROPAGATED CLOCKS
+# Port delays follow the mean clock arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints -modes -again
+check_constraints
+estimate_parasitics -placement
+
 # ROOT DELAY
 # The chip clocks its ramp and echo registers at the mean core_clk arrival of release 1.x. The
-# 98.304 MHz grade's tree is shorter, so clock buffers in series at the root pin add the
-# difference at both corners (see the plan).
+# 98.304 MHz grade's tree is shorter, and its length moved by 0.4 ns at ss between runs with the
+# placement, so the number of clock buffers in series at the root pin is taken from the built
+# tree: the count whose predicted finished arrival is nearest the target at both corners.
+proc mean_register_arrival {clock scene} {
+  global sram_master
+  set latencies {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} { continue }
+    set timing [clock_pin_timing $pin $scene]
+    if {[dict exists $timing $clock]} {
+      lappend latencies [expr {[tcl::mathop::+ {*}[dict get $timing $clock]] / 2.0}]
+    }
+  }
+  if {[llength $latencies] == 0} {
+    utl::error FLW 74 "no register sees a rising $clock edge in $scene"
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
 set core [$block getCoreArea]
 set root_delay_cells {}
-foreach {clock cells} $clock_root_delay {
+set file [open $reports/root_delay.txt w]
+puts $file [format "%-11s %-10s %9s %9s %9s %9s" clock scene "tree" "target" "buffers" "predicted"]
+foreach {clock setting} $clock_root_delay {
+  set arrival [lmap scene $main_scenes { mean_register_arrival $clock $scene }]
+  set count 0
+  set error 1e9
+  for {set trial 0} {$trial <= [dict get $setting most]} {incr trial} {
+    set worst 0.0
+    foreach now $arrival target [dict get $setting target] change [dict get $setting to_finish] step [dict get $setting step] {
+      set worst [expr {max($worst, abs($now + $change + $trial * $step - $target))}]
+    }
+    if {$worst < $error - 1e-6} {
+      set count $trial
+      set error $worst
+    }
+  }
+  foreach scene $main_scenes now $arrival target [dict get $setting target] change [dict get $setting to_finish] step [dict get $setting step] {
+    puts $file [format "%-11s %-10s %9.3f %9.3f %9d %9.3f" $clock $scene $now $target $count [expr {$now + $change + $count * $step}]]
+  }
+
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
   set x [expr {$west ? [um [$core xMin]] + $reset_entry_inset : [um [$core xMax]] - $reset_entry_inset}]
   set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set index 0
-  foreach cell $cells {
+  for {set index 0} {$index < $count} {incr index} {
     set net_name [[[$block findBTerm $clock] getNet] getName]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] \
+    insert_buffer -buffer_cell [dict get $setting cell] -load_pins [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] \
       -location [list [expr {$west ? $x + 6.0 * $index : $x - 6.0 * $index}] $y] \
       -buffer_name ${clock}_root_delay_$index -net_name ${clock}_root_delay_$index
     set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
@@ -201,20 +243,18 @@ foreach {clock cells} $clock_root_delay {
       utl::error FLW 73 "the root delay of $clock did not take the loads of its pin"
     }
     lappend root_delay_cells [[lindex $loads 0] getInst]
-    incr index
   }
-  figure ${clock}_root_delay_cells $index
+  figure ${clock}_root_delay_cells $count
 }
+close $file
 foreach inst $root_delay_cells {
   $inst setDoNotTouch 1
 }
-
-# PROPAGATED CLOCKS
-# Port delays follow the mean clock arrival, so the constraints are read again on the built tree.
-set ::clock_tree_built 1
-read_constraints -modes -again
-check_constraints
-estimate_parasitics -placement
+if {[llength $root_delay_cells] > 0} {
+  read_constraints -modes -again
+  check_constraints
+  estimate_parasitics -placement
+}
 clock_report $reports/clock_tree_built.txt $main_scenes [list $sram_master]
 timing_figures $reports/timing_tree_built.txt $scenes 0
 

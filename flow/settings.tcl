@@ -94,6 +94,10 @@ set feed_length   3.2        ;# supply pin at each met5 strap end
 
 # PLACEMENT
 set place_density 0.45       ;# no region packs denser than the block, which leaves room for the tree and repair
+# At the 98.304 MHz grade global route went a track or two over the adjusted capacity at the
+# west edge of the lanes zone, where the weight tables' row codes crowd, so the placer keeps a
+# site free on each side of their cells.
+set place_padded_units [dict get {base {} fast {u_weight_tables}} $grade]
 set reset_ports   {core_rst_n fabric_rst_n}
 set reset_entry_inset 20.0   ;# from the core edge, for the reset synchronizers beside their clock pin
 # The 98.304 MHz grade puts each domain reset synchronizer and its test-mode bypass at the centre
@@ -131,10 +135,14 @@ set cts_cells        {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130
                       sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
                       sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_max_skew     0.15
-# Clock buffers in series at a root pin, by clock. The 98.304 MHz grade's finished core_clk tree
-# came out 0.54 ns (slow) and 0.21 ns (fast) shorter than that of 1.x, and three clkbuf_8 stages
-# added only 0.41 and 0.14 ns at the tree, so it takes four.
-set clock_root_delay [dict get [dict create base {} fast [list core_clk [lrepeat 4 sky130_fd_sc_hd__clkbuf_8]]] $grade]
+# Clock buffers in series at a root pin, by clock: the cell, the finished mean register arrival
+# wanted at ss and ff (that of 1.x), the change in mean arrival from the tree stage to the
+# finished layout, the delay that one buffer adds at ss and ff, and the most buffers. The figures
+# come from the trial layouts of the 98.304 MHz grade (see the plan).
+set clock_root_delay [dict get {
+  base {}
+  fast {core_clk {cell sky130_fd_sc_hd__clkbuf_8 target {4.227 1.586} to_finish {-0.24 -0.25} step {0.15 0.05} most 8}}
+} $grade]
 set sram_clock_pins  {clk0 clk1}
 set macro_leaf_cell  sky130_fd_sc_hd__clkbuf_8
 set macro_leaf_offset 4.0     ;# um from the macro edge to its clock pins' leaf buffers
@@ -151,9 +159,11 @@ set scan_enable_max_fanout 64
 # overflowed by a track, so both take 0.3.
 set signal_layers        met1-met4
 set clock_layers         met3-met4
-# At the 98.304 MHz grade single horizontal gcell edges at the east macro edges went over the
-# adjusted capacity by a track (with physical tracks free), so met1 there takes 0.25.
-set global_route_adjust  [dict get {base {met1 0.3 met2 0.3 met3 0.1 met4 0.1} fast {met1 0.25 met2 0.3 met3 0.1 met4 0.1}} $grade]
+# At the 98.304 MHz grade single gcell edges went over the adjusted capacity by a track, with
+# physical tracks free: on met1 in the channel at the west edge of the last macro column, where
+# met1 carries 13% of its capacity, and on met3 in the lanes zone, where the clock nets (met3 and
+# met4 only) cross. Both layers take a smaller adjustment there.
+set global_route_adjust  [dict get {base {met1 0.3 met2 0.3 met3 0.1 met4 0.1} fast {met1 0.2 met2 0.3 met3 0.05 met4 0.1}} $grade]
 set route_wns_limit      [format %.2f [expr {-0.01 * $flow_core_period}]]   ;# setup at global route, 1% of the core period
 set route_hold_limit     0.0
 set diode_cell           sky130_fd_sc_hd__diode_2
