@@ -916,7 +916,7 @@ $(FAST_POWER_SOURCES): $(FAST_FLOW)/2_pdn.odb
 
 # The grade's configuration
 FAST_SIGNOFF = signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco1=$(ECO1_FLOW) -D eco2=$(ECO2_FLOW) \
-  -D eco3=$(ECO3_FLOW) -D fast=$(FAST_FLOW) $(SIGNOFF_FLAGS)
+  -D eco3=$(ECO3_FLOW) -D fast=$(FAST_FLOW) -D layout=$(FAST_FINAL_FLOW) $(SIGNOFF_FLAGS)
 
 .PHONY: fast-signoff-ci
 
@@ -982,12 +982,13 @@ $(FAST_SPARES_DIR)/6_finish.v: $(FAST_SPARES_DIR)/6_finish.odb
 # of the lanes for the reach, and a buffer beside a weak driver for the budget.
 FAST_SPARE_DRIVE := python3 scripts/spare_drive.py check --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                     --nets $(FAST_SPARES_REPORT)/drivers_after.tsv $(SPARE_LEFS)
+FAST_SPARE_REACH           := $(subst sdfrtp_1=950,sdfrtp_1=1050,$(SPARE_REACH))
 FAST_SPARES_DROPPED        ?= 300
 FAST_SPARES_DROPPED_BUFFER ?= 100
 
 fast-spares-reach: $(FAST_SPARES_DIR)/6_finish.odb
 	@failed=0; \
-	python3 scripts/spare_reach.py --def $(FAST_SPARES_DIR)/6_finish.def $(SPARE_LEFS) $(SPARE_REACH) \
+	python3 scripts/spare_reach.py --def $(FAST_SPARES_DIR)/6_finish.def $(SPARE_LEFS) $(FAST_SPARE_REACH) \
 	  --report $(FAST_SPARES_REPORT)/reach.txt || failed=1; \
 	$(FAST_SPARE_DRIVE) --def $(FAST_SPARES_DIR)/6_finish.def --report $(FAST_SPARES_REPORT)/drive.txt > /dev/null || failed=1; \
 	head -n 2 $(FAST_SPARES_REPORT)/drive.txt; tail -n 1 $(FAST_SPARES_REPORT)/drive.txt; exit $$failed
@@ -998,7 +999,7 @@ fast-spares-reach-bad: $(FAST_SPARES_DIR)/6_finish.odb
 	python3 scripts/def_drop_cluster.py $(FAST_SPARES_DIR)/6_finish.def $(FAST_SPARES_DROPPED) $(FAST_DIR)/reach_bad/reach.def
 	python3 scripts/def_drop_cluster.py $(FAST_SPARES_DIR)/6_finish.def $(FAST_SPARES_DROPPED_BUFFER) $(FAST_DIR)/reach_bad/drive.def
 	@failed=0; \
-	if python3 scripts/spare_reach.py --def $(FAST_DIR)/reach_bad/reach.def $(SPARE_LEFS) $(SPARE_REACH) \
+	if python3 scripts/spare_reach.py --def $(FAST_DIR)/reach_bad/reach.def $(SPARE_LEFS) $(FAST_SPARE_REACH) \
 	     --report $(FAST_DIR)/reach_bad/reach.txt > /dev/null; then \
 	  echo "fast-spares-reach-bad: the reach check passed a layout without cluster $(FAST_SPARES_DROPPED)"; failed=1; \
 	else echo "fast-spares-reach-bad: the reach check failed without cluster $(FAST_SPARES_DROPPED), as it must"; fi; \
@@ -1007,14 +1008,150 @@ fast-spares-reach-bad: $(FAST_SPARES_DIR)/6_finish.odb
 	else echo "fast-spares-reach-bad: the drive check failed without cluster $(FAST_SPARES_DROPPED_BUFFER), as it must"; fi; \
 	exit $$failed
 
-# SIGN-OFF OF THE FOUR RELEASES
+# HAND-OFF AND REVIEW CHECKS OF THE 98.304 MHZ GRADE (RELEASE 2.0)
+# The grade's final layout is the spare-cell stage's folder. With FAST_FINAL_FLOW=$(FAST_FLOW) the
+# targets take the finish stage's layout instead, which has no spare list and keeps its reports,
+# logs and scan chain report elsewhere. Each of these locations can also be given on its own.
+FAST_FINAL_FLOW ?= $(FAST_SPARES_DIR)
+ifeq ($(FAST_FINAL_FLOW),$(FAST_FLOW))
+FAST_FINAL_REPORTS ?= $(FAST_FLOW)/reports/6_finish
+FAST_CLOCK_REPORT  ?= $(FAST_FINAL_REPORTS)/clock_report.txt
+FAST_FINISH_LOG    ?= $(FAST_FLOW)/logs/6_finish.log
+FAST_FINAL_CHAINS  ?= $(FAST_FLOW)/reports/3_gpl/scan_chains.txt
+FAST_CHAINS_LOG    ?= $(FAST_FLOW)/logs/3_gpl.log
+FAST_SPARE_LIST    ?=
+else
+FAST_FINAL_REPORTS ?= $(FAST_FINAL_FLOW)/reports/fast_spares_finish
+FAST_CLOCK_REPORT  ?= $(FAST_FINAL_REPORTS)/clock_after.txt
+FAST_FINISH_LOG    ?= $(FAST_FINAL_FLOW)/logs/fast_spares_finish.log
+FAST_FINAL_CHAINS  ?= $(FAST_FINAL_REPORTS)/scan_chains.txt
+FAST_CHAINS_LOG    ?= $(FAST_FINISH_LOG)
+FAST_SPARE_LIST    ?= $(FAST_FINAL_FLOW)/spare_cells.tsv
+endif
+
+.PHONY: fast-views fast-handoff fast-read-back fast-arrival fast-arrival-bad fast-area fast-area-bad
+
+# Views at the grade's period, each corner in a session of its own as for 1.x
+FAST_VIEWS     ?= $(FAST_DIR)/views
+FAST_HANDOFF   ?= $(FAST_DIR)/handoff
+FAST_READ_BACK ?= $(FAST_DIR)/read_back
+FAST_VIEW_ENV   = FLOW_DIR=$(FAST_FINAL_FLOW) THREADS=$(THREADS) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) KIT=$(KIT) \
+                  GRADE=fast VIEW_DIR=$(FAST_VIEWS)
+
+fast-views: $(FAST_VIEWS)/$(TOP)_fast.lib $(FAST_VIEWS)/$(TOP)_shift.sdc
+
+$(FAST_VIEWS)/$(TOP)_fast.lib: $(FAST_FINAL_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@mkdir -p $(FAST_VIEWS) $(FAST_FINAL_FLOW)/reports/views
+	for corner in slow fast; do \
+	  $(FAST_VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(FAST_FINAL_FLOW)/reports/views/views_$$corner.log > /dev/null \
+	    || { tail -n 30 $(FAST_FINAL_FLOW)/reports/views/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(subst $(VIEW_DIR),$(FAST_VIEWS),$(VIEW_FILES)); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+$(FAST_VIEWS)/$(TOP)_shift.sdc: $(FAST_FINAL_FLOW)/6_finish.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@mkdir -p $(FAST_VIEWS) $(FAST_FINAL_FLOW)/reports/views
+	$(FAST_VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=shift $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(FAST_FINAL_FLOW)/reports/views/views_shift.log > /dev/null \
+	  || { tail -n 30 $(FAST_FINAL_FLOW)/reports/views/views_shift.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+# Hand-off package of release 2.0, with the spare-cell list and the grade's shift conditions
+fast-handoff: fast-views
+	FLOW_DIR=$(FAST_FINAL_FLOW) VIEW_DIR=$(FAST_VIEWS) RELEASE=2.0 HANDOFF_TARGET="make $@" \
+	  CHAINS_REPORT=$(FAST_FINAL_CHAINS) CHAINS_LOG=$(FAST_CHAINS_LOG) CHAINS_SDC=constraints/shift_fast.sdc \
+	  FINISH_LOG=$(FAST_FINISH_LOG) SPARE_LIST=$(FAST_SPARE_LIST) \
+	  scripts/handoff.sh $(FAST_HANDOFF)
+
+fast-read-back: fast-handoff
+	READ_BACK_DIR=$(FAST_READ_BACK) FLAT_SDC=$(FAST_SDC) THREADS=$(THREADS) scripts/read_back.sh $(FAST_HANDOFF)
+
+# CLOCK ARRIVAL OF THE GRADE
+# Mean core_clk arrival at the registers in the finished layout's clock report, against the chip's
+# tree of release 1.x. The layout is read as it stands. The bad case moves the ss mean of a copy of
+# the report by 0.3 ns and passes only if the check fails on it.
+FAST_ARRIVAL_TARGETS   := ss_100C_1v60=4.227 ff_n40C_1v95=1.586
+FAST_ARRIVAL_TOLERANCE := 0.15
+FAST_ARRIVAL_DIR       := $(FAST_DIR)/checks/arrival
+FAST_ARRIVAL_BAD       := $(FAST_DIR)/checks/arrival_bad
+FAST_ARRIVAL_CHECK      = python3 scripts/clock_arrival.py --clock core_clk $(addprefix --target ,$(FAST_ARRIVAL_TARGETS)) \
+                          --tolerance $(FAST_ARRIVAL_TOLERANCE)
+
+fast-arrival:
+	$(FAST_ARRIVAL_CHECK) $(FAST_CLOCK_REPORT) --out $(FAST_ARRIVAL_DIR)/arrival.txt
+
+fast-arrival-bad:
+	rm -rf $(FAST_ARRIVAL_BAD)
+	@mkdir -p $(FAST_ARRIVAL_BAD)
+	@test -f $(FAST_CLOCK_REPORT) || { echo "fast-arrival-bad: no clock report $(FAST_CLOCK_REPORT) to spoil"; exit 1; }
+	awk '$$1 == "core_clk" && $$2 == "func_slow" && $$3 == "registers" { $$6 = sprintf("%.3f", $$6 + 0.3) } { print }' \
+	  $(FAST_CLOCK_REPORT) > $(FAST_ARRIVAL_BAD)/clock_report.txt
+	! cmp -s $(FAST_CLOCK_REPORT) $(FAST_ARRIVAL_BAD)/clock_report.txt
+	@if $(FAST_ARRIVAL_CHECK) $(FAST_ARRIVAL_BAD)/clock_report.txt --out $(FAST_ARRIVAL_BAD)/arrival.txt > /dev/null; then \
+	  echo "fast-arrival-bad: the arrival check passed a mean moved by 0.3 ns"; exit 1; \
+	elif grep "^arrival: FAIL ss_100C_1v60 mean arrival" $(FAST_ARRIVAL_BAD)/arrival.txt; then \
+	  echo "fast-arrival-bad: the arrival check failed on a mean moved by 0.3 ns, as it must"; \
+	else cat $(FAST_ARRIVAL_BAD)/arrival.txt; echo "fast-arrival-bad: the arrival check failed for another reason"; exit 1; fi
+
+# AREA OF THE GRADE
+# Standard-cell area against release 1.3 within the grade's growth in flow/settings.tcl: the
+# synthesis at the floorplan and by unit, the finished layout's cells and utilization, and no
+# overflow at global route. For the comparison by unit the 1.3 sources are synthesized again at
+# 12.207 ns, with the units kept. The bad case gives the finished layout 20% more cell area than
+# 1.3 in a copy of its figures and passes only if the check fails on it.
+FAST_BASE_UNITS       := $(FAST_DIR)/synth_1_3
+FAST_FLOORPLAN_REPORT ?= $(FAST_FLOW)/reports/1_floorplan/floorplan.txt
+FAST_ROUTE_REPORTS    ?= $(FAST_FLOW)/reports/5_route
+FAST_AREA_BASE        ?= $(ECO3_FLOW)/reports/eco3_finish/figures.txt
+FAST_AREA_DIR         := $(FAST_DIR)/checks/area
+FAST_AREA_BAD         := $(FAST_DIR)/checks/area_bad
+FAST_AREA_CHECK        = python3 scripts/area_budget.py --settings flow/settings.tcl --floorplan $(FAST_FLOORPLAN_REPORT) \
+                         --units $(FAST_SYNTH)/cells_by_unit.txt --base-units $(FAST_BASE_UNITS)/cells_by_unit.txt \
+                         --base-finish $(FAST_AREA_BASE) --route $(FAST_ROUTE_REPORTS)/figures.txt \
+                         --congestion $(FAST_ROUTE_REPORTS)/congestion_summary.txt
+
+$(eval $(call content_stamp,fast_base_units,$(ECO3_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl tools/cells_by_unit.tcl $(KIT_DIR)/manifest.sha256))
+
+$(FAST_BASE_UNITS)/cells_by_unit.txt: $(STAMPS)/fast_base_units.sha256
+	rm -rf $(FAST_BASE_UNITS)/units
+	@mkdir -p $(FAST_BASE_UNITS)
+	KIT=$(KIT) SDC=$(SDC) RTL="$(ECO3_RTL)" SYNTH_DIR=$(FAST_BASE_UNITS) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_UNITS) > $(FAST_BASE_UNITS)/units.log 2>&1 || { tail -n 20 $(FAST_BASE_UNITS)/units.log; exit 1; }
+	$(UNIT_TABLE) $(TOP) $(FAST_BASE_UNITS)/units/usage.txt $(FAST_BASE_UNITS)/units/$(TOP).v $@
+
+fast-area: $(FAST_BASE_UNITS)/cells_by_unit.txt
+	$(FAST_AREA_CHECK) --finish $(FAST_FINAL_REPORTS)/figures.txt --out $(FAST_AREA_DIR)/area.txt
+
+fast-area-bad: $(FAST_BASE_UNITS)/cells_by_unit.txt
+	rm -rf $(FAST_AREA_BAD)
+	@mkdir -p $(FAST_AREA_BAD)
+	@test -f $(FAST_FINAL_REPORTS)/figures.txt -a -f $(FAST_AREA_BASE) || { echo "fast-area-bad: no figures to spoil"; exit 1; }
+	base=$$(awk '$$1 == "cell_area_um2" { print $$2 }' $(FAST_AREA_BASE)); \
+	awk -v area="$$base" '$$1 == "cell_area_um2" { $$2 = sprintf("%.0f", 1.2 * area) } { print }' \
+	  $(FAST_FINAL_REPORTS)/figures.txt > $(FAST_AREA_BAD)/figures.txt
+	! cmp -s $(FAST_FINAL_REPORTS)/figures.txt $(FAST_AREA_BAD)/figures.txt
+	@if $(FAST_AREA_CHECK) --finish $(FAST_AREA_BAD)/figures.txt --out $(FAST_AREA_BAD)/area.txt > /dev/null; then \
+	  echo "fast-area-bad: the area check passed a layout with 20% more cell area"; exit 1; \
+	elif grep "^area: FAIL finished layout, standard cells" $(FAST_AREA_BAD)/area.txt; then \
+	  echo "fast-area-bad: the area check failed on 20% more cell area, as it must"; \
+	else cat $(FAST_AREA_BAD)/area.txt; echo "fast-area-bad: the area check failed for another reason"; exit 1; fi
+
+# SIGN-OFF OF THE FIVE RELEASES
+# Releases 1.0 to 1.3 build on each other and run in one line. Release 2.0 is a layout of its own
+# and runs beside them, from its synthesis to its checks, so that the whole takes about three
+# hours. It needs the 1.3 layout only for the drop-in check at its sign-off. Every part runs,
+# and the target fails if any part failed.
+.PHONY: signoff signoff-1x signoff-2x
+
+signoff:
+	$(MAKE) --no-print-directory -k -j 2 signoff-1x signoff-2x
+
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
 # the same for the release 1.1 change on top of it, for the release 1.2 spare cells on top of
-# that, with the reach of the spares, and for the release 1.3 fix on the spares. Every part
-# runs, and the target fails if any part failed.
+# that, with the reach of the spares, and for the release 1.3 fix on the spares.
 ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW_DIR) -D eco=$(ECO1_FLOW) $(SIGNOFF_FLAGS)
 
-signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_NETLIST) $(ECO1_SRC)/sources.sha256 \
+signoff-1x: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_NETLIST) $(ECO1_SRC)/sources.sha256 \
          $(ECO2_FLOW)/6_finish.v $(ECO3_FLOW)/6_finish.v $(ECO3_NETLIST) $(ECO3_SRC)/sources.sha256
 	@failed=0; \
 	$(SIGNOFF) || failed=1; \
@@ -1055,6 +1192,32 @@ signoff: $(FLOW_DIR)/6_finish.v $(POWER_SOURCES) $(ECO1_FLOW)/6_finish.v $(ECO1_
 	SIM="$(SIM_RUN)" RESET_X_DIR=$(ECO3_DIR)/checks/reset_x_final scripts/run_reset_x.sh $(ECO3_FLOW)/6_finish.v || failed=1; \
 	$(MAKE) --no-print-directory eco3-handoff || failed=1; \
 	READ_BACK_DIR=$(ECO3_DIR)/read_back THREADS=$(THREADS) scripts/read_back.sh $(ECO3_HANDOFF) || failed=1; \
+	exit $$failed
+
+# Release 2.0: the start check and its failing case, the configuration on the final layout (with
+# the spare cells), then scan shift, the four-state reset check on the sources and the final
+# netlist, the spares' reach and drive with their failing cases, the clock arrival and area
+# reports, the reset order at the data_open gate, and the package with its read-back.
+signoff-2x: $(FAST_FINAL_FLOW)/6_finish.v $(FAST_POWER_SOURCES) $(FAST_NETLIST) $(FAST_SRC)/sources.sha256 \
+            $(ECO3_FLOW)/6_finish.def $(ECO3_FLOW)/6_final.v
+	@failed=0; \
+	$(MAKE) --no-print-directory fast-start || failed=1; \
+	$(MAKE) --no-print-directory fast-start-bad || failed=1; \
+	$(FAST_SIGNOFF) || failed=1; \
+	SIM="$(SIM_RUN)" SCAN_SHIFT_DIR=$(FAST_DIR)/checks/scan_shift \
+	  scripts/run_scan_shift.sh $(FAST_FINAL_FLOW)/6_finish.v $(FAST_FINAL_CHAINS) || failed=1; \
+	$(MAKE) --no-print-directory fast-reset-x || failed=1; \
+	$(MAKE) --no-print-directory fast-reset-x-final FAST_FINAL_NETLIST=$(FAST_FINAL_FLOW)/6_finish.v || failed=1; \
+	$(MAKE) --no-print-directory fast-spares-reach || failed=1; \
+	$(MAKE) --no-print-directory fast-spares-reach-bad || failed=1; \
+	$(MAKE) --no-print-directory fast-arrival || failed=1; \
+	$(MAKE) --no-print-directory fast-arrival-bad || failed=1; \
+	$(MAKE) --no-print-directory fast-area || failed=1; \
+	$(MAKE) --no-print-directory fast-area-bad || failed=1; \
+	$(MAKE) --no-print-directory fast-reset-order FAST_ORDER_FLOW=$(FAST_FINAL_FLOW) || failed=1; \
+	$(MAKE) --no-print-directory fast-reset-order-bad FAST_ORDER_FLOW=$(FAST_FINAL_FLOW) || failed=1; \
+	$(MAKE) --no-print-directory fast-handoff || failed=1; \
+	$(MAKE) --no-print-directory fast-read-back || failed=1; \
 	exit $$failed
 
 # Files that a stage writes beside its database
@@ -1153,4 +1316,4 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
-	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/checks
+	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/fast build/checks

@@ -655,17 +655,20 @@ foreach cluster $clusters {
   }
 }
 
+# A net whose driver cannot take a buf_4 input within the margin is not tapped: a fix that needs
+# its signal rebuilds the driver from spare gates. Such nets are listed.
 set margin [dbu $spare_budget_margin]
 set satellites 0
 set short_budgets {}
+set untappable {}
 foreach row [lsort -integer -index 3 $budget_rows] {
   lassign $row net x y budget
   set allowed [expr {min($budget - $margin, [dbu $spare_budget_spread])}]
-  if {$allowed > 0 && [buffer_within $x $y $allowed]} { continue }
   if {$allowed <= 0} {
-    lappend short_budgets "$net [um $budget] no_budget"
+    lappend untappable "$net [um $budget]"
     continue
   }
+  if {[buffer_within $x $y $allowed]} { continue }
   set buffer_spot [best_spot [dict get $free loose] $spare_buffer $x $y $allowed 1]
   if {$buffer_spot eq ""} {
     lappend short_budgets "$net [um $budget] no_buffer_room"
@@ -690,6 +693,10 @@ foreach row [lsort -integer -index 3 $budget_rows] {
 set file [open $reports/short_budgets.txt w]
 puts $file [join $short_budgets "\n"]
 close $file
+set file [open $reports/untappable.txt w]
+puts $file [join $untappable "\n"]
+close $file
+figure untappable_nets [llength $untappable]
 if {[llength $short_budgets] > 0} {
   utl::error FLW 320 "[llength $short_budgets] nets find no room for a buf_4 within their budget, such as [lrange $short_budgets 0 4]"
 }

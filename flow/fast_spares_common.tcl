@@ -6,6 +6,11 @@ set spare_zone_gates {a22oi_1 a22oi_1 buf_4 buf_4 buf_4 buf_4 nand3_1 nand3_1 a2
                       nand2_1 nand2_1 nand2_1 nand2_1 nor2_1 nor2_1 nor2_1 nor2_1 inv_1 inv_1 inv_1 inv_1}
 set spare_buffer     buf_4
 
+# Spare flops stand only on free-running leaves, so the flop reach of release 1.2 is derived again
+# from those leaves: the farthest logic cell lies 948 um from a free-running sink (R35), plus the
+# leaf reach and the spread, rounded up.
+set spare_flop_reach 1050.0
+
 # The fabric zone holds the AHB-Lite slave and the register bridge, west of the first macro
 # column. The release 1.3 fix took these spares there, at most one cluster's stock of a type from
 # any cluster, so the zone's clusters carry twice the mix and try a flop at every grid point,

@@ -31,6 +31,7 @@ if [[ -n ${SPARE_LIST:-} ]]; then
 fi
 chains_report=${CHAINS_REPORT:-$flow/reports/3_gpl/scan_chains.txt}
 chains_log=${CHAINS_LOG:-$flow/logs/3_gpl.log}
+chains_sdc=${CHAINS_SDC:-constraints/shift.sdc}
 chains_file=${design}_scan_chains.json
 
 # STALE VIEWS
@@ -56,7 +57,7 @@ for item in "${items[@]}"; do
 done
 
 # SCAN CHAINS
-python3 scripts/scan_chains.py "$chains_report" constraints/shift.sdc "$staging/$design.v" "$staging/$chains_file"
+python3 scripts/scan_chains.py "$chains_report" "$chains_sdc" "$staging/$design.v" "$staging/$chains_file"
 items+=("$chains_file $chains_report $chains_log")
 
 # NO TRACE OF THE WITHDRAWN SHAPE

@@ -12,6 +12,7 @@ work=${READ_BACK_DIR:-build/read_back}
 flow_kit=${FLOW_KIT:-build/kit}
 threads=${THREADS:-4}
 python=${PYTHON_EXE:-}
+flat_sdc=${FLAT_SDC:-constraints/func.sdc}
 design=echo_synthesizer
 
 passed=()
@@ -39,7 +40,7 @@ session() {
 timer() {
     local name=$1 step=$2 corner=$3 mode=${4:-}
     session "$name" env KIT="$work/kit/kit.tcl" HANDOFF="$handoff" WORK="$work" READ_BACK_STEP="$step" \
-        CORNER="$corner" MODE="$mode" sta -no_init -no_splash -threads "$threads" -exit scripts/read_back.tcl
+        CORNER="$corner" MODE="$mode" FLAT_SDC="$flat_sdc" sta -no_init -no_splash -threads "$threads" -exit scripts/read_back.tcl
 }
 
 rm -rf "$work"

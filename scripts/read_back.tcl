@@ -179,14 +179,15 @@ if {$step eq "model"} {
 # The committed functional SDC on the final netlist and its SPEF, with the tree built. The SPEF is
 # read again after the SDC, whose port loads would otherwise be timed without it.
 if {$step eq "flat"} {
+  set flat_sdc $::env(FLAT_SDC)
   read_liberty $cell_lib
   read_liberty $kit(sram_lib)
-  without_warnings "the netlist with its SPEF and constraints/func.sdc" {
+  without_warnings "the netlist with its SPEF and $flat_sdc" {
     read_verilog $handoff/$design.v
     link_design $design
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc $flat_sdc
     read_spef $spef
   }
   check_port_coverage

@@ -71,9 +71,15 @@ def read_report(path):
 
 
 # SHIFT CONDITIONS
-# The test controls' values and the shift clocks, from the committed shift constraints
+# The test controls' values and the shift clocks, from the committed shift constraints. A speed
+# grade's SDC sets its period and sources the base SDC, whose lines are read in its place.
+def sdc_text(path):
+    return re.sub(r"^\s*source\s+(constraints/\S+\.sdc)\s*$", lambda match: sdc_text(match.group(1)),
+                  Path(path).read_text(), flags=re.M)
+
+
 def read_shift(path):
-    text = Path(path).read_text()
+    text = sdc_text(path)
     controls = {}
     for value, port in re.findall(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]", text, re.M):
         if port in controls:

@@ -177,12 +177,19 @@ def check(args):
         nearest[start:start + 2000] = (np.abs(chunk[:, 0, None] - points[None, :, 0])
                                        + np.abs(chunk[:, 1, None] - points[None, :, 1])).min(axis=1)
     margin = budget - nearest
-    failing = np.flatnonzero(margin < 0)
+    untappable = budget <= args.margin
+    failing = np.flatnonzero((margin < 0) & ~untappable)
 
     lines = [f"nets {len(rows)}, spare {args.buffer.split('/')[0]} {len(points)}, "
              f"its input {buffer_load:.2f} fF, {args.wire_cap} fF/um times {args.detour}, limit {args.limit} ns",
              f"nets whose budget is below 120 um: {int(np.sum(budget < 120))} "
-             f"({100.0 * np.mean(budget < 120):.1f}%), below 60 um: {int(np.sum(budget < 60))}"]
+             f"({100.0 * np.mean(budget < 120):.1f}%), below 60 um: {int(np.sum(budget < 60))}",
+             f"nets not tapped, whose driver cannot take a buffer input within {args.margin} um: "
+             f"{int(untappable.sum())}"]
+    for index in np.flatnonzero(untappable):
+        net, driver, cell, x, y, *_ = rows[index]
+        lines.append(f"NOT TAPPED {net} ({driver}, {cell.removeprefix(LIBRARY_PREFIX)}, {x:.2f} {y:.2f}): "
+                     f"budget {budget[index]:.1f} um")
     heading = ("driver cell", "nets", "least budget_um", "largest distance_um", "least margin_um", "failing")
     table = []
     for cell in sorted({row[2] for row in rows}):
@@ -212,6 +219,7 @@ def main():
     parser.add_argument("--limit", type=float, default=1.0, help="slew limit, ns")
     parser.add_argument("--wire-cap", type=float, default=0.19, help="fF per um of routed wire")
     parser.add_argument("--detour", type=float, default=1.05, help="routed over Manhattan length")
+    parser.add_argument("--margin", type=float, default=2.0, help="um; a net with no more budget is not tapped")
     parser.add_argument("--out", help="budget table (budget mode)")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])

@@ -10,7 +10,7 @@ eco1 = "build/eco1/flow"
 eco2 = "build/eco2/flow"
 eco3 = "build/eco3/flow"
 fast = "build/fast/flow"
-layout = "build/fast/flow"
+layout = "build/fast/spares"
 design = "eco/release_2_0/design.json"
 synth = "build/fast/synth/echo_synthesizer.v"
 
