@@ -981,10 +981,11 @@ $(FAST_SPARES_DIR)/6_finish.v: $(FAST_SPARES_DIR)/6_finish.odb
 # ss_100C_1v60. Each bad case leaves out one cluster, on which its check must fail: a full cluster
 # of the lanes for the reach, and a buffer beside a weak driver for the budget.
 FAST_SPARE_DRIVE := python3 scripts/spare_drive.py check --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-                    --nets $(FAST_SPARES_REPORT)/drivers_after.tsv $(SPARE_LEFS)
+                    --nets $(FAST_SPARES_REPORT)/drivers_after.tsv --not-tapped $(FAST_SPARES_DIR)/reports/fast_spares/untappable.txt \
+                    $(SPARE_LEFS)
 FAST_SPARE_REACH           := $(subst sdfrtp_1=950,sdfrtp_1=1050,$(SPARE_REACH))
-FAST_SPARES_DROPPED        ?= 300
-FAST_SPARES_DROPPED_BUFFER ?= 100
+FAST_SPARES_DROPPED        ?= 111
+FAST_SPARES_DROPPED_BUFFER ?= 006
 
 fast-spares-reach: $(FAST_SPARES_DIR)/6_finish.odb
 	@failed=0; \
@@ -1029,7 +1030,7 @@ FAST_CHAINS_LOG    ?= $(FAST_FINISH_LOG)
 FAST_SPARE_LIST    ?= $(FAST_FINAL_FLOW)/spare_cells.tsv
 endif
 
-.PHONY: fast-views fast-handoff fast-read-back fast-arrival fast-arrival-bad fast-area fast-area-bad
+.PHONY: fast-views fast-handoff fast-read-back fast-arrival fast-arrival-bad fast-area fast-area-bad fast-picture
 
 # Views at the grade's period, each corner in a session of its own as for 1.x
 FAST_VIEWS     ?= $(FAST_DIR)/views
@@ -1135,6 +1136,12 @@ fast-area-bad: $(FAST_BASE_UNITS)/cells_by_unit.txt
 	elif grep "^area: FAIL finished layout, standard cells" $(FAST_AREA_BAD)/area.txt; then \
 	  echo "fast-area-bad: the area check failed on 20% more cell area, as it must"; \
 	else cat $(FAST_AREA_BAD)/area.txt; echo "fast-area-bad: the area check failed for another reason"; exit 1; fi
+
+# Picture of the 2.0 layout for runs/, drawn from the final DEF
+fast-picture: $(FAST_FINAL_FLOW)/6_finish.odb
+	QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$(FAST_FINAL_FLOW)/6_finish.def IMAGE=runs/fast_layout.png IMAGE_WIDTH=1200 \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FAST_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FAST_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF OF THE FIVE RELEASES
 # Releases 1.0 to 1.3 build on each other and run in one line. Release 2.0 is a layout of its own

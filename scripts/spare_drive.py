@@ -177,25 +177,31 @@ def check(args):
         nearest[start:start + 2000] = (np.abs(chunk[:, 0, None] - points[None, :, 0])
                                        + np.abs(chunk[:, 1, None] - points[None, :, 1])).min(axis=1)
     margin = budget - nearest
-    untappable = budget <= args.margin
+    listed = set()
+    if args.not_tapped:
+        listed = {line.split()[0] for line in Path(args.not_tapped).read_text().splitlines() if line.strip()}
+    untappable = (budget <= args.margin) | np.array([row[0] in listed for row in rows])
     failing = np.flatnonzero((margin < 0) & ~untappable)
 
     lines = [f"nets {len(rows)}, spare {args.buffer.split('/')[0]} {len(points)}, "
              f"its input {buffer_load:.2f} fF, {args.wire_cap} fF/um times {args.detour}, limit {args.limit} ns",
              f"nets whose budget is below 120 um: {int(np.sum(budget < 120))} "
              f"({100.0 * np.mean(budget < 120):.1f}%), below 60 um: {int(np.sum(budget < 60))}",
-             f"nets not tapped, whose driver cannot take a buffer input within {args.margin} um: "
+             f"nets not tapped (no budget beyond {args.margin} um, or listed by the layout stage): "
              f"{int(untappable.sum())}"]
     for index in np.flatnonzero(untappable):
         net, driver, cell, x, y, *_ = rows[index]
         lines.append(f"NOT TAPPED {net} ({driver}, {cell.removeprefix(LIBRARY_PREFIX)}, {x:.2f} {y:.2f}): "
                      f"budget {budget[index]:.1f} um")
-    heading = ("driver cell", "nets", "least budget_um", "largest distance_um", "least margin_um", "failing")
+    heading = ("driver cell", "tapped nets", "least budget_um", "largest distance_um", "least margin_um", "failing")
     table = []
     for cell in sorted({row[2] for row in rows}):
         chosen = np.array([row[2] == cell for row in rows])
-        table.append((cell.removeprefix(LIBRARY_PREFIX), str(int(chosen.sum())), f"{budget[chosen].min():.1f}",
-                      f"{nearest[chosen].max():.1f}", f"{margin[chosen].min():.1f}", str(int(np.sum(margin[chosen] < 0)))))
+        tapped = chosen & ~untappable
+        if not tapped.any():
+            continue
+        table.append((cell.removeprefix(LIBRARY_PREFIX), str(int(tapped.sum())), f"{budget[tapped].min():.1f}",
+                      f"{nearest[tapped].max():.1f}", f"{margin[tapped].min():.1f}", str(int(np.sum(margin[tapped] < 0)))))
     table.sort(key=lambda row: float(row[4]))
     widths = [max(len(row[column]) for row in table + [heading]) for column in range(len(heading))]
     for row in [heading] + table:
@@ -220,6 +226,7 @@ def main():
     parser.add_argument("--wire-cap", type=float, default=0.19, help="fF per um of routed wire")
     parser.add_argument("--detour", type=float, default=1.05, help="routed over Manhattan length")
     parser.add_argument("--margin", type=float, default=2.0, help="um; a net with no more budget is not tapped")
+    parser.add_argument("--not-tapped", help="nets that the layout stage left untapped, one per line")
     parser.add_argument("--out", help="budget table (budget mode)")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
