@@ -107,11 +107,12 @@ netlist and layout are new, closed from the RTL at the new period. For the chip:
 - ``core_clk`` runs at 98.304 MHz (10.172 ns). Echo samples leave at up to 12.288 MSa/s, and the
   shortest ramp is 4,096 core cycles, 41.67 us.
 - The mean ``core_clk`` arrival at the block's registers, which the chip's tree is balanced
-  against (section Clocks), is held within 0.15 ns at ss_100C_1v60 and ff_n40C_1v95 by three
-  clock buffers in series at the root pin, which add about 0.55 ns at ss and 0.20 ns at ff.
-  Without them the 2.0 tree arrived at 3.689 ns (ss) and 1.377 ns (ff) (R33). ``fabric_clk``
-  arrives at 1.187 and 0.456 ns (R33), within 0.06 ns of release 1.x. The chip's tree and the
-  port budgets therefore stay as they are.
+  against (section Clocks), is 4.255 ns at ss_100C_1v60 and 1.578 ns at ff_n40C_1v95 in the
+  finished 2.0 layout (R36, the flow's clock report), within 0.03 ns of the 4.227 and 1.586 ns
+  that the chip was built on. The same report reads 4.200 and 1.538 ns on the 1.3 layout. A
+  ``clkbuf_8`` at the root pin brings the new tree to that arrival, and ``fabric_clk`` arrives at
+  1.206 and 0.458 ns, within 0.07 ns of release 1.x. The chip's tree and the port budgets stay
+  as they are.
 - Every view is new: GDS, LEF, netlist, both timing models, both SPEF files and the SDC of each
   mode, with ``core_clk`` at 10.172 ns. The LEF's pins are those of release 1.3. The caveats of
   the models in section Hand-off package apply as to release 1.x.
@@ -125,10 +126,16 @@ netlist and layout are new, closed from the RTL at the new period. For the chip:
   drop to the feed points within about 2.23% on ``vccd1`` and 2.30% on ``vssd1``.
 - At the full ramp rate the DMA must give the tile stream at least 54% of the fabric cycles
   between two scans, against 45% for release 1.x (plan, section Release 2.0 speed grade).
-- The window near an edge and the settle bound of a cut write follow the new layout and period.
-  The interface specification, section Transfers cut by a fabric reset, gives their 2.0 values.
-- The 2.0 layout carries no spare cells until the spare-cell stage of the plan adds them, so a
-  fix on it before then needs new base layers.
+- The window near an edge and the settle bound of a cut write follow the new layout and period:
+  13.05 ns (8.0 ns output budget and 5.05 ns from ``fabric_rst_n`` to ``hresp`` at ss, R36) and
+  51 ns. The interface specification, section Transfers cut by a fabric reset, gives them.
+- The 2.0 layout carries its own spare cells: 582 clusters with 4,089 cells, 30 of them flops
+  on free-running clock leaves (21 on ``core_clk``, 9 on ``fabric_clk``), and 320 of the
+  clusters a ``buf_4`` with its tie beside a weak driver. The package's spare-cell list names
+  them. Every net that a fix may tap has a spare ``buf_4`` within the wire its driver can still
+  take at ss. 21 nets whose driver cannot take a buffer input, or whose budget holds no free
+  site, are listed apart; a fix that needs one of them rebuilds its driver from spare gates
+  (plan, section Release 2.0 speed grade).
 
 Hand-off package
 ----------------

@@ -407,8 +407,8 @@ Release 2.0 follows the same rule with these figures:
    * - Figure
      - Release 2.0
    * - window near an edge
-     - the 8.0 ns output budget plus the delay from ``fabric_rst_n`` to the later of ``hreadyout``
-       and ``hresp`` at the slow corner in the 2.0 layout (5.72 ns in release 1.3)
+     - 13.05 ns: the 8.0 ns output budget plus 5.05 ns from ``fabric_rst_n`` to the later of
+       ``hreadyout`` and ``hresp`` at the slow corner in the 2.0 layout (5.72 ns in release 1.3)
    * - settle bound of a cut core-side write
      - within 51 ns after ``fabric_rst_n`` falls, by the same count of core edges at 98.304 MHz
 

@@ -1477,23 +1477,40 @@ patches of releases 1.1 and 1.3 apply to the copy as they are.
 Layout changes
 ~~~~~~~~~~~~~~
 
-Both changes are made only with ``GRADE=fast``.
+Every change below is made only with ``GRADE=fast``. With ``GRADE`` unset each stage runs the
+commands of release 1.x, and R34 rebuilt releases 1.0 to 1.3 from the changed scripts with their
+release checksums.
 
 - Domain resets at their loads (``flow/3_gpl.tcl``). After global placement both stages of each
-  domain reset synchronizer, and the inverters, buffers and the bypass mux after its last stage,
-  move to the centre of the mux's loads. The raw reset then reaches its own synchronizer as data
-  under the reset bound, and ``test_mode`` is held still in both modes, so its long wire carries
-  no timed edge. The peer synchronizers stay beside their clock pins, as in release 1.x. The
-  stage lists the moved cells in ``reset_at_loads.txt``.
-- Root delay (``flow/4_cts.tcl``). Three ``clkbuf_8`` in series at the ``core_clk`` root pin add
-  about 0.55 ns at ss and 0.20 ns at ff, which brings R33's arrival within 0.015 ns of the chip's
-  at both corners. The buffers are marked do-not-touch so that repair leaves them.
+  domain reset synchronizer, and the inverters, buffers and bypass mux after its last stage, move
+  to the centre of the cells that the mux reaches through buffers and inverters (1,947 for the
+  core reset, 45 for the fabric reset in R35). The raw reset then reaches its own synchronizer as
+  data under the reset bound, and ``test_mode`` is held still in both modes, so its long wire
+  carries no timed edge. The peer synchronizers stay beside their clock pins, as in release 1.x.
+  The stage lists the moved cells in ``reset_at_loads.txt``. A first version took the centre of
+  the mux's own loads, which were two buffers, and left the core synchronizer 3,450 um from its
+  pin; the raw reset then passed 27 buffers on its way to the peer synchronizer beside the pin
+  (path-delay group +0.2 ns at placement, +3.55 ns in R35).
+- Weight-table padding (``flow/3_gpl.tcl``). The weight tables' row codes crowd the west edge of
+  the lanes zone, beside the south macro of column 2, where global route went a track or two over
+  the adjusted capacity. Their cells keep a free site on each side in global placement.
+- Global-route adjustments (``flow/settings.tcl``). met1 takes 0.2 and met3 0.05 in place of 0.3
+  and 0.1. The last single-track overflows sat on met1 in the channel west of column 5 and on met3
+  where the clock nets cross the lanes zone. met1 carries 13% of its capacity and met3 21%.
+- Root delay (``flow/4_cts.tcl``). ``clkbuf_8`` cells in series at the ``core_clk`` root pin
+  bring the tree to the chip's arrival. The tree's length moved by 0.4 ns at ss between trial
+  placements, so the count is taken from the tree as built: the stage measures the mean register
+  arrival at ss and ff, adds the change from the tree stage to the finished layout and the delay
+  of each buffer (-0.24 and -0.25 ns, 0.15 and 0.05 ns, from R33 and the first trials), and takes
+  the count nearest both targets. The buffers are marked do-not-touch so that repair leaves them.
+  In R35 the tree read 4.348 and 1.778 ns, the stage took one buffer and predicted 4.258 and
+  1.578 ns, and the finished layout read 4.253 and 1.577 ns. The parts of the model did not hold
+  on their own (the buffer added 0.012 ns at the tree stage, and the tree lost 0.107 and 0.199 ns
+  to the finished layout), so the finished clock report, not the prediction, is the check
+  (``make fast-arrival``).
 
 ``GRADE=fast`` also selects the grade's SDCs, its slack targets at 5% and 1% of the period, and
-its area guard. With ``GRADE`` unset every stage takes its release 1.x values. That releases 1.0
-to 1.3 still rebuild byte for byte from the changed scripts is not yet shown. The clean-checkout
-run of review finding K3 ran on commit ``1cb39d8``, before these changes, so the next one shows
-it.
+its area guard.
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1510,9 +1527,56 @@ sustained workload and the die area of the 1.x slot.
 Spare cells
 ~~~~~~~~~~~
 
-The 2.0 layout has no spare cells. A separate layout stage after the finish stage adds them by
-the scheme of release 1.2, with findings F2 and F3 fixed at their cause. The reach is derived
-from the weakest start driver that a fix may tap, not the commonest, and every spare flop takes a
-free-running leaf within the reach of its own Q. The fabric zone around the AHB-Lite slave,
-whose clusters the 1.3 fix drew on, gets more clusters. The stage's run gives the clusters,
-cells and reach.
+The 2.0 layout gets its own spare cells, since it is a new mask set. A layout stage after the
+finish stage (``make fast-spares``, ``flow/fast_spares.tcl``) adds them by the scheme of release
+1.2, on the same 95 um grid with the same spread, gate reach and ties, and fixes findings F2 and
+F3 at their cause:
+
+- Every spare flop takes a free-running leaf, never one behind a clock gate (F3). Flops can then
+  stand only near free-running leaves, so the flop reach of release 1.2 is derived again from
+  those leaves alone: the farthest logic cell lies 948 um from a free-running sink, which with the
+  leaf reach of 60 um and the spread of 25 um gives 1,050 um.
+- Every net that a fix may tap has a spare ``buf_4`` within the wire that its driver can still
+  take (F2). The stage writes each net's driver, load and input slew at ss, and the budget is the
+  wire, at 0.19 fF/um with 5% detour, that brings the driver's slowest output transition to the
+  1.0 ns limit with a ``buf_4`` input added. Each cluster carries a second ``buf_4``, and where no
+  spare ``buf_4`` lies within the budget less a 2 um margin, a ``buf_4`` with its own tie is
+  placed beside the driver, within 40 um. A net whose driver cannot take a buffer input at all,
+  or whose budget finds no free site for a ``buf_4`` and its tie, is not tapped. It is listed,
+  and a fix that needs its signal rebuilds the driver from spare gates.
+- The clusters west of the first macro column, around the AHB-Lite slave and the register
+  bridge, carry the gate mix twice and try a flop at every grid point, because the 1.3 fix drew
+  its spares there.
+
+``make fast-spares-reach`` checks the reach of each type from every logic cell and the drive
+budget of every tapped net, and ``make fast-spares-reach-bad`` removes a cluster and a buffer
+beside a weak driver and must see both checks fail. The four-state reset check reads the Q of
+every spare flop on the 2.0 netlist. Run R36:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 (R36)
+   * - clusters
+     - 582: 184 grid points, 78 added for the reach at edges and beside macros, 320 a ``buf_4``
+       and tie beside a weak driver
+   * - cells added
+     - 4,089: 894 ``buf_4``, 574 each of ``nand2_1``, ``nor2_1`` and ``inv_1``, 287 each of
+       ``a22oi_1``, ``a21oi_1`` and ``nand3_1``, 30 ``sdfrtp_1`` and 582 ``conb_1``
+   * - spare flops
+     - 30, all on free-running leaves: 21 on ``core_clk`` and 9 on ``fabric_clk``, on no chain
+   * - fabric zone
+     - 9 flops, 113 ``buf_4``, 100 each of ``nand2_1``, ``nor2_1`` and ``inv_1``, 50 each of
+       ``a21oi_1`` and ``nand3_1``; the 1.3 fix used 3 flops, 4 ``buf_4``, 4 ``nand2_1``,
+       2 ``nor2_1``, 7 ``inv_1``, 2 ``a21oi_1`` and 5 ``nand3_1`` there
+   * - reach, largest
+     - flop 935 um (limit 1,050), gates 101 to 109 um (limit 120)
+   * - tapped nets
+     - 44,106 of 44,127 within their budget; 21 not tapped (one without budget, five without a
+       free site, 15 without room for a tie), driven by ``o21ai_0``, ``a221oi_1`` and
+       ``a2111oi`` cells in the transform and spectrum
+   * - timing after the stage
+     - setup at ss -0.002 ns (core_clk), hold at ff -0.001 ns, against the finished layout
+   * - cells moved, removed
+     - none; fill removed 3,126 and added 4,110; 612 nets routed with every other wire held

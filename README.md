@@ -160,23 +160,28 @@ stays. The plan is in `doc/plan.rst`, section "Release 1.3 metal fix", its revie
 H1 to H5) in `doc/design_review.rst`, and the runs in `runs/r14_metal_fix.rst`.
 
 Release 1.3 is commit `ae46637`, on the layout of R30, which commit `0605fb5` builds; `ae46637`
-changes only the context of the fault patches. Its release run is not complete. The
-release run R29 on a clean checkout of the previous candidate, commit `4a440d6` (layout of
-R27), rebuilt releases 1.0 to 1.2 with their checksums and gave SIGNOFF PASS for
-`echo_synthesizer`, `echo_synthesizer_eco1`, `echo_synthesizer_eco2` and
-`echo_synthesizer_eco3`, and `--release` of the 1.3 configuration passed too, but the
-four-state reset check found the data-phase tracker unknown after power-up on the 1.3 netlist,
-so `make signoff` exited 2. Commit `0605fb5` fixes that (review table, R1): on its layout
-the whole sign-off of the fix passed every check, the faults in a second run after their
-patches were made again against the revised RTL patch (R30), and the project's 1.3 checks
-passed: equivalence, scan shift, four-state reset on RTL and netlist, start check, base-layer
-comparison, connection table and read-back of the package. `signoff run
-signoff/echo_synthesizer_eco3.toml --release` on R30's layout, from the work tree of `ae46637`,
-then gave SIGNOFF PASS with nothing open, 32 checks passed, faults included (R31). CI on `0605fb5` from a clean clone with an empty HOME passed 14 of 14 in 754 s.
-The whole `make clean; make signoff` was not repeated on `0605fb5` or `ae46637`, so the
-release's done-when
-(a clean-checkout run of the release commit) is still open for 1.3; releases 1.0 to 1.2 passed
-it in R29 and their sources are unchanged since.
+changes only the context of the fault patches. Its release run is closed by a clean checkout of
+commit `1cb39d8`, which differs from `ae46637` only in run records and one line of the plan:
+`make clean; make signoff` exited 0 after 163 min 40 s, with SIGNOFF PASS for
+`echo_synthesizer` (30 checks passed), `echo_synthesizer_eco1` (32), `echo_synthesizer_eco2`
+(31, goals met) and `echo_synthesizer_eco3` (32, goals met: no cell added, removed, moved or
+resized). In the same run scan shift passed on each netlist (chains 8 and 9 at 340 and 342 flops
+in 1.3), the four-state reset check passed on each release, reading the 32 spare flops, read-back
+passed 5 of 5 on each package, the start checks, the reach check of 1.2 and the base-layer
+comparison failed on their spoiled inputs as they must, the 1.3 connection table was made again
+and equal, and the 1.3 layout netlist was proven equivalent to the 1.3 RTL. The free spares'
+reach was reported (REACH FAIL, reported and not required, see below). Release 1.3 rebuilt with
+the checksums of R30:
+
+| Release 1.3 file | SHA-256 |
+|---|---|
+| `build/eco3/flow/6_finish.def` | `fbc0d22d260ade7c97dd16fc6022b1e1c54132ed12966caf1e7ad6efeba4ec4b` |
+| `build/eco3/flow/6_final.v` | `158104be64f97eece1a0d36ce6af2c6c6dc5fd50569a67fcc4f3a00444107b80` |
+
+They are kept in `eco/release_1_3.sha256`, against which release 2.0 checks its start. Earlier
+runs of 1.3: the release run R29 of the previous candidate `4a440d6` found the data-phase tracker
+unknown after power-up on the 1.3 netlist; `0605fb5` fixed that (review table, R1), R30 passed
+every check on its layout, and `--release` of the 1.3 configuration passed on it (R31).
 
 | Change from 1.2 | Release 1.3 (R30) |
 |---|---|
