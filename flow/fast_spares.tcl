@@ -655,23 +655,23 @@ foreach cluster $clusters {
   }
 }
 
-# A net whose driver cannot take a buf_4 input within the margin is not tapped: a fix that needs
-# its signal rebuilds the driver from spare gates. Such nets are listed.
+# A net whose driver cannot take a buf_4 input within the margin, or whose budget finds no free
+# site for a buf_4 and its tie, is not tapped: a fix that needs its signal rebuilds the driver
+# from spare gates. Such nets are listed.
 set margin [dbu $spare_budget_margin]
 set satellites 0
-set short_budgets {}
 set untappable {}
 foreach row [lsort -integer -index 3 $budget_rows] {
   lassign $row net x y budget
-  set allowed [expr {min($budget - $margin, [dbu $spare_budget_spread])}]
-  if {$allowed <= 0} {
-    lappend untappable "$net [um $budget]"
+  if {$budget <= $margin} {
+    lappend untappable "$net [um $budget] no_budget"
     continue
   }
-  if {[buffer_within $x $y $allowed]} { continue }
+  if {[buffer_within $x $y [expr {$budget - $margin}]]} { continue }
+  set allowed [expr {min($budget - $margin, [dbu $spare_budget_spread])}]
   set buffer_spot [best_spot [dict get $free loose] $spare_buffer $x $y $allowed 1]
   if {$buffer_spot eq ""} {
-    lappend short_budgets "$net [um $budget] no_buffer_room"
+    lappend untappable "$net [um $budget] no_buffer_room"
     continue
   }
   lassign $buffer_spot - buffer_y buffer_x
@@ -682,7 +682,7 @@ foreach row [lsort -integer -index 3 $budget_rows] {
   set centre_y [expr {$buffer_y + $row_height / 2}]
   set fitted [fit_cluster $free [list $spare_tie_master] $centre_x $centre_y $spread]
   if {$fitted eq ""} {
-    lappend short_budgets "$net [um $budget] no_tie_room"
+    lappend untappable "$net [um $budget] no_tie_room"
     continue
   }
   lassign $fitted free tie_spots
@@ -690,16 +690,10 @@ foreach row [lsort -integer -index 3 $budget_rows] {
   lappend clusters [list $x $y $centre_x $centre_y [concat $tie_spots [list [list $spare_buffer $buffer_y $buffer_x ""]]] weak:$net]
   incr satellites
 }
-set file [open $reports/short_budgets.txt w]
-puts $file [join $short_budgets "\n"]
-close $file
 set file [open $reports/untappable.txt w]
 puts $file [join $untappable "\n"]
 close $file
 figure untappable_nets [llength $untappable]
-if {[llength $short_budgets] > 0} {
-  utl::error FLW 320 "[llength $short_budgets] nets find no room for a buf_4 within their budget, such as [lrange $short_budgets 0 4]"
-}
 figure clusters_beside_weak_drivers $satellites
 figure clusters_unfitted $unfitted
 
