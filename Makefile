@@ -1260,6 +1260,12 @@ worst-paths:
 	python3 scripts/worst_paths.py $(WORST_PATHS_FROM)/timing --run "$(RUN)" > runs/worst_paths.rst.new
 	mv runs/worst_paths.rst.new runs/worst_paths.rst
 
+# The same excerpt for release 2.0, beside that of 1.x
+fast-worst-paths:
+	@test -n "$(RUN)" || { echo "fast-worst-paths: give RUN, the name of the sign-off run"; exit 1; }
+	python3 scripts/worst_paths.py build/signoff/$(FAST_NAME)/timing --run "$(RUN)" > runs/worst_paths_2_0.rst.new
+	mv runs/worst_paths_2_0.rst.new runs/worst_paths_2_0.rst
+
 # OWN CHECKS
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOW_ENV) $(PNR) -exit scripts/check_floorplan.tcl
@@ -1303,7 +1309,7 @@ tools-check:
 # Every step runs even after a failure, and the summary counts them. Mutants need a passing
 # testbench, so they are counted as failed without a run while the bench fails.
 CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift reset-x check-512 \
-            eco1-signoff-ci eco1-mutants eco2-signoff-ci eco3-signoff-ci
+            eco1-signoff-ci eco1-mutants eco2-signoff-ci eco3-signoff-ci fast-signoff-ci
 CI_LOG   := build/ci_scratch/steps.txt
 
 ci:
