@@ -465,8 +465,9 @@ Release 2.0 speed grade
 -----------------------
 
 The outline of release 2.0 (the function of release 1.3 at 98.304 MHz, closed from the RTL and
-dropped into the 1.3 slot) was reviewed before the plan was written. Its findings shaped the plan,
-section Release 2.0 speed grade.
+dropped into the 1.3 slot) was reviewed before the plan was written. Its findings, K1 to K4,
+shaped the plan, section Release 2.0 speed grade. Rows K5 to K16 come from an independent review
+of the plan, the flow changes and the trial layouts' worst paths, made before the full sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +488,9 @@ section Release 2.0 speed grade.
      - A budget of the grade: at most 15% more standard-cell area than the 1.3 synthesis (the
        floorplan's guard FLW-21), no global-route overflow, and the lanes zone within the
        placement density. Growth beyond it goes into a pipeline stage, not into sizing.
-     - R32 (2.0% more area, by unit); R33 (overflow 0); FLW-21 on every 2.0 floorplan
+     - R32 (2.0% more area, by unit); R35 (overflow 0 after four trials, see K5); FLW-21 on
+       every 2.0 floorplan; ``make fast-area`` on R36 and ``make fast-area-bad``; lanes zone at a
+       cell density of 0.259 (R35)
    * - K2
      - The fix of H1 rests on ``rst_n`` reaching the gate of ``data_open`` before any ``hready``
        rise that the reset causes. That order was shown only for the 1.3 layout, where both start
@@ -499,8 +502,9 @@ section Release 2.0 speed grade.
        ss and ff. It writes the delays from ``fabric_rst_n`` to the gate of ``data_open`` and to
        ``hreadyout`` and ``hresp``, and fails if the reset reaches the gate after ``hready`` can
        rise. The window of the interface specification is taken from the same report.
-     - ``make fast-reset-order`` on the 2.0 layout, and ``make fast-reset-order-bad`` for its
-       failing case (a late reset wire)
+     - ``make fast-reset-order`` on R36: the reset reaches the gate 1.816 ns (ss) and 0.611 ns
+       (ff) before the earliest ``hready`` rise; window 8.0 + 5.05 = 13.05 ns at ss. ``make
+       fast-reset-order-bad`` fails on a reset wire made 10 ns late
    * - K3
      - The grade's frozen check and start would rest on release 1.3, whose clean-checkout
        ``make clean; make signoff`` had not been run, so the start that the lock compares with was
@@ -521,10 +525,104 @@ section Release 2.0 speed grade.
        ``core_clk`` arrival of 4.227 ns at ss and 1.586 ns at ff (R9). R33's tree arrived 0.538
        and 0.209 ns earlier, which would come out of the chip's side of the ramp and echo budgets.
      - serious
-     - The grade must arrive within 0.15 ns of both. Three ``clkbuf_8`` in series at the
-       ``core_clk`` root pin add about 0.55 ns at ss and 0.20 ns at ff, with ``GRADE=fast``
-       only.
-     - the finish stage's clock report, R34
+     - The grade must arrive within 0.15 ns of both. ``clkbuf_8`` cells in series at the
+       ``core_clk`` root pin add the difference, with ``GRADE=fast`` only; their count is taken
+       from the tree as built (K6).
+     - ``make fast-arrival`` on R36: 4.255 and 1.578 ns; sign-off R37: 4.311 and 1.630 ns;
+       ``make fast-arrival-bad``
+
+   * - K5
+     - Global route came back with overflow. With the root buffers and the grade's placement,
+       single gcell edges went a track or two over the adjusted capacity, at the west edge of the
+       lanes zone and in the channel west of column 5, so K1's budget was open again.
+     - serious
+     - The weight-table cells keep a free site on each side in global placement, and met1 and met3
+       take adjustments of 0.2 and 0.05 with ``GRADE=fast``. Routability-driven placement was
+       tried and dropped: it did not clear the overflow and lengthened the tree by 0.26 ns.
+     - R35: overflow 0 at both global routes, no router violation
+   * - K6
+     - The documents gave three root buffers within 0.015 ns while the settings used four, and the
+       tree's length moved by 0.26 to 0.42 ns at ss between placements, more than the tolerance,
+       so a fixed count cannot hold K4.
+     - serious
+     - The tree stage measures the mean register arrival of the built tree and takes the count of
+       buffers whose predicted finished arrival is nearest both targets. The documents give the
+       model and its figures, and that its parts did not hold on their own in R35.
+     - ``root_delay.txt`` of R35 (one buffer, predicted 4.258 and 1.578 ns); ``make fast-arrival``
+   * - K7
+     - The arrival check compares the flow's clock report with the chip's figures of R9, which the
+       sign-off measured; on the 1.3 layout the two read 4.200 and 4.227 ns at ss and 1.538 and
+       1.586 ns at ff.
+     - moderate
+     - The chip's figures stay the target, as the chip was built on them. Both measures of the 2.0
+       layout are reported: 4.255 and 1.578 ns in the flow's report, 4.311 and 1.630 ns in the
+       sign-off, each within 0.15 ns.
+     - ``make fast-arrival``; R37's figures ``clock_arrival_core_clk_*``
+   * - K8
+     - The 0.15 ns tolerance is not derived from the chip's margins. Port delays follow the
+       block's own mean, so the block cannot see a mismatch; a tree late by d at ff costs the chip
+       d of hold on core_clk inputs, where the block's worst ff hold is about 0.1 ns.
+     - moderate
+     - The tolerance is the review's requirement and stands. The integration notes give both
+       measures of the arrival, and the chip times the 2.0 block with its own models, which carry
+       the latency.
+     - integration notes, section Release 2.0
+   * - K9
+     - The first version of the domain resets at their loads took the centre of the bypass mux's
+       two loads, which were buffers, and left the core synchronizer 3,450 um from its pin. The
+       raw reset then passed 27 buffers on its way to the peer synchronizer beside the pin (+0.2
+       ns in the path-delay group), the thinnest margin of the layout.
+     - serious
+     - The centre is taken over the cells that the mux reaches through buffers and inverters
+       (1,947 for the core reset).
+     - R35: path-delay group +3.550 ns at ss; R37: +3.657 ns
+   * - K10
+     - SRAM paths at the new period: the typical-only view with a 10% derate is optimistic at ss,
+       and 2 ns less period removes the margin that covered it in 1.x.
+     - moderate
+     - The worst paths are listed by group with SRAM pins marked. The worst setup path at ss
+       touches no SRAM pin; the worst SRAM path is at ff (+3.401 ns). The estimate stands as for
+       1.x and is stated in the README.
+     - ``runs/worst_paths_2_0.rst`` (R37)
+   * - K11
+     - The lanes zone's density was planned but nothing read it.
+     - moderate
+     - Read from the finished DEF: 0.259 in 2.0 against 0.262 in 1.3 and the placement density of
+       0.45. It is reported, not checked.
+     - R35 record
+   * - K12
+     - The setup margin rests on a finished layout that no run had produced when the plan said no
+       pipeline stage was needed.
+     - moderate
+     - The finished layout met +0.794 ns in the flow and +0.896 ns in the sign-off at ss, 8.8% of
+       the period, with 2.0% more area, so no stage was added.
+     - R35, R37
+   * - K13
+     - The shift mode's crossing bound of 9.802 ns repeats the func check on paths whose capture
+       ``scan_en`` holds, and its stated reason does not apply there.
+     - minor
+     - The requirement keeps the functional crossing bound in shift. The README states that it
+       repeats the func check; no mode times test capture, as in 1.x.
+     - README, notes
+   * - K14
+     - Clock power grows faster than the clock: 16.9 mW against 12.6 mW at the tree stage.
+     - minor
+     - The README and integration notes take power from the sign-off: 176.3 mW, 13.2 mW of it the
+       clock trees, and IR drop 0.76% on vccd1.
+     - R37
+   * - K15
+     - Documents and scripts disagreed: the layout changes, the spare cells, a patch folder that
+       holds no patch, the window given only as a formula.
+     - minor
+     - The plan lists the four layout changes and the spare-cell stage, the configuration speaks
+       of the copy, and the interface specification gives 13.05 ns.
+     - this revision of the documents
+   * - K16
+     - Claims without a run: the arrival within 0.015 ns, the rebuild of 1.x byte for byte, the
+       checks on the finished layout, and no record of R32 and R33.
+     - moderate
+     - Each claim now names its run, and ``runs/r15_speed_grade.rst`` records R32 to R37.
+     - R34 (1.x rebuilt with their checksums), R35 to R37
 
 Checked and found sound: the ramp schedule and slot rule count core cycles, so the 4,096-cycle
 ramp holds at the new period. The crossing and reset bounds follow the core period in the

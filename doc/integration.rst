@@ -118,12 +118,12 @@ netlist and layout are new, closed from the RTL at the new period. For the chip:
   the models in section Hand-off package apply as to release 1.x.
 - The scan chains are stitched anew on the new netlist, ten chains on the same pins, and the
   package's chain file gives their order and length.
-- Power rises with the clock, by about 20%, from 147.50 mW in release 1.3 (R30) to about 177 mW
-  at tt_025C_1v80 (estimate, scaled by the clock), and the supply current with it. Each SRAM is
-  taken at 9.6 mW.
-- Static drop scales with the current, from 0.64% on ``vccd1`` and 0.58% on ``vssd1`` (R9) to
-  about 0.77% and 0.70% (estimate), with the same 64 and 66 feed points. The chip must then keep its own
-  drop to the feed points within about 2.23% on ``vccd1`` and 2.30% on ``vssd1``.
+- Power rises with the clock, from 147.50 mW in release 1.3 (R30) to 176.3 mW at tt_025C_1v80
+  on the sustained workload (R37, estimate), of which 133.9 mW are the SRAMs at 9.6 mW each and
+  13.2 mW the clock trees. The supply current rises with it, by about 20%.
+- Static drop is 0.76% on ``vccd1`` and 0.69% on ``vssd1`` (R37, estimate), with the same 64 and
+  66 feed points. The chip must then keep its own drop to the feed points within 2.24% on
+  ``vccd1`` and 2.31% on ``vssd1``.
 - At the full ramp rate the DMA must give the tile stream at least 54% of the fabric cycles
   between two scans, against 45% for release 1.x (plan, section Release 2.0 speed grade).
 - The window near an edge and the settle bound of a cut write follow the new layout and period:

@@ -1380,7 +1380,8 @@ Dynamic power scales with the clock, by 98.304 / 81.92 = 1.2. Each SRAM is taken
 147.50 mW in release 1.3 (R30) to about 177 mW at tt_025C_1v80. Static drop scales with the
 current, from 0.64% on ``vccd1`` and 0.58% on ``vssd1`` (R9) to about 0.77% and 0.70%, well within the
 3% bar. The grid, its straps and its feed points are those of release 1.x, and the sign-off's IR
-check measures the drop on the 2.0 layout.
+check measures the drop on the 2.0 layout. The sign-off R37 measured 176.3 mW and 0.76% on
+``vccd1`` and 0.69% on ``vssd1``.
 
 Trial
 ~~~~~

@@ -306,10 +306,65 @@ area counts standard cells without fill and taps.
      - 0
      - 487,242
      - ``r14_metal_fix.rst``
+   * - R32 release 2.0 trial, the 1.3 RTL at 10.172 ns on the 1.x floorplan
+     - placement
+     - -2.189, then +0.362 with the resets at their loads
+     - -
+     -
+     -
+     -
+     - 424,460 (floorplan, scan)
+     - ``r15_speed_grade.rst``
+   * - R33 release 2.0, first full layout
+     - GDS
+     - +0.411
+     - 0
+     - +0.125
+     - 0
+     - 0
+     -
+     - ``r15_speed_grade.rst``
+   * - R34 releases 1.0 to 1.3 rebuilt from the grade's flow (``bac423a``)
+     - the 1.3 GDS; checksums of every release equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r15_speed_grade.rst``
+   * - R35 release 2.0, closed layout after four trials (``bac423a``)
+     - GDS
+     - +0.794
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 479,729
+     - ``r15_speed_grade.rst``
+   * - R36 release 2.0, spare cells on R35
+     - GDS; reach and drive pass
+     - +0.792
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 501,054
+     - ``r15_speed_grade.rst``
+   * - R37 release 2.0, whole sign-off of ``echo_synthesizer_fast`` on R36, with DRC, LVS and
+       the record row again on the same layout
+     - every check passed across the two runs
+     - +0.896
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 501,054
+     - ``r15_speed_grade.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
-R17's layout, with ``--record``), of R22 for release 1.2 and of R28 for release 1.3. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+R17's layout, with ``--record``), of R22 for release 1.2, of R28 for release 1.3 and of R37 for release 2.0. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
 ``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
 ``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
 ``make eco1-pictures`` from R16's final DEF, which R19 rebuilt byte for byte.
@@ -317,3 +372,5 @@ R17's layout, with ``--record``), of R22 for release 1.2 and of R28 for release 
 ``runs/eco2_cluster.png`` (cluster 100 with its tie net) are drawn by ``make eco2-pictures``
 from R21's final DEF. ``runs/eco3_fix.png`` (the used spares filled and named, with the wires of
 the 56 rerouted nets) is drawn by ``make eco3-pictures`` from R30's final DEF.
+``runs/fast_layout.png`` is drawn by ``make fast-picture`` from R36's final DEF, and
+``runs/worst_paths_2_0.rst`` by ``make fast-worst-paths`` from R37.

@@ -55,3 +55,17 @@ echo_synthesizer_eco3,setup_slack_ns,1.18483
 echo_synthesizer_eco3,synth_cells,34507
 echo_synthesizer_eco3,timed_endpoints,36502
 echo_synthesizer_eco3,wire_length_um,2.44956e+06
+echo_synthesizer_fast,bench_ramp_cycles,3795
+echo_synthesizer_fast,cell_area_um2,501054
+echo_synthesizer_fast,core_area_um2,5.27832e+06
+echo_synthesizer_fast,die_area_um2,5.32694e+06
+echo_synthesizer_fast,excepted_endpoints,6036
+echo_synthesizer_fast,exceptions,16
+echo_synthesizer_fast,hold_slack_ns,0.094589
+echo_synthesizer_fast,max_delays_ns,34.802
+echo_synthesizer_fast,period_ns,10.172
+echo_synthesizer_fast,power_mw,176.309
+echo_synthesizer_fast,setup_slack_ns,0.895677
+echo_synthesizer_fast,synth_cells,36979
+echo_synthesizer_fast,timed_endpoints,36502
+echo_synthesizer_fast,wire_length_um,2.53003e+06

@@ -5,10 +5,12 @@ every FMCW ramp it takes a 64-bit descriptor, scans a 64 x 32 terrain tile, accu
 cell's backscatter into a 512-bin slant-range histogram, turns the histogram into a speckled
 beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
 10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
-AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. The current release is
-1.3, which flags transfers cut by a fabric reset in `FABRIC_STATUS[2]`, made in metal on the
-spare cells of release 1.2. Release 1.2 added those spare cells to the layout of release 1.1,
-and release 1.1 added a table write flag to STATUS on the layout of release 1.0.
+AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. Release 2.0 is a second
+speed grade of the same function at 98.304 MHz (12.288 MSa/s), a new netlist and layout for
+the same chip slot. Release 1.3, the current 81.92 MHz release, flags transfers cut by a fabric
+reset in `FABRIC_STATUS[2]`, made in metal on the spare cells of release 1.2. Release 1.2 added
+those spare cells to the layout of release 1.1, and release 1.1 added a table write flag to
+STATUS on the layout of release 1.0.
 
 ![Routed layout](runs/eco1_layout.png)
 
@@ -18,7 +20,8 @@ F0 to F3 in the last two; the geometry lanes fill the space between columns 2 an
 picture is drawn by `make eco1-pictures` from the final DEF of run R17; releases 1.0 and 1.2
 look the same at this scale (`runs/layout.png`, run R11). The spare clusters of release 1.2 are
 drawn apart in `runs/eco2_layout.png` (run R21), and the region of the release 1.3 fix in
-`runs/eco3_fix.png` (run R30).
+`runs/eco3_fix.png` (run R30). The 2.0 layout, with its own tree, cells and spare cells on the
+same floorplan, is `runs/fast_layout.png` (`make fast-picture`, run R36).
 
 ## Release 1.0
 
@@ -207,38 +210,101 @@ for the chip. The reach of the spares left free is reported, not required: the f
 of clusters at the west end, so some cells there are now up to 197 um from a free nand3_1
 (`make eco3-reach`).
 
+## Release 2.0
+
+Release 2.0 is the 98.304 MHz speed grade (10.172 ns) of release 1.3, for ramps shorter than
+50 us: the shortest supported ramp, 4,096 core cycles, takes 41.67 us. It drops into the slot
+of release 1.3 with the same outline, ports, pin shapes, pin order and macro places, and keeps
+its function, register map and ID 0x4543_4833, since the grade is a part number. The netlist
+and layout are new, closed from the 1.3 RTL at the new period without an RTL change; the 2.0
+sources are a copy of the 1.3 sources (`eco/release_2_0/` holds no patch). The layout runs the
+1.x stage scripts with `GRADE=fast`, which changes four things: the domain reset synchronizers
+go to the centre of their loads, the weight-table cells keep a free site on each side, met1 and
+met3 take smaller global-route adjustments, and the tree stage adds clock buffers at the
+`core_clk` root until the chip's arrival is met. A spare-cell stage then adds 582 clusters with
+F2 and F3 of release 1.2 fixed at their cause. The plan is in `doc/plan.rst`, section "Release
+2.0 speed grade", the review rows K1 to K16 in `doc/design_review.rst`, what changes for the
+chip in `doc/integration.rst`, section "Release 2.0", and the runs in
+`runs/r15_speed_grade.rst`; the worst paths are in `runs/worst_paths_2_0.rst`.
+
+The sign-off configuration `signoff/echo_synthesizer_fast.toml` checks the 2.0 RTL, bench,
+synthesis and layout against the grade's limits, and its frozen check holds ports, pins, pin
+order and outline against the release 1.3 layout, which make rebuilds from the 1.0 sources and
+checks against the 1.3 checksums first (`make fast-start`, and `make fast-start-bad` on a start
+changed by one line). The whole sign-off R37 on the final layout of R36 passed every check but
+three: DRC and LVS could not read the GDS, which the spare-cell stage was writing again at the
+time, and the record row of the configuration did not exist yet. Both were run again on the same
+layout (R37), with `--record` for the row in `runs/signoff.csv`. The release run from a clean
+checkout is described under Status.
+
+| Figure | Limit | Release 1.3 (R28, R30) | Release 2.0 (R37) |
+|---|---|---|---|
+| core_clk period | 12.207 ns, 2.0: 10.172 ns | 12.207 ns | 10.172 ns |
+| setup, func, ss_100C_1v60 | 0 ns, 5% OCV, 0.37 ns uncertainty | +1.185 ns | +0.896 ns (playout skip into the ramp control's skip total) |
+| setup, func, fabric_clk, reset, path delay, ss | 0 ns | +2.533, +2.506, +4.052 ns | +3.431, +2.610, +3.657 ns |
+| hold, func, ff_n40C_1v95 | 0 ns, 0.05 ns uncertainty | +0.097 ns | +0.095 ns (weight unit into the histogram) |
+| hold, func, ss_100C_1v60 | 0 ns | +0.372 ns | +0.416 ns |
+| setup and hold, shift | 0 ns | +8.138 ns, +0.097 ns | +5.822 ns, +0.095 ns (the crossing bound follows the period) |
+| core_clk mean arrival, ss / ff | within 0.15 ns of 4.227 / 1.586 ns (K4) | 4.200 / 1.538 ns (flow's clock report); 4.227 / 1.586 ns (sign-off, R9) | 4.255 / 1.578 ns (flow's clock report); 4.311 / 1.630 ns (sign-off) |
+| clock skew, clock-pin slew at tt | 150 ps slew | 0.328 ns, 117 ps | 0.345 ns, 147 ps |
+| synthesized cells | about 36,000 (limit 72,000) | 34,507 | 36,979 |
+| standard-cell area at the floorplan | 1.3 + 15% (K1) | 416,157.9 um2 | 424,459.6 um2 (+2.0%) |
+| cell area, utilization, routed | | 487,242 um2, 46.37% | 501,054 um2, 46.64% (spares included) |
+| global route overflow | 0 (K1) | 0 | 0 |
+| sustained ramp | 4,096 cycles | 3,795 cycles | 3,795 cycles |
+| power at tt_025C_1v80 | | 147.5 mW (estimate) | 176.3 mW (estimate; SRAMs at 9.6 mW each) |
+| static IR drop | 3% per rail | 0.64% vccd1, 0.58% vssd1 | 0.76%, 0.69% (estimate) |
+| scan | ten chains of at most 1,250 flops | 816 to 826, 340 and 342 | 817 to 825, 340 and 342; every chain shifts |
+| spare cells | | 2,881 (1.2), 27 used | 4,089 in 582 clusters, 30 flops on free-running leaves |
+| coverage | 90% of lines and branches | 99.4%, 98.4% | 99.4%, 98.4% |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| faults of 1.1 and 1.3 | each fails the bench | 11 of 11 | 11 of 11 |
+| DRC, LVS, antenna, router | no marker | clean | clean (R37) |
+
+The project's 2.0 checks on R36, each also run on a spoiled input where it has one: scan shift
+10 of 10 chains; four-state reset check on the 2.0 RTL and netlist at 10.172 ns, reading the 30
+spare flops; reach of the spares and drive budget of every tapped net (REACH PASS, DRIVE PASS;
+each fails without cluster 111 or 006); clock arrival and area reports (both pass; each fails on
+a report changed by 0.3 ns or 20%); the reset order at the `data_open` gate with preset and
+clear arcs (reset ahead by 1.816 ns at ss and 0.611 ns at ff; fails with a 10 ns late reset
+wire); read-back of the 2.0 package, 5 of 5.
+
 ## Status
 
-Releases 1.0 to 1.2 are signed off at their targets; release 1.3 is signed off by the sign-off
-command on its layout, with its clean-checkout release run open (see Release 1.3). The figures of release 1.0 come from R11
+Releases 1.0 to 1.3 are signed off at their targets; release 1.3 closed its clean-checkout
+release run on commit `1cb39d8` (see Release 1.3). Release 2.0 passed every check of its
+configuration on the layout of R36 (R37, with DRC, LVS and the record row in a second run on the
+same layout, see Release 2.0); its clean-checkout release run is recorded in
+`runs/r15_speed_grade.rst`. The figures of release 1.0 come from R11
 (commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
 from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
 release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release run on commit
 `29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27) and are equal in
 R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 differs only in hold at ff, +0.096 ns.
-The run records are in `runs/`.
+Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`). The run records are
+in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) |
-|---|---|---|---|---|---|
-| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) |
-| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) |
-| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss | +0.097 ns at ff, +0.372 ns at ss |
-| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns |
-| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns | met; within 0.132 ns (core_clk) and 0.036 ns (fabric_clk, the new `data_open` flop among the port registers) |
-| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt | unchanged (frozen check); clock-pin slew 117 ps at tt |
-| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles | 3,795 cycles |
-| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles | 3,699 to 3,779 cycles per ramp in run `workload` |
-| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs | held in all eleven runs |
-| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) | 0.64% on vccd1, 0.58% on vssd1 (estimate) |
-| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
-| layers | signals met1 to met4, grid met4 and met5 | met | met | met | met; the fix keeps to met1 to met4, met5 and via4 unchanged |
-| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL (R28); no cell added, 27 spares used |
-| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same | the same; base layers of the GDS equal to 1.2 |
-| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low | chains 8 and 9 at 340 and 342 with the three used flops; 29 free spare flops on no chain |
-| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 | lines 99.4%, branches 98.4% (1.3 RTL) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; five faults of the fix caught |
-| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.50 mW (estimate) | 147.5 mW (estimate) |
-| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) | read-back 5 passed, 0 failed; 14 files with the spare-cell list |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37) |
+|---|---|---|---|---|---|---|
+| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) | 10.172 ns: setup +0.896 ns, the playout's skip count into the ramp control's skip total (`runs/worst_paths_2_0.rst`) |
+| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) | met, +3.431 ns |
+| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss | +0.097 ns at ff, +0.372 ns at ss | +0.095 ns at ff (a weight unit into the histogram), +0.416 ns at ss |
+| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns | setup +5.822 ns (the crossing bound follows the core period), hold +0.095 ns |
+| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns | met; within 0.132 ns (core_clk) and 0.036 ns (fabric_clk, the new `data_open` flop among the port registers) | met; port registers within 0.218 ns of the mean clock arrival |
+| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt | unchanged (frozen check); clock-pin slew 117 ps at tt | core_clk mean arrival 4.311 ns at ss, 1.630 ns at ff (sign-off; 4.255 and 1.578 ns in the flow's report), skew 0.345 ns, clock-pin slew 147 ps at tt; one root buffer |
+| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles | 3,795 cycles | 3,795 cycles |
+| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles | 3,699 to 3,779 cycles per ramp in run `workload` | met in run `workload`, whose bound the bench checks |
+| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs | held in all eleven runs | held in all eleven runs at 10.172 ns |
+| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) | 0.64% on vccd1, 0.58% on vssd1 (estimate) | 0.76% on vccd1, 0.69% on vssd1 (estimate, each SRAM at 9.6 mW) |
+| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.3) |
+| layers | signals met1 to met4, grid met4 and met5 | met | met | met | met; the fix keeps to met1 to met4, met5 and via4 unchanged | met |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL (R28); no cell added, 27 spares used | 36,979 in the synthesized netlist, 47,659 placed with taps, buffers and spares |
+| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same | the same; base layers of the GDS equal to 1.2 | the same (R37) |
+| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low | chains 8 and 9 at 340 and 342 with the three used flops; 29 free spare flops on no chain | chains of 817 to 825 and 340 and 342 flip-flops; every chain shifts; 30 spare flops on no chain |
+| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 | lines 99.4%, branches 98.4% (1.3 RTL) | lines 99.4%, branches 98.4% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; five faults of the fix caught | 30 of 30, 19 of 20; eleven faults of 1.1 and 1.3 caught |
+| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.50 mW (estimate) | 147.5 mW (estimate) | 176.3 mW (estimate, 133.9 mW of it the SRAMs, 13.2 mW the clock trees) |
+| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) | read-back 5 passed, 0 failed; 14 files with the spare-cell list | read-back 5 passed, 0 failed; 14 files with the spare-cell list |
 
 Notes and open points:
 
@@ -301,6 +367,22 @@ Notes and open points:
   no longer reach every logic cell within R there (up to 197 um for nand3_1 in R30, reported by
   `make eco3-reach`). A later fix near the slave takes spares from farther clusters, with
   buffers.
+- Release 2.0: the domain reset synchronizers stand at the centre of their loads, so the raw
+  reset ports cross the core as data under the reset bound (path-delay group +3.657 ns at ss).
+  The shift mode keeps the functional crossing bound of 9.802 ns, which repeats the func check
+  on paths whose capture is held by `scan_en`.
+- Release 2.0: the root delay is chosen by a model of the tree stage (one `clkbuf_8` in R35)
+  whose parts did not hold on their own; the finished clock report is the check (`make
+  fast-arrival`). The flow's clock report and the sign-off read the mean arrival 0.056 ns
+  (ss) and 0.052 ns (ff) apart, and both are within 0.15 ns of the chip's figures.
+- Release 2.0: 21 nets are not tapped by the spare cells (their drivers, mostly `o21ai_0` in
+  the transform, cannot take a buffer input within their wire budget, or no free site lies
+  within it); a fix that needs one rebuilds its driver from spare gates. The spare flops all sit
+  on free-running leaves, so their reach is 1,050 um, against 950 um in release 1.2.
+- Release 2.0: the clock-pin slew at tt is 147 ps, 3 ps under its limit of 150 ps, with the
+  busier tree of the shorter period.
+- Release 2.0: timing through the SRAMs rests on their typical view with a 10% derate at every
+  corner, as for 1.x; the worst setup path at ss touches no SRAM pin.
 
 ## Building and testing
 
@@ -315,8 +397,10 @@ the RTL, the early sign-off on the placed DEF, the floorplan and scan check, the
 simulation and the check that nothing refers to the withdrawn 512x32 macro. For release 1.1 it
 then applies the change's patches to a copy and runs the change's lock, design, bench and
 coverage checks and its mutants on it, for release 1.2 the lock and design checks of its
-configuration, and for release 1.3 the lock, design and bench checks on the 1.3 copy. The 1.3
-coverage, mutants, faults and layout checks run in `make signoff`.
+configuration, for release 1.3 the lock, design and bench checks on the 1.3 copy, and for
+release 2.0 the lock, design and bench checks of its configuration, after the 2.0 synthesis and
+power grid that the configuration reads. The 1.3 and 2.0 coverage, mutants, faults and layout
+checks run in `make signoff`.
 
 Other targets:
 
@@ -329,7 +413,15 @@ Other targets:
 | `make read-back`, `make read-back-bad` | the read-back of the package, and its run on spoiled copies |
 | `make eco` | the scripted ECO stage on the finished layout |
 | `make bench` | the nine testbench runs in the four-state simulator |
-| `make signoff` | for release 1.0, then 1.1, 1.2 and 1.3: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start checks on spoiled starts, for 1.2 the reach check and its failing case, the reset check's failing cases, and for 1.3 the connection table, the equivalence proof, the base-layer comparison and its failing case and the reach of the free spares; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for release 1.0, then 1.1, 1.2 and 1.3: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start checks on spoiled starts, for 1.2 the reach check and its failing case, the reset check's failing cases, and for 1.3 the connection table, the equivalence proof, the base-layer comparison and its failing case and the reach of the free spares. Beside them, release 2.0 from its synthesis: the start check and its failing case, the whole sign-off, scan shift, four-state reset on RTL and netlist, reach and drive of the spares, arrival, area and reset order, each with its failing case, and the package with its read-back; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make fast-src`, `make fast-synth`, `make fast-bench` | the 2.0 copy of the sources in `build/fast/src/`, its synthesis in `build/fast/synth/`, and the eleven bench runs at 10.172 ns |
+| `make fast-finish`, `make fast-spares` | the 2.0 layout in `build/fast/flow/`, and its spare cells in `build/fast/spares/`, the final layout |
+| `make fast-start`, `make fast-start-bad` | the 1.3 layout against its release checksums, and a start changed by one line, which must fail |
+| `make fast-spares-reach`, `make fast-spares-reach-bad` | reach of the spares and drive budget of every tapped net, and both without a cluster, which must fail |
+| `make fast-arrival`, `make fast-area`, `make fast-reset-order` | the clock arrival, area and reset-order reports of the 2.0 layout; each has a `-bad` target that must see it fail |
+| `make fast-reset-x`, `make fast-reset-x-final` | the four-state reset check at 10.172 ns on the 2.0 sources and on the final netlist |
+| `make fast-handoff`, `make fast-read-back` | the 2.0 package in `build/fast/handoff/` and its read-back |
+| `make fast-picture`, `make fast-worst-paths RUN=name` | `runs/fast_layout.png`, and `runs/worst_paths_2_0.rst` from the 2.0 sign-off run |
 | `make eco1-src`, `make eco1-bench` | the patched copy of the sources in `build/eco1/src/`, and the ten runs of the change's bench on it |
 | `make eco1` | the change's layout stages on the 1.0 finished database, in `build/eco1/flow/` |
 | `make eco1-equivalence` | the proof of the changed netlist against the patched RTL |
