@@ -876,7 +876,7 @@ fast-reset-order-bad:
 	  echo "fast-reset-order-bad: the order check failed on a late reset, as it must"; \
 	else tail -n 20 $(FAST_ORDER_BAD)/reset_order.log; echo "fast-reset-order-bad: the order check failed for another reason"; exit 1; fi
 
-$(FAST_FLOW)/6_finish.def $(FAST_FLOW)/6_final.v: $(FAST_FLOW)/6_finish.odb
+$(FAST_FLOW)/6_finish.def $(FAST_FLOW)/6_final.v $(FAST_FLOW)/6_final_slow.spef $(FAST_FLOW)/6_final_fast.spef: $(FAST_FLOW)/6_finish.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 $(FAST_FLOW)/6_finish.v: $(FAST_FLOW)/6_finish.odb
@@ -1233,6 +1233,8 @@ $(FLOW_DIR)/6_finish.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_finish.odb
 $(ECO1_FLOW)/6_finish.def $(ECO1_FLOW)/6_final.v: $(ECO1_FLOW)/6_finish.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 $(ECO2_FLOW)/6_finish.def $(ECO2_FLOW)/6_final.v $(ECO2_FLOW)/spare_cells.tsv: $(ECO2_FLOW)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+$(ECO3_FLOW)/6_finish.def $(ECO3_FLOW)/6_final.v: $(ECO3_FLOW)/6_finish.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # The changed layout's netlist without taps and fill, as for release 1.0
