@@ -194,3 +194,64 @@ layout of R36. ``--only drc,lvs`` then ran on the rebuilt layout, and ``--record
 bench,size,placement,slack,power,routing,exceptions,sdc`` and ``--record --only constrained``
 wrote the configuration's rows, each with its own ``--out``, as for releases 1.2 and 1.3:
 
+R37's DRC and LVS on the same layout, and the record runs::
+
+   PASS  lvs          10 of 10 items passed, 1521 s
+   PASS  drc          3 of 3 items passed, 3038 s
+   PASS  size, placement, bench, slack, power, routing, exceptions, sdc  (--record, 14 rows)
+   PASS  constrained  19 of 19 items passed  (--record)
+
+Every check of the configuration has therefore passed on the layout of R36, though not in one
+run.
+
+R38: release runs from clean checkouts
+--------------------------------------
+
+``make clean; make signoff`` on a clean checkout of ``49a507b``, the first commit that declared
+release 2.0. It rebuilt releases 1.0 to 1.3 with their checksums, and the 1.0 line passed::
+
+   check_start: build/flow/6_finish.def is the release's
+   check_start: build/eco1/flow/6_finish.def is the release's
+   check_start: build/eco2/flow/6_finish.def is the release's
+   SIGNOFF PASS echo_synthesizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   scan_shift: 10 passed, 0 failed
+   reset_x: 1 passed, 0 failed                 (RTL, and the 1.0 netlist)
+   read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
+   eco1-start-bad: the start check failed on a start that differs, as it must
+
+The 1.3 layout of that checkout also carries the release checksums (``check_start`` run on it
+afterwards). Two faults ended the run as a release run:
+
+- The 2.0 line stopped at once: ``No rule to make target 'build/eco3/flow/6_finish.def', needed
+  by 'signoff-2x'``, and none for the SPEF of the 2.0 finish stage that the spare-cell stage
+  reads. In the development build those files already existed. Commit ``bbfa019`` adds the two
+  rules.
+- The 1.1 sign-off was killed by the kernel for lack of memory, because sign-offs of this
+  project that were not part of the run were going on beside it. The run was then stopped.
+
+On a clean checkout of ``bbfa019``, ``make clean; make signoff-2x`` (the 2.0 line of ``make
+signoff``, which builds the 1.3 layout for the drop-in check) and ``signoff run
+signoff/echo_synthesizer_fast.toml --release`` on the same layout:
+
+::
+
+   make signoff-2x, clean checkout of bbfa019
+     check_start: build/eco1/flow/6_finish.def is the release's   (and 1.2, 1.3; 1.0 by the chain)
+     2.0 finish DEF 084acc87..., spare-cell DEF 860b48a5...: equal to R35 and R36
+     PASS  lock, design, size, structure, equiv, bench, crossings, frozen, antenna,
+           parasitics, electrical, slack, corners, coverage, grid, placement, constrained,
+           exceptions, clocks, sdc, power, rtl, macros, routing, gatesim, ir, mutants, lvs,
+           drc (5890 s), goals
+     faults, record: still running when the session's work was handed in
+
+   signoff run signoff/echo_synthesizer_fast.toml --release, same layout
+     PASS  the same 29 checks, drc in 3653 s
+     faults, record: still running when the session's work was handed in
+
+A first ``--release`` run beside them was stopped after its ``rtl`` check ran out of time
+under the load and the kernel had killed two other sign-offs for memory. Neither run reached
+its SIGNOFF line, so release 2.0 is not signed off by a clean-checkout release run: the faults
+of the configuration passed on R36 in R37 (11 of 11), and every other check passed in R38. The
+single-commit ``make clean; make signoff`` over all five configurations, and ``--release`` of
+the 2.0 configuration on its layout, must be run again alone on the machine and recorded; with
+DRC at 50 to 100 minutes a configuration, they take about three and a half hours.

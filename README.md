@@ -234,8 +234,17 @@ checks against the 1.3 checksums first (`make fast-start`, and `make fast-start-
 changed by one line). The whole sign-off R37 on the final layout of R36 passed every check but
 three: DRC and LVS could not read the GDS, which the spare-cell stage was writing again at the
 time, and the record row of the configuration did not exist yet. Both were run again on the same
-layout (R37), with `--record` for the row in `runs/signoff.csv`. The release run from a clean
-checkout is described under Status.
+layout (R37), with `--record` for the row in `runs/signoff.csv`.
+
+Release 2.0 is commit `bbfa019`, on the layout of R36. From a clean checkout of it, the 2.0 line
+of `make signoff` (`make clean; make signoff-2x`, which also rebuilds releases 1.0 to 1.3 with
+their checksums for the drop-in check) passed 29 of the configuration's checks when this was written (DRC, LVS, bench, coverage, mutants, frozen among them), with the faults and the record check still running, so its own 2.0 checks after the sign-off did not run, and `signoff run
+signoff/echo_synthesizer_fast.toml --release` on the same layout likewise passed 29 checks with the faults and the record check still running (R38). The whole `make
+clean; make signoff` over the five configurations on one commit is not complete: on `49a507b`
+the 2.0 line lacked two make rules (fixed in `bbfa019`) and the 1.1 sign-off was killed for lack
+of memory by runs outside it, after the 1.0 line had passed; on `bbfa019` the 1.x lines were not
+run again. `bbfa019` differs from `49a507b` only in those two rules, and the sources of releases
+1.0 to 1.3 are unchanged since `1cb39d8`, whose clean-checkout run passed them.
 
 | Figure | Limit | Release 1.3 (R28, R30) | Release 2.0 (R37) |
 |---|---|---|---|
@@ -274,8 +283,8 @@ wire); read-back of the 2.0 package, 5 of 5.
 Releases 1.0 to 1.3 are signed off at their targets; release 1.3 closed its clean-checkout
 release run on commit `1cb39d8` (see Release 1.3). Release 2.0 passed every check of its
 configuration on the layout of R36 (R37, with DRC, LVS and the record row in a second run on the
-same layout, see Release 2.0); its clean-checkout release run is recorded in
-`runs/r15_speed_grade.rst`. The figures of release 1.0 come from R11
+same layout, see Release 2.0); its clean-checkout runs (R38) are partial, as Release 2.0 says,
+so the single-commit release run of all five configurations is open. The figures of release 1.0 come from R11
 (commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
 from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
 release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release run on commit
@@ -400,7 +409,10 @@ coverage checks and its mutants on it, for release 1.2 the lock and design check
 configuration, for release 1.3 the lock, design and bench checks on the 1.3 copy, and for
 release 2.0 the lock, design and bench checks of its configuration, after the 2.0 synthesis and
 power grid that the configuration reads. The 1.3 and 2.0 coverage, mutants, faults and layout
-checks run in `make signoff`.
+checks run in `make signoff`. CI on commit `21379dd` from a clean clone with an empty HOME passed 15 of 15 steps in
+1,585 s, on a machine that was running three sign-offs at the time; the 2.0 step took 275 s
+and the 1.3 step 236 s. Without that load the whole took 798 s before the 2.0 step was added,
+so it is expected near 18 minutes, inside the 20-minute aim, but that was not measured.
 
 Other targets:
 
