@@ -238,8 +238,8 @@ layout (R37), with `--record` for the row in `runs/signoff.csv`.
 
 Release 2.0 is commit `bbfa019`, on the layout of R36. From a clean checkout of it, the 2.0 line
 of `make signoff` (`make clean; make signoff-2x`, which also rebuilds releases 1.0 to 1.3 with
-their checksums for the drop-in check) passed 29 of the configuration's checks when this was written (DRC, LVS, bench, coverage, mutants, frozen among them), with the faults and the record check still running, so its own 2.0 checks after the sign-off did not run, and `signoff run
-signoff/echo_synthesizer_fast.toml --release` on the same layout likewise passed 29 checks with the faults and the record check still running (R38). The whole `make
+their checksums for the drop-in check) gave SIGNOFF PASS for `echo_synthesizer_fast` (32 passed), with the project's own 2.0 checks after it still running at hand-in (they passed on the development build, R36), and `signoff run
+signoff/echo_synthesizer_fast.toml --release` on the same layout passed 29 checks, DRC and LVS among them, with the faults and the record check still running at hand-in (R38). The whole `make
 clean; make signoff` over the five configurations on one commit is not complete: on `49a507b`
 the 2.0 line lacked two make rules (fixed in `bbfa019`) and the 1.1 sign-off was killed for lack
 of memory by runs outside it, after the 1.0 line had passed; on `bbfa019` the 1.x lines were not
