@@ -32,12 +32,13 @@ all: place
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
-# reruns on a change of content and not of dates.
+# reruns on a change of content and not of dates. Each make writes its own temporary file, since
+# the lanes of CI check the same stamps at once.
 define content_stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+	@new=$$$$(mktemp $$@.new.XXXXXX); sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: inputs of $(1) changed"; fi
 endef
 
 # KIT
@@ -1309,25 +1310,55 @@ tools-check:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the summary counts them. Mutants need a passing
-# testbench, so they are counted as failed without a run while the bench fails.
-CI_STEPS := tools-check place signoff-ci mutants equivalence early check-floorplan scan-shift reset-x check-512 \
-            eco1-signoff-ci eco1-mutants eco2-signoff-ci eco3-signoff-ci fast-signoff-ci
-CI_LOG   := build/ci_scratch/steps.txt
+# testbench, so they are counted as failed without a run while the bench fails. The placement,
+# the power feeds and the source copies that several steps share are made first, one at a time,
+# and then four lanes run side by side with four sign-off cores each, so that no two lanes make
+# the same file.
+CI_PREP       := tools-check place ci-sources
+CI_LANE_MAIN  := signoff-ci mutants equivalence check-floorplan scan-shift reset-x check-512
+CI_LANE_EARLY := early eco2-signoff-ci
+CI_LANE_ECO1  := eco1-signoff-ci eco1-mutants
+CI_LANE_LATER := eco3-signoff-ci fast-signoff-ci
+CI_DIR        := build/ci_scratch
+CI_LOG        := $(CI_DIR)/steps.txt
+CI_CORES      := 4
+
+define ci_steps
+for step in $(1); do \
+  start=$$(date +%s); \
+  if [[ $$step == mutants ]] && grep -q "^signoff-ci FAIL" $(CI_LOG); then \
+    echo "ci: mutants not run, since the testbench fails"; result=FAIL; \
+  elif [[ $$step == eco1-mutants ]] && grep -q "^eco1-signoff-ci FAIL" $(CI_LOG); then \
+    echo "ci: eco1-mutants not run, since the change's testbench fails"; result=FAIL; \
+  elif $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$(CI_CORES) > $(CI_DIR)/$$step.log 2>&1; then result=pass; \
+  else result=FAIL; echo "ci: last lines of $$step"; tail -n 60 $(CI_DIR)/$$step.log; fi; \
+  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CI_LOG); \
+  echo "ci: $$step $$result"; \
+done
+endef
+
+.PHONY: ci-sources ci-lane-main ci-lane-early ci-lane-eco1 ci-lane-later
 
 ci:
-	@mkdir -p $(dir $(CI_LOG)); : > $(CI_LOG)
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if [[ $$step == mutants ]] && grep -q "^signoff-ci FAIL" $(CI_LOG); then \
-	    echo "ci: mutants not run, since the testbench fails"; result=FAIL; \
-	  elif [[ $$step == eco1-mutants ]] && grep -q "^eco1-signoff-ci FAIL" $(CI_LOG); then \
-	    echo "ci: eco1-mutants not run, since the change's testbench fails"; result=FAIL; \
-	  elif $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
-	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CI_LOG); \
-	  echo "ci: $$step $$result"; \
-	done
+	@mkdir -p $(CI_DIR); : > $(CI_LOG)
+	@$(call ci_steps,$(CI_PREP))
+	@$(MAKE) --no-print-directory -j 4 ci-lane-main ci-lane-early ci-lane-eco1 ci-lane-later
 	@echo "ci: step result seconds"; cat $(CI_LOG)
 	@! grep -q " FAIL " $(CI_LOG)
+
+ci-sources: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256 $(ECO3_SRC)/sources.sha256 $(FAST_SRC)/sources.sha256
+
+ci-lane-main:
+	@$(call ci_steps,$(CI_LANE_MAIN))
+
+ci-lane-early:
+	@$(call ci_steps,$(CI_LANE_EARLY))
+
+ci-lane-eco1:
+	@$(call ci_steps,$(CI_LANE_ECO1))
+
+ci-lane-later:
+	@$(call ci_steps,$(CI_LANE_LATER))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
