@@ -489,8 +489,8 @@ of the plan, the flow changes and the trial layouts' worst paths, made before th
        floorplan's guard FLW-21), no global-route overflow, and the lanes zone within the
        placement density. Growth beyond it goes into a pipeline stage, not into sizing.
      - R32 (2.0% more area, by unit); R35 (overflow 0 after four trials, see K5); FLW-21 on
-       every 2.0 floorplan; ``make fast-area`` on R36 and ``make fast-area-bad``; lanes zone at a
-       cell density of 0.259 (R35)
+       every 2.0 floorplan; ``make fast-area`` on R36 and in the release run R39, and ``make
+       fast-area-bad``; lanes zone at a cell density of 0.259 (R35)
    * - K2
      - The fix of H1 rests on ``rst_n`` reaching the gate of ``data_open`` before any ``hready``
        rise that the reset causes. That order was shown only for the 1.3 layout, where both start
@@ -502,8 +502,8 @@ of the plan, the flow changes and the trial layouts' worst paths, made before th
        ss and ff. It writes the delays from ``fabric_rst_n`` to the gate of ``data_open`` and to
        ``hreadyout`` and ``hresp``, and fails if the reset reaches the gate after ``hready`` can
        rise. The window of the interface specification is taken from the same report.
-     - ``make fast-reset-order`` on R36: the reset reaches the gate 1.816 ns (ss) and 0.611 ns
-       (ff) before the earliest ``hready`` rise; window 8.0 + 5.05 = 13.05 ns at ss. ``make
+     - ``make fast-reset-order`` on R36 and in R39: the reset reaches the gate 1.816 ns (ss) and
+       0.611 ns (ff) before the earliest ``hready`` rise; window 8.0 + 5.05 = 13.05 ns at ss. ``make
        fast-reset-order-bad`` fails on a reset wire made 10 ns late
    * - K3
      - The grade's frozen check and start would rest on release 1.3, whose clean-checkout
@@ -528,8 +528,8 @@ of the plan, the flow changes and the trial layouts' worst paths, made before th
      - The grade must arrive within 0.15 ns of both. ``clkbuf_8`` cells in series at the
        ``core_clk`` root pin add the difference, with ``GRADE=fast`` only; their count is taken
        from the tree as built (K6).
-     - ``make fast-arrival`` on R36: 4.255 and 1.578 ns; sign-off R37: 4.311 and 1.630 ns;
-       ``make fast-arrival-bad``
+     - ``make fast-arrival`` on R36 and in R39: 4.255 and 1.578 ns; sign-off R37: 4.311 and
+       1.630 ns; ``make fast-arrival-bad``
 
    * - K5
      - Global route came back with overflow. With the root buffers and the grade's placement,

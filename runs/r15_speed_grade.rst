@@ -1,4 +1,4 @@
-R32 to R37: release 2.0, the 98.304 MHz speed grade
+R32 to R39: release 2.0, the 98.304 MHz speed grade
 ===================================================
 
 Release 2.0 is a new netlist and layout of the release 1.3 function with ``core_clk`` at
@@ -259,3 +259,89 @@ sign-off, which passed on the development build (R36). The
 single-commit ``make clean; make signoff`` over all five configurations, and ``--release`` of
 the 2.0 configuration on its layout, must be run again alone on the machine and recorded; with
 DRC at 50 to 100 minutes a configuration, they take about three and a half hours.
+
+R39: release run of the five configurations on one commit
+---------------------------------------------------------
+
+``make clean; make signoff`` on a clean checkout of ``bbfa019``, the commit that the README
+names as release 2.0, with two runs of the CI that became commit ``c91bbb1`` beside it in its
+first 40 minutes (see below). Once the 2.0 line's sign-off had passed, ``signoff run
+signoff/echo_synthesizer_fast.toml --release`` ran on the same layout beside the 1.x line.
+Both passed.
+
+::
+
+   make clean; make signoff, clean checkout of bbfa019          exit 0, 17,358 s
+     check_start: the finished DEF and netlist of 1.0, 1.1, 1.2 and 1.3 are the release's
+     2.0 finish DEF 084acc87..., spare-cell DEF 860b48a5...: equal to R35 and R36
+     SIGNOFF PASS echo_synthesizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     SIGNOFF PASS echo_synthesizer_eco1: 32 passed; not applicable: rebuilt, levels
+     SIGNOFF PASS echo_synthesizer_eco2: 31 passed; not applicable: rebuilt, levels, faults
+     SIGNOFF PASS echo_synthesizer_eco3: 32 passed; not applicable: rebuilt, levels (goals 9 of 9)
+     SIGNOFF PASS echo_synthesizer_fast: 32 passed; not applicable: rebuilt, levels
+       goals 7 of 7, frozen 4 of 4 (ports, pins, pin order, outline against the checked 1.3 start)
+       faults 11 of 11, bench 15 of 15, mutants 2 of 2 (survivor 107 as in 1.x), drc 3441 s
+
+   signoff run signoff/echo_synthesizer_fast.toml --release, same layout
+     SIGNOFF PASS echo_synthesizer_fast: 32 passed; not applicable: rebuilt, levels   (5,153 s)
+
+The project's own checks after each sign-off all passed, and every one with a spoiled input
+failed on it as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Checks
+   * - 1.0
+     - scan shift 10 of 10; four-state reset check on the RTL and the netlist; read-back 5 of 5
+   * - 1.1
+     - scan shift 10 of 10; four-state reset check; read-back 5 of 5; start check fails on a
+       changed start
+   * - 1.2
+     - reach at R (REACH PASS, fails without cluster 100); scan shift 10 of 10; four-state
+       reset check reading 32 spare flops, failing on the open spare flop and on the RTL copy
+       with ``transfer_cut`` set; read-back 5 of 5; start check fails on a changed start
+   * - 1.3
+     - start check fails on a changed start; connection table made again and equal to
+       ``eco/release_1_3/connections.tsv``; layout netlist EQUIVALENT to the 1.3 RTL; base
+       layers equal to 1.2 (0 differing polygons), failing on layouts that differ; reach of the
+       free spares reported (REACH FAIL, not required); scan shift 10 of 10; four-state reset
+       check reading 32 spare flops; read-back 5 of 5
+   * - 2.0
+     - start check and its failing case; scan shift 10 of 10 (chains 817 to 825, 340 and 342);
+       four-state reset check on the RTL and on the netlist reading its 30 spare flops; REACH
+       PASS and DRIVE PASS, failing without cluster 111 or 006; arrival, area and reset order
+       below, each failing on its spoiled input; read-back 5 of 5
+
+The review's figures from this run, equal to R36 and R37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Figure
+     - Limit
+   * - K1 area
+     - 424,459.6 um2 at the floorplan (+2.0%), 501,054 um2 finished (+2.8%), overflow 0
+     - +15% of release 1.3, no overflow
+   * - K2 reset order
+     - reset ahead of ``hready`` at the ``data_open`` gate by 1.816 ns (ss) and 0.611 ns (ff)
+     - ahead
+   * - K4 arrival
+     - mean ``core_clk`` arrival 4.255 ns (ss, +0.028) and 1.578 ns (ff, -0.008), flow's clock
+       report
+     - within 0.15 ns of 4.227 and 1.586 ns
+
+Sign-off figures of release 2.0 in both runs: setup +0.896 ns, hold +0.095 ns, 36,979
+synthesized cells, 176.31 mW. The 1.x figures equal their release records (setup +1.192,
++1.190, +1.185 and +1.185 ns).
+
+The run took 4 h 49 min, not the three hours aimed at. The 1.x line is the longer one (four
+sign-offs in a row, 163 min alone on ``1cb39d8``), and here it shared the 15 cores with the 2.0
+line, the two CI runs and the 86-minute ``--release`` run; the whole was not timed alone.
+
+The first CI run beside the build failed three steps in its new four lanes, because two lanes
+rewrote one content stamp through the same temporary file; commit ``c91bbb1`` gives each make
+its own, and the second run passed 16 of 16 steps in 1,026 s. That commit touches only the
+Makefile's stamps and CI lanes, after the release commit, so it did not take part in this run.

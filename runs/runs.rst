@@ -361,6 +361,17 @@ area counts standard cells without fill and taps.
      - 0
      - 501,054
      - ``r15_speed_grade.rst``
+   * - R39 release 2.0, clean clone of commit ``bbfa019``: make signoff of the five
+       configurations and ``--release`` of the 2.0 configuration
+     - GDS, SIGNOFF PASS for all five and ``--release`` SIGNOFF PASS; make exited 0 after
+       17,358 s; every own check passed
+     - +1.192 (1.0), +1.190 (1.1), +1.185 (1.2, 1.3), +0.896 (2.0)
+     - 0
+     - +0.096 (1.0, 1.1, 1.3), +0.097 (1.2), +0.095 (2.0)
+     - 0
+     - 0
+     - 472,885 (1.0), 472,955 (1.1), 487,242 (1.2, 1.3), 501,054 (2.0)
+     - ``r15_speed_grade.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on

@@ -236,17 +236,18 @@ three: DRC and LVS could not read the GDS, which the spare-cell stage was writin
 time, and the record row of the configuration did not exist yet. Both were run again on the same
 layout (R37), with `--record` for the row in `runs/signoff.csv`.
 
-Release 2.0 is commit `bbfa019`, on the layout of R36. From a clean checkout of it, the 2.0 line
-of `make signoff` (`make clean; make signoff-2x`, which also rebuilds releases 1.0 to 1.3 with
-their checksums for the drop-in check) gave SIGNOFF PASS for `echo_synthesizer_fast` (32 passed), with the project's own 2.0 checks after it still running at hand-in (they passed on the development build, R36), and `signoff run
-signoff/echo_synthesizer_fast.toml --release` on the same layout passed 29 checks, DRC and LVS among them, with the faults and the record check still running at hand-in (R38). The whole `make
-clean; make signoff` over the five configurations on one commit is not complete: on `49a507b`
-the 2.0 line lacked two make rules (fixed in `bbfa019`) and the 1.1 sign-off was killed for lack
-of memory by runs outside it, after the 1.0 line had passed; on `bbfa019` the 1.x lines were not
-run again. `bbfa019` differs from `49a507b` only in those two rules, and the sources of releases
-1.0 to 1.3 are unchanged since `1cb39d8`, whose clean-checkout run passed them.
+Release 2.0 is commit `bbfa019`, on the layout of R36. A clean checkout of it passed `make
+clean; make signoff` (run R39). It rebuilt releases 1.0 to 1.3 with their checksums and the
+2.0 layout byte for byte, gave SIGNOFF PASS for `echo_synthesizer`, `echo_synthesizer_eco1`,
+`echo_synthesizer_eco2`, `echo_synthesizer_eco3` and `echo_synthesizer_fast` with every goal
+met and the drop-in frozen check holding, and passed the project's own checks on every release,
+each failing case failing. make exited 0 after 4 h 49 min, with two CI runs and the
+`--release` run sharing the machine; the aim of about three hours was not shown. `signoff run
+signoff/echo_synthesizer_fast.toml --release` on the same layout gave SIGNOFF PASS (32 passed).
+The K1, K2 and K4 figures of that run equal those below. Later commits change only the records
+and, in `c91bbb1`, the CI lanes and the temporary name of the content stamps.
 
-| Figure | Limit | Release 1.3 (R28, R30) | Release 2.0 (R37) |
+| Figure | Limit | Release 1.3 (R28, R30) | Release 2.0 (R37, R39) |
 |---|---|---|---|
 | core_clk period | 12.207 ns, 2.0: 10.172 ns | 12.207 ns | 10.172 ns |
 | setup, func, ss_100C_1v60 | 0 ns, 5% OCV, 0.37 ns uncertainty | +1.185 ns | +0.896 ns (playout skip into the ramp control's skip total) |
@@ -281,19 +282,19 @@ wire); read-back of the 2.0 package, 5 of 5.
 ## Status
 
 Releases 1.0 to 1.3 are signed off at their targets; release 1.3 closed its clean-checkout
-release run on commit `1cb39d8` (see Release 1.3). Release 2.0 passed every check of its
-configuration on the layout of R36 (R37, with DRC, LVS and the record row in a second run on the
-same layout, see Release 2.0); its clean-checkout runs (R38) are partial, as Release 2.0 says,
-so the single-commit release run of all five configurations is open. The figures of release 1.0 come from R11
+release run on commit `1cb39d8` (see Release 1.3). Release 2.0 is signed off too: the release run R39 on
+commit `bbfa019` gave SIGNOFF PASS for all five configurations and for `--release` of the 2.0
+configuration (see Release 2.0). The figures of release 1.0 come from R11
 (commit `21e4216`) and are equal in R12 (commit `55402ad`) and R19; those of release 1.1 come
 from R17 (commit `7efee25`) and are equal in R19, the release run on commit `b3eb433`; those of
 release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release run on commit
 `29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27) and are equal in
 R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 differs only in hold at ff, +0.096 ns.
-Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`). The run records are
+Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`) and are equal
+in R39, the release run on commit `bbfa019`. The run records are
 in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37) |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37, R39) |
 |---|---|---|---|---|---|---|
 | core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) | 10.172 ns: setup +0.896 ns, the playout's skip count into the ramp control's skip total (`runs/worst_paths_2_0.rst`) |
 | fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) | met, +3.431 ns |
@@ -392,6 +393,10 @@ Notes and open points:
   busier tree of the shorter period.
 - Release 2.0: timing through the SRAMs rests on their typical view with a 10% derate at every
   corner, as for 1.x; the worst setup path at ss touches no SRAM pin.
+- `make signoff` over the five configurations took 4 h 49 min in R39, against an aim of about
+  three hours. The 1.x line's four sign-offs run in a row and took 163 min alone on `1cb39d8`;
+  in R39 they shared the 15 cores with the 2.0 line, the `--release` run and two CI runs. The
+  time alone on the machine was not measured.
 
 ## Building and testing
 
@@ -409,10 +414,12 @@ coverage checks and its mutants on it, for release 1.2 the lock and design check
 configuration, for release 1.3 the lock, design and bench checks on the 1.3 copy, and for
 release 2.0 the lock, design and bench checks of its configuration, after the 2.0 synthesis and
 power grid that the configuration reads. The 1.3 and 2.0 coverage, mutants, faults and layout
-checks run in `make signoff`. CI on commit `21379dd` from a clean clone with an empty HOME passed 15 of 15 steps in
-1,585 s, on a machine that was running three sign-offs at the time; the 2.0 step took 275 s
-and the 1.3 step 236 s. Without that load the whole took 798 s before the 2.0 step was added,
-so it is expected near 18 minutes, inside the 20-minute aim, but that was not measured.
+checks run in `make signoff`. The steps that make the placement, the power feeds and the source
+copies run first, one at a time, and the rest then run in four lanes side by side with four
+sign-off cores each. Run one after the other, the fifteen steps took 1,735 s in CI on commit
+`b922650`, over the 20-minute aim. In four lanes, a clean clone of commit `c91bbb1` with an
+empty HOME passed all 16 steps in 1,026 s, on a machine that was also running two sign-offs of
+the release run R39; the longest lane held the 1.1 change's mutants (598 s).
 
 Other targets:
 
