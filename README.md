@@ -417,9 +417,10 @@ power grid that the configuration reads. The 1.3 and 2.0 coverage, mutants, faul
 checks run in `make signoff`. The steps that make the placement, the power feeds and the source
 copies run first, one at a time, and the rest then run in four lanes side by side with four
 sign-off cores each. Run one after the other, the fifteen steps took 1,735 s in CI on commit
-`b922650`, over the 20-minute aim. In four lanes, a clean clone of commit `c91bbb1` with an
-empty HOME passed all 16 steps in 1,026 s, on a machine that was also running two sign-offs of
-the release run R39; the longest lane held the 1.1 change's mutants (598 s).
+`b922650`, over the 20-minute aim. In four lanes, a clean clone of commit `9019498` with an
+empty HOME passed all 16 steps in 723 s on an otherwise idle machine; the longest lane, the 1.1
+change's tests and mutants, took 653 s. Beside two sign-offs of the release run R39 the same
+steps took 1,026 s.
 
 Other targets:
 
