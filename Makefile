@@ -1145,14 +1145,151 @@ fast-picture: $(FAST_FINAL_FLOW)/6_finish.odb
 	  || { tail -n 20 $(FAST_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF OF THE FIVE RELEASES
-# Releases 1.0 to 1.3 build on each other and run in one line. Release 2.0 is a layout of its own
-# and runs beside them, from its synthesis to its checks, so that the whole takes about three
-# hours. It needs the 1.3 layout only for the drop-in check at its sign-off. Every part runs,
-# and the target fails if any part failed.
-.PHONY: signoff signoff-1x signoff-2x
+# RELEASE 3.0, THE SECOND CHIP'S SLOT
+# The release 1.3 sources, copied with the patches in eco/release_3_0 (none but a planted fault),
+# synthesized again at 12.207 ns and laid out by the stage scripts of 1.x with GRADE=compact,
+# which selects the fixed die, zones and pin edges of the slot.
+COMPACT_NAME    := $(TOP)_compact
+COMPACT_CONFIG  := signoff/$(COMPACT_NAME).toml
+COMPACT_DESIGN  := eco/release_3_0/design.json
+COMPACT_DIR     := build/compact
+COMPACT_SRC     := $(COMPACT_DIR)/src
+COMPACT_PATCHES := $(sort $(wildcard eco/release_3_0/*.patch))
+COMPACT_RTL     := $(patsubst rtl/%,$(COMPACT_SRC)/rtl/%,$(RTL))
+COMPACT_SYNTH   := $(COMPACT_DIR)/synth
+COMPACT_NETLIST := $(COMPACT_SYNTH)/$(TOP).v
+COMPACT_FLOW    := $(COMPACT_DIR)/flow
+COMPACT_ENV      = FLOW_DIR=$(COMPACT_FLOW) THREADS=$(THREADS) NETLIST=$(COMPACT_NETLIST) SDC=$(SDC) KIT=$(KIT) GRADE=compact
+compact_field    = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1], {"d": json.load(open("$(COMPACT_DESIGN)"))}); print(v if isinstance(v, str) else " ".join(v))' '$(1)')
+
+.PHONY: compact-src compact-synth compact-bench compact-floorplan compact-place compact-cts compact-route compact-finish
+
+$(eval $(call content_stamp,compact_src,$(ECO3_SRC)/sources.sha256 $(COMPACT_PATCHES)))
+
+compact-src: $(COMPACT_SRC)/sources.sha256
+
+$(COMPACT_SRC)/sources.sha256: $(STAMPS)/compact_src.sha256
+	rm -rf $(COMPACT_SRC)
+	@mkdir -p $(COMPACT_SRC)
+	cd $(ECO3_SRC) && cp -r rtl tb model tests $(CURDIR)/$(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do \
+	  patch -d $(COMPACT_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(COMPACT_SRC)/patch.log 2>&1 \
+	    || { cat $(COMPACT_SRC)/patch.log; echo "compact: $$patch does not apply"; exit 1; }; \
+	  ! grep -q -E "offset|fuzz" $(COMPACT_SRC)/patch.log || { cat $(COMPACT_SRC)/patch.log; echo "compact: $$patch applies only loosely"; exit 1; }; \
+	done
+	cd $(COMPACT_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
+
+$(eval $(call content_stamp,compact_synth,$(COMPACT_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl tools/cells_by_unit.tcl $(KIT_DIR)/manifest.sha256))
+
+compact-synth: $(COMPACT_NETLIST)
+
+$(COMPACT_NETLIST): $(STAMPS)/compact_synth.sha256
+	@mkdir -p $(COMPACT_SYNTH)
+	rm -rf $(COMPACT_SYNTH)/hints $(COMPACT_SYNTH)/units
+	KIT=$(KIT) SDC=$(SDC) RTL="$(COMPACT_RTL)" SYNTH_DIR=$(COMPACT_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_FLAT) > $(COMPACT_SYNTH)/flat.log 2>&1 || { tail -n 20 $(COMPACT_SYNTH)/flat.log; exit 1; }
+	KIT=$(KIT) SDC=$(SDC) RTL="$(COMPACT_RTL)" SYNTH_DIR=$(COMPACT_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_UNITS) > $(COMPACT_SYNTH)/units.log 2>&1 || { tail -n 20 $(COMPACT_SYNTH)/units.log; exit 1; }
+	$(UNIT_TABLE) $(TOP) $(COMPACT_SYNTH)/units/usage.txt $(COMPACT_SYNTH)/units/$(TOP).v $(COMPACT_SYNTH)/cells_by_unit.txt
+	scripts/check_no_512.sh $@
+
+# Each run of the bench on the copy, in the four-state simulator
+compact-bench: $(KIT_DIR)/manifest.sha256 $(COMPACT_SRC)/sources.sha256
+	@mkdir -p $(COMPACT_DIR)/bench
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(COMPACT_DESIGN)"))["bench"]["plusargs"]]' > $(COMPACT_DIR)/bench/runs.txt
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(COMPACT_DIR)/bench/$$name.log; start=$$(date +%s); \
+	  if $(SIM_RUN) $(call compact_field,["bench"]["files"]) $(call compact_field,["files"]) --top $(call compact_field,["bench"]["top"]) $$plusargs > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "compact bench $$plusargs: pass ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "compact bench $$plusargs: FAIL ($$(( $$(date +%s) - start )) s), see $$log"; failed=1; \
+	  fi; \
+	done < $(COMPACT_DIR)/bench/runs.txt; exit $$failed
+
+# Feed points of the power grid, and the configuration
+COMPACT_POWER_SOURCES := $(COMPACT_FLOW)/power_sources.toml
+COMPACT_LAYOUT        ?= $(COMPACT_DIR)/spares
+COMPACT_SIGNOFF        = signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(COMPACT_FLOW) -D layout=$(COMPACT_LAYOUT) $(SIGNOFF_FLAGS)
+
+$(COMPACT_POWER_SOURCES): $(COMPACT_FLOW)/2_pdn.odb
+	@mkdir -p $(dir $@)
+	{ echo "[power]"; grep '^sources\.' $(COMPACT_FLOW)/reports/2_pdn/power_sources.txt; } > $@.new
+	@grep -q '^sources\.vccd1 = ' $@.new && grep -q '^sources\.vssd1 = ' $@.new \
+	  || { echo "no feed points for vccd1 and vssd1 in the power grid report"; exit 1; }
+	mv $@.new $@
+
+.PHONY: compact-signoff-ci compact-early
+
+compact-signoff-ci: $(COMPACT_POWER_SOURCES) $(COMPACT_SRC)/sources.sha256
+	$(COMPACT_SIGNOFF) --only lock,design,bench --out build/signoff/compact_ci
+
+compact-early: $(COMPACT_FLOW)/3_place.odb $(COMPACT_POWER_SOURCES)
+	$(COMPACT_SIGNOFF) --early $(COMPACT_FLOW)/3_place.def --out build/signoff/compact_early
+
+compact_start_1_floorplan := $(COMPACT_NETLIST)
+compact_start_2_pdn       := $(COMPACT_FLOW)/1_floorplan.odb
+compact_start_3_gpl       := $(COMPACT_FLOW)/2_pdn.odb
+compact_start_3_place     := $(COMPACT_FLOW)/3_gpl.odb
+compact_start_4_cts       := $(COMPACT_FLOW)/3_place.odb
+compact_start_5_route     := $(COMPACT_FLOW)/4_cts.odb
+compact_start_6_finish    := $(COMPACT_FLOW)/5_route.odb
+
+define compact_stage
+$(eval $(call content_stamp,compact_$(1),flow/$(1).tcl $(FLOW_COMMON) flow/fast_spares_common.tcl flow/eco2_common.tcl \
+  $(CONSTRAINTS) $(KIT_DIR)/manifest.sha256 $(compact_start_$(1))))
+
+$(COMPACT_FLOW)/$(1).odb: $(STAMPS)/compact_$(1).sha256
+	@mkdir -p $(COMPACT_FLOW)/logs $(COMPACT_FLOW)/reports/$(1)
+	$(COMPACT_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(COMPACT_FLOW)/logs/$(1).log > /dev/null \
+	  || { tail -n 30 $(COMPACT_FLOW)/logs/$(1).log; exit 1; }
+	@test -f $(COMPACT_FLOW)/$(1).def || { echo "$(1) wrote no DEF"; exit 1; }
+	@touch $$@
+endef
+$(foreach stage,$(STAGES),$(eval $(call compact_stage,$(stage))))
+
+compact-floorplan: $(COMPACT_FLOW)/1_floorplan.odb
+compact-place:     $(COMPACT_FLOW)/3_place.odb
+compact-cts:       $(COMPACT_FLOW)/4_cts.odb
+compact-route:     $(COMPACT_FLOW)/5_route.odb
+compact-finish:    $(COMPACT_FLOW)/6_finish.odb
+
+# SIGN-OFF
+# make signoff rebuilds every release and holds each layout to the checksums of its release,
+# and beside that signs off release 3.0 with all its own checks. make signoff-releases signs off
+# the configurations of releases 1.0 to 2.0 again, the 1.x line beside the 2.0 line. The sign-off
+# runs side by side take at most 14 of the 15 cores, and every part runs: the target fails if any
+# part failed.
+.PHONY: signoff signoff-releases release-checksums signoff-1x signoff-2x signoff-3x
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 2 signoff-1x signoff-2x
+	$(MAKE) --no-print-directory -k -j 2 release-checksums signoff-3x SIGNOFF_CORES=6
+
+signoff-releases:
+	$(MAKE) --no-print-directory -k -j 2 signoff-1x signoff-2x SIGNOFF_CORES=7
+
+# Releases 1.0 to 1.3 build on each other, and release 2.0 on its own synthesis. Each finished
+# DEF and netlist must carry its release's checksums, those of 2.0 for the finish stage and for
+# the spare cells.
+release-checksums: $(FLOW_DIR)/6_finish.odb $(ECO1_FLOW)/6_finish.odb $(ECO2_FLOW)/6_finish.odb $(ECO3_FLOW)/6_finish.odb \
+                   $(FAST_FLOW)/6_finish.odb $(FAST_SPARES_DIR)/6_finish.odb
+	@failed=0; \
+	scripts/check_start.sh eco/start.sha256 $(FLOW_DIR) || failed=1; \
+	scripts/check_start.sh eco/release_1_1.sha256 $(ECO1_FLOW) || failed=1; \
+	scripts/check_start.sh eco/release_1_2.sha256 $(ECO2_FLOW) || failed=1; \
+	scripts/check_start.sh eco/release_1_3.sha256 $(ECO3_FLOW) || failed=1; \
+	scripts/check_start.sh eco/release_2_0_finish.sha256 $(FAST_FLOW) || failed=1; \
+	scripts/check_start.sh eco/release_2_0.sha256 $(FAST_SPARES_DIR) || failed=1; \
+	exit $$failed
+
+# Release 3.0: the configuration on the final layout with the spare cells, then the project's
+# own checks with their failing cases, the package and its read-back.
+signoff-3x: $(COMPACT_LAYOUT)/6_finish.def $(COMPACT_POWER_SOURCES) $(COMPACT_NETLIST) $(COMPACT_SRC)/sources.sha256
+	@failed=0; \
+	$(COMPACT_SIGNOFF) || failed=1; \
+	$(MAKE) --no-print-directory signoff-3x-checks || failed=1; \
+	exit $$failed
 
 # The whole sign-off of release 1.0, then the project's own checks on its final netlist, then
 # the same for the release 1.1 change on top of it, for the release 1.2 spare cells on top of
@@ -1313,15 +1450,17 @@ tools-check:
 # testbench, so they are counted as failed without a run while the bench fails. The placement,
 # the power feeds and the source copies that several steps share are made first, one at a time,
 # and then four lanes run side by side with four sign-off cores each, so that no two lanes make
-# the same file.
-CI_PREP       := tools-check place ci-sources
-CI_LANE_MAIN  := signoff-ci mutants equivalence check-floorplan scan-shift reset-x check-512
-CI_LANE_EARLY := early eco2-signoff-ci
-CI_LANE_ECO1  := eco1-signoff-ci eco1-mutants
-CI_LANE_LATER := eco3-signoff-ci fast-signoff-ci
-CI_DIR        := build/ci_scratch
-CI_LOG        := $(CI_DIR)/steps.txt
-CI_CORES      := 4
+# the same file. Release 3.0 has a fifth lane, from its placement to its floorplan check, so each
+# lane gets three sign-off cores.
+CI_PREP         := tools-check place ci-sources
+CI_LANE_MAIN    := signoff-ci mutants equivalence check-floorplan scan-shift reset-x check-512
+CI_LANE_EARLY   := early eco2-signoff-ci
+CI_LANE_ECO1    := eco1-signoff-ci eco1-mutants
+CI_LANE_LATER   := eco3-signoff-ci fast-signoff-ci
+CI_LANE_COMPACT := compact-place compact-signoff-ci compact-early compact-check-floorplan compact-check-floorplan-bad
+CI_DIR          := build/ci_scratch
+CI_LOG          := $(CI_DIR)/steps.txt
+CI_CORES        := 3
 
 define ci_steps
 for step in $(1); do \
@@ -1337,16 +1476,16 @@ for step in $(1); do \
 done
 endef
 
-.PHONY: ci-sources ci-lane-main ci-lane-early ci-lane-eco1 ci-lane-later
+.PHONY: ci-sources ci-lane-main ci-lane-early ci-lane-eco1 ci-lane-later ci-lane-compact
 
 ci:
 	@mkdir -p $(CI_DIR); : > $(CI_LOG)
 	@$(call ci_steps,$(CI_PREP))
-	@$(MAKE) --no-print-directory -j 4 ci-lane-main ci-lane-early ci-lane-eco1 ci-lane-later
+	@$(MAKE) --no-print-directory -j 5 ci-lane-main ci-lane-early ci-lane-eco1 ci-lane-later ci-lane-compact
 	@echo "ci: step result seconds"; cat $(CI_LOG)
 	@! grep -q " FAIL " $(CI_LOG)
 
-ci-sources: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256 $(ECO3_SRC)/sources.sha256 $(FAST_SRC)/sources.sha256
+ci-sources: $(POWER_SOURCES) $(ECO1_SRC)/sources.sha256 $(ECO3_SRC)/sources.sha256 $(FAST_SRC)/sources.sha256 $(COMPACT_SRC)/sources.sha256
 
 ci-lane-main:
 	@$(call ci_steps,$(CI_LANE_MAIN))
@@ -1360,6 +1499,12 @@ ci-lane-eco1:
 ci-lane-later:
 	@$(call ci_steps,$(CI_LANE_LATER))
 
+ci-lane-compact:
+	@$(call ci_steps,$(CI_LANE_COMPACT))
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
-	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/fast build/checks
+	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/fast build/compact build/checks
+
+# Release 3.0 checks and steps, each in a file of its own
+include $(sort $(wildcard mk/*.mk))

@@ -73,11 +73,23 @@ if {$grade eq "fast"} {
   if {$cell_area > $cell_area_limit} {
     utl::error FLW 21 [format "cell area %.1f um2 exceeds the speed grade's budget of %.1f um2" $cell_area $cell_area_limit]
   }
+} elseif {$grade eq "compact"} {
+  # Release 3.0 lays out the release 1.3 synthesis in a fixed slot
+  set cell_area_limit [expr {$fast_base_cell_area * (1 + $frozen_cell_slack)}]
+  if {$cell_area > $cell_area_limit} {
+    utl::error FLW 24 [format "cell area %.1f um2 exceeds the slot's budget of %.1f um2" $cell_area $cell_area_limit]
+  }
 } elseif {$cell_area > $frozen_cell_area * (1 + $frozen_cell_slack)} {
   utl::error FLW 20 [format "cell area %.1f um2 outgrows the frozen outline's %.1f um2" $cell_area $frozen_cell_area]
 }
-set core_area [expr {($frozen_cell_area + $macro_area - $tap_density * $keepout_area) / ($core_utilization - $tap_density)}]
-set rows_target [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+if {[llength $die_size] == 0} {
+  set core_area [expr {($frozen_cell_area + $macro_area - $tap_density * $keepout_area) / ($core_utilization - $tap_density)}]
+  set rows_target [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+} else {
+  lassign $die_size die_width die_height
+  set sites [expr {int(floor(($die_width - 2 * $core_side_margin) / $site_width + 1e-6))}]
+  set rows_target [expr {int(floor(($die_height - 2 * [lindex $core_row_margin 0] * $row_height) / $row_height + 1e-6))}]
+}
 
 # OUTLINE AND MACRO ROWS
 # Rows, die margin and macro rows are chosen together: each macro row lies on the row grid at
@@ -89,13 +101,18 @@ proc edge_error {y} {
   return [expr {min($r, $sram_edge_pitch - $r)}]
 }
 
-set south_rows [expr {int(ceil($outer_strip / $row_height - 1e-6))}]
-set north_rows [expr {int(ceil(($outer_strip + $sram_height) / $row_height - 1e-6))}]
+set south_rows [expr {int(ceil($south_strip / $row_height - 1e-6))}]
+set north_rows [expr {int(ceil(($north_strip + $sram_height) / $row_height - 1e-6))}]
 set candidates {}
 lassign $core_row_margin margin_low margin_high
 for {set m $margin_low} {$m <= $margin_high} {incr m} {
   set core_y [expr {$m * $row_height}]
   for {set rows [expr {$rows_target - 5}]} {$rows <= $rows_target + 5} {incr rows} {
+    # A fixed die keeps the north margin within the same rows as the south one.
+    if {[llength $die_size] > 0} {
+      set north_margin [expr {$die_height - $core_y - $rows * $row_height}]
+      if {$north_margin < $margin_low * $row_height - 1e-6 || $north_margin > $margin_high * $row_height + 1e-6} { continue }
+    }
     for {set south $south_rows} {$south < $south_rows + 4} {incr south} {
       for {set north $north_rows} {$north < $north_rows + 4} {incr north} {
         set top_south [expr {$core_y + $south * $row_height + $sram_height}]
@@ -134,12 +151,19 @@ set channel_edge_miss [edge_error [expr {$core_top - $north_rows * $row_height}]
 set core_y0 [expr {$margin_rows * $row_height}]
 set core_x0 $core_side_margin
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
+if {[llength $die_size] == 0} {
+  set sites [expr {round($core_area / $core_height / $site_width)}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_side_margin}]
-set die_y1 [expr {$core_y1 + $core_y0}]
+if {[llength $die_size] == 0} {
+  set die_x1 [expr {$core_x1 + $core_side_margin}]
+  set die_y1 [expr {$core_y1 + $core_y0}]
+} else {
+  lassign $die_size die_x1 die_y1
+  set core_area [expr {$core_width * $core_height}]
+}
 
 initialize_floorplan -site $kit(site) \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -153,6 +177,7 @@ foreach {zone kind width} $zones {
   switch $kind {
     macro { set fixed_width [expr {$fixed_width + $sram_width}] }
     gap   { set fixed_width [expr {$fixed_width + max($column_gap_min, $width)}] }
+    edge  { set fixed_width [expr {$fixed_width + $width}] }
     logic { set planned_logic [expr {$planned_logic + $width}] }
   }
 }
@@ -165,6 +190,7 @@ foreach {zone kind width} $zones {
   switch $kind {
     macro { set zone_width $sram_width }
     gap   { set zone_width [expr {max($column_gap_min, $width)}] }
+    edge  { set zone_width $width }
     logic { set zone_width [expr {$width * $logic_scale}] }
   }
   set zone_x0($zone) $x
@@ -232,6 +258,24 @@ foreach label $labels {
     [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
+# An edge zone is a routing strip between the core edge and a column's side pins, kept free of
+# logic over its whole height.
+foreach {zone kind width} $zones {
+  if {$kind ne "edge"} { continue }
+  set x0 [expr {max([dbu $zone_x0($zone)], [$core xMin])}]
+  set x1 [expr {min([dbu $zone_x1($zone)], [$core xMax])}]
+  set soft [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
+  $soft setSoft
+}
+if {$zone_density_beside_rows > 0} {
+  foreach {zone kind width} $zones {
+    if {$kind ne "logic"} { continue }
+    foreach row {north south} {
+      create_blockage -region [list $zone_x0($zone) [expr {$row_y($row) - $macro_halo}] \
+        $zone_x1($zone) [expr {$row_y($row) + $sram_height + $macro_halo}]] -max_density $zone_density_beside_rows
+    }
+  }
+}
 set zone_names [lmap {zone kind width} $zones {set zone}]
 foreach {zone kind width} $zones {
   if {$kind ne "gap"} { continue }
@@ -258,7 +302,7 @@ while {[gets $file line] >= 0} {
   regsub {#.*} $line {} line
   set line [string trim $line]
   if {$line eq ""} { continue }
-  if {[regexp {^\[(west|east)\]$} $line -> edge]} { continue }
+  if {[regexp {^\[(west|east|north|south)\]$} $line -> edge]} { continue }
   if {$edge eq "" || ![regexp {^(\w+):\s+(.+)$} $line -> name ports]} {
     utl::error FLW 20 "$pin_order_file:$line_number cannot be read"
   }
@@ -299,31 +343,61 @@ foreach bterm [$block getBTerms] {
 }
 
 # Placement along each edge
+# West and east pins run north to south on the horizontal pin layer, north and south pins west to
+# east on the vertical one, over the edge less its margins or over the span set for the edge.
 set die [$block getDieArea]
 lassign [[$block findTrackGrid [$tech findLayer $pin_layer]] getGridPatternY 0] track_origin track_count track_step
-foreach side {west east} {
+foreach side {west east north south} {
   set groups [lsearch -all -inline -index 0 $order $side]
+  if {[llength $groups] == 0} { continue }
   set pin_count 0
   foreach entry $groups { incr pin_count [llength [lindex $entry 2]] }
-  set top    [expr {[um [$die yMax]] - $pin_edge_margin}]
-  set bottom [expr {[um [$die yMin]] + $pin_edge_margin}]
-  set pitch  [expr {($top - $bottom) / ($pin_count - [llength $groups] + $pin_group_gap * ([llength $groups] - 1))}]
-  set pin_x  [expr {$side eq "west" ? [um [$die xMin]] : [um [$die xMax]]}]
-  set y $top
-  foreach entry $groups {
-    foreach port [lindex $entry 2] {
-      set track [expr {round(([dbu $y] - $track_origin) / double($track_step))}]
-      place_pin -pin_name $port -layer $pin_layer -location [list $pin_x [um [expr {$track_origin + $track * $track_step}]]] \
-        -pin_size $pin_size -force_to_die_boundary
-      set y [expr {$y - $pitch}]
+  if {$side in {west east}} {
+    set top    [expr {[um [$die yMax]] - $pin_edge_margin}]
+    set bottom [expr {[um [$die yMin]] + $pin_edge_margin}]
+    if {[dict exists $pin_span $side]} { lassign [dict get $pin_span $side] bottom top }
+    set pitch  [expr {($top - $bottom) / ($pin_count - [llength $groups] + $pin_group_gap * ([llength $groups] - 1))}]
+    set pin_x  [expr {$side eq "west" ? [um [$die xMin]] : [um [$die xMax]]}]
+    set y $top
+    foreach entry $groups {
+      foreach port [lindex $entry 2] {
+        set track [expr {round(([dbu $y] - $track_origin) / double($track_step))}]
+        place_pin -pin_name $port -layer $pin_layer -location [list $pin_x [um [expr {$track_origin + $track * $track_step}]]] \
+          -pin_size $pin_size -force_to_die_boundary
+        set y [expr {$y - $pitch}]
+      }
+      set y [expr {$y - ($pin_group_gap - 1) * $pitch}]
     }
-    set y [expr {$y - ($pin_group_gap - 1) * $pitch}]
+  } else {
+    lassign [[$block findTrackGrid [$tech findLayer $pin_layer_vertical]] getGridPatternX 0] column_origin column_count column_step
+    set west_end [expr {[um [$die xMin]] + $pin_edge_margin}]
+    set east_end [expr {[um [$die xMax]] - $pin_edge_margin}]
+    if {[dict exists $pin_span $side]} { lassign [dict get $pin_span $side] west_end east_end }
+    set pitch [expr {($east_end - $west_end) / ($pin_count - [llength $groups] + $pin_group_gap * ([llength $groups] - 1))}]
+    set pin_y [expr {$side eq "north" ? [um [$die yMax]] : [um [$die yMin]]}]
+    set x $west_end
+    foreach entry $groups {
+      foreach port [lindex $entry 2] {
+        set track [expr {round(([dbu $x] - $column_origin) / double($column_step))}]
+        place_pin -pin_name $port -layer $pin_layer_vertical -location [list [um [expr {$column_origin + $track * $column_step}]] $pin_y] \
+          -pin_size [lreverse $pin_size] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+      }
+      set x [expr {$x + ($pin_group_gap - 1) * $pitch}]
+    }
   }
 }
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $kit(tap_cell) \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SPARE CLUSTER SITES
+# At the slot's utilization the sites that only fill holds after routing are too few and in the
+# wrong places for the spare clusters, so release 3.0 reserves them here.
+if {$grade eq "compact"} {
+  source flow/spare_reserve.tcl
+}
 
 # SCAN FLOPS
 source flow/scan_insert.tcl
@@ -344,8 +418,14 @@ if {$grade eq "fast"} {
 }
 puts $file [format "%-44s %12.1f um2" "macros ($macro_count x $sram_master)" $macro_area]
 puts $file [format "%-44s %12.1f um2" "taps, estimated" [expr {$tap_density * ($core_area - $keepout_area)}]]
-puts $file [format "%-44s %12.1f um2" "core for [expr {100 * $core_utilization}]% utilization" $core_area]
+if {[llength $die_size] == 0} {
+  puts $file [format "%-44s %12.1f um2" "core for [expr {100 * $core_utilization}]% utilization" $core_area]
+}
 puts $file ""
+if {[llength $die_size] > 0} {
+  puts $file [format "%-44s %12.1f um2" "core of the fixed die" $core_area]
+  puts $file [format "%-44s %12.1f um2" "slot's budget, release 1.3 + [expr {round(100 * $frozen_cell_slack)}]%" $cell_area_limit]
+}
 puts $file [format "%-44s %12.2f x %.2f um" "core" $core_width $core_height]
 puts $file [format "%-44s %12.2f x %.2f um" "die" [um [$die dx]] [um [$die dy]]]
 puts $file [format "%-44s %12d rows of %d sites" "rows" $rows $sites]

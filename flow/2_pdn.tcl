@@ -114,4 +114,9 @@ foreach net_name [list $power_net $ground_net] {
   check_power_grid -net $net_name -floorplanning -error_file $reports/grid_$net_name.rpt
 }
 
+# SPARE CLUSTER SITES
+if {$grade eq "compact"} {
+  source flow/spare_reserve_met1.tcl
+}
+
 write_checkpoint 2_pdn

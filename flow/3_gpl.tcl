@@ -14,12 +14,19 @@ foreach prefix $place_padded_units {
 }
 global_placement -timing_driven -density $place_density
 
+# Density caps steer global placement only. The legalizer takes any blockage as hard and would
+# refuse the taps under them, so they go before detailed placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 # RESET SYNCHRONIZERS
 # Each raw reset reaches the reset and peer synchronizers of both domains. The placer pulls the
 # first stages toward the reset pin, so a fabric_clk stage can land at the east edge and stretch
 # the fabric tree across the strip for one sink. Every flop that samples a raw reset, with the
-# stages behind it, goes beside the root pin of its own clock, so each tree stays in its domain
-# and the raw reset crosses the strip as data, under the crossing bound of the constraints.
+# stages behind it, goes inside the core edge beside the root pin of its own clock, whichever
+# edge that pin is on, so each tree stays in its domain and the raw reset crosses the block as
+# data, under the crossing bound of the constraints.
 proc raw_reset_loads {net} {
   global scan_sync_pattern
   set loads {}
@@ -86,10 +93,7 @@ puts $file [format "%-14s %-12s %-62s %10s %10s" "reset port" clock cell x y]
 foreach port_name $reset_ports {
   foreach inst [raw_reset_loads [[$block findBTerm $port_name] getNet]] {
     set clock [clock_port_of $inst]
-    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
-    set x [expr {$west ? [$core xMin] + $inset : [$core xMax] - $inset}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [pin_entry [$block findBTerm $clock] $inset] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     puts $file [format "%-14s %-12s %-62s %10.2f %10.2f" $port_name $clock [$inst getName] [um $x] [um $y]]
   }

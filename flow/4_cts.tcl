@@ -75,6 +75,11 @@ proc build_trunk {clock end_x end_y} {
   set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
   set start_x [expr {$west ? [um [$core xMin]] + $reset_entry_inset : [um [$core xMax]] - $reset_entry_inset}]
+  if {[pin_edge [$block findBTerm $clock]] in {north south}} {
+    lassign [pin_entry [$block findBTerm $clock] [dbu $reset_entry_inset]] start_x pin_y
+    set start_x [um $start_x]
+    set pin_y [um $pin_y]
+  }
   set length [expr {abs($end_x - $start_x) + abs($end_y - $pin_y)}]
   set stages [expr {max(1, int(ceil($length / $trunk_stage_length)))}]
   set places [list [list $start_x $pin_y]]
@@ -233,10 +238,20 @@ foreach {clock setting} $clock_root_delay {
   set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
   set x [expr {$west ? [um [$core xMin]] + $reset_entry_inset : [um [$core xMax]] - $reset_entry_inset}]
   set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set step_x [expr {$west ? 6.0 : -6.0}]
+  set step_y 0.0
+  set edge [pin_edge [$block findBTerm $clock]]
+  if {$edge in {north south}} {
+    lassign [pin_entry [$block findBTerm $clock] [dbu $reset_entry_inset]] x y
+    set x [um $x]
+    set y [um $y]
+    set step_x 0.0
+    set step_y [expr {$edge eq "north" ? -6.0 : 6.0}]
+  }
   for {set index 0} {$index < $count} {incr index} {
     set net_name [[[$block findBTerm $clock] getNet] getName]
     insert_buffer -buffer_cell [dict get $setting cell] -load_pins [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] \
-      -location [list [expr {$west ? $x + 6.0 * $index : $x - 6.0 * $index}] $y] \
+      -location [list [expr {$x + $step_x * $index}] [expr {$y + $step_y * $index}]] \
       -buffer_name ${clock}_root_delay_$index -net_name ${clock}_root_delay_$index
     set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
     if {[llength $loads] != 1} {

@@ -45,6 +45,9 @@ global_route -end_incremental
 # Detailed routing is the long step, so a layout that overflows or is far from timing stops here.
 set overflow [route_globally $reports]
 figure global_route_overflow $overflow
+if {$grade eq "compact"} {
+  write_guides $reports/route.guide
+}
 estimate_parasitics -global_routing
 timing_figures $reports/timing_summary.txt $scenes
 set setup_wns [worst_slack_of max]

@@ -76,6 +76,116 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RESERVED SITES
+# The 3.0 floorplan holds each cluster's sites with hard blockages and lists them, with every
+# cluster point, in its reserve report (SPARE_RESERVE), and the power grid stage adds met1
+# obstructions over them. The report must have been made with the spare settings of this stage.
+# The blockages and obstructions, and any fill inside them, go before the free sites are found,
+# and the report's points take the place of the lattice.
+set reserve_points {}
+if {$spare_reserved} {
+  if {![info exists ::env(SPARE_RESERVE)] || ![file exists $::env(SPARE_RESERVE)]} {
+    utl::error FLW 323 "the grade reserves spare sites, and SPARE_RESERVE names no reserve report"
+  }
+  set expected [dict create \
+    pitch_um [format %.3f $spare_pitch] edge_inset_um [format %.3f $spare_edge_inset] \
+    spread_um [format %.3f $spare_spread] reach_um [format %.3f $spare_reach] shift_um [format %.3f $spare_shift_max] \
+    cluster [join [concat $spare_flop_master $spare_tie_master $spare_gates]] \
+    zone_cluster [join [concat $spare_flop_master $spare_tie_master $spare_zone_gates]] \
+    fabric_zone_um [zone_text [fabric_zone_boxes]]]
+  lassign [read_spare_reserve $::env(SPARE_RESERVE)] found reserve_points
+  dict for {key value} $expected {
+    if {![dict exists $found $key] || [dict get $found $key] ne $value} {
+      utl::error FLW 324 "the reserve report has $key [expr {[dict exists $found $key] ? [dict get $found $key] : "missing"}], and this stage $value; the floorplan must run again"
+    }
+  }
+
+  # A box is held by one blockage for each run of its rows between the taps.
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set reserve_rows [dict create]
+  foreach point $reserve_points {
+    set box [lindex $point 4]
+    if {$box eq ""} { continue }
+    lassign $box x_low y_low x_high y_high
+    for {set y $y_low} {$y < $y_high} {incr y $row_height} {
+      dict lappend reserve_rows $y $box
+    }
+  }
+  set pieces_found [dict create]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set piece [$blockage getBBox]
+    if {![dict exists $reserve_rows [$piece yMin]] || [$piece dy] != $row_height} { continue }
+    foreach box [dict get $reserve_rows [$piece yMin]] {
+      lassign $box x_low y_low x_high y_high
+      if {[$piece xMin] >= $x_low && [$piece xMax] <= $x_high} {
+        dict lappend pieces_found $box $blockage
+        break
+      }
+    }
+  }
+  # Each row of a box also has a met1 obstruction between its supply rails.
+  set core_low [[$block getCoreArea] yMin]
+  set met1_found [dict create]
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met1"} { continue }
+    set row [expr {$core_low + ([$shape yMin] - $core_low) / $row_height * $row_height}]
+    if {![dict exists $reserve_rows $row]} { continue }
+    foreach box [dict get $reserve_rows $row] {
+      lassign $box x_low y_low x_high y_high
+      if {[$shape xMin] >= $x_low && [$shape xMax] <= $x_high && [$shape yMax] <= $row + $row_height} {
+        dict lappend met1_found $box $obstruction
+        break
+      }
+    }
+  }
+  set reserve_boxes 0
+  set reserve_pieces 0
+  set reserve_obstructions 0
+  foreach point $reserve_points {
+    lassign $point - - - - box pieces
+    if {$box eq ""} { continue }
+    set found [expr {[dict exists $pieces_found $box] ? [dict get $pieces_found $box] : {}}]
+    if {[llength $found] != $pieces} {
+      utl::error FLW 325 "the reserved box [lmap value $box { um $value }] is held by [llength $found] blockages of the start, not $pieces"
+    }
+    set rows [expr {([lindex $box 3] - [lindex $box 1]) / $row_height}]
+    set over [expr {[dict exists $met1_found $box] ? [dict get $met1_found $box] : {}}]
+    if {[llength $over] != $rows} {
+      utl::error FLW 328 "the reserved box [lmap value $box { um $value }] has [llength $over] met1 obstructions in the start, not $rows"
+    }
+    foreach blockage $found {
+      odb::dbBlockage_destroy $blockage
+      incr reserve_pieces
+    }
+    foreach obstruction $over {
+      odb::dbObstruction_destroy $obstruction
+      incr reserve_obstructions
+    }
+    incr reserve_boxes
+  }
+  # A tie's guard, a FIRM one-site fill, may stand inside a box and stays beside its tie.
+  set reserve_fill 0
+  foreach inst [$block getInsts] {
+    if {![is_filler [$inst getMaster]] || [$inst getPlacementStatus] eq "FIRM"} { continue }
+    set box [$inst getBBox]
+    if {![dict exists $reserve_rows [$box yMin]]} { continue }
+    foreach reserved [dict get $reserve_rows [$box yMin]] {
+      if {[$box xMin] < [lindex $reserved 2] && [$box xMax] > [lindex $reserved 0]} {
+        odb::dbInst_destroy $inst
+        incr reserve_fill
+        break
+      }
+    }
+  }
+  figure reserve_points [llength $reserve_points]
+  figure reserve_boxes $reserve_boxes
+  figure reserve_blockages_removed $reserve_pieces
+  figure reserve_obstructions_removed $reserve_obstructions
+  figure reserve_fill_removed $reserve_fill
+}
+
 # FREE SITES
 # A spare goes only into sites that fill alone holds, outside every macro and its halo. The
 # route stage holds every start wire, so a spare must not lie under a li1 wire or a contact,
@@ -113,8 +223,9 @@ foreach inst [$block getInsts] {
   take_box {loose strict} $low [$box yMin] $high [expr {[$box yMin] + 1}]
 }
 
+# A partial blockage (the 3.0 zones beside the macro rows) only thins the placement there.
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} { continue }
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} { continue }
   set box [$blockage getBBox]
   take_box {loose strict} [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -350,19 +461,18 @@ set pitch [dbu $spare_pitch]
 set inset [dbu $spare_edge_inset]
 set blocked {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} { continue }
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} { continue }
   set box [$blockage getBBox]
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The fabric zone ends at the halo of the first macro column.
-set zone_east [$core xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set zone_east [expr {min($zone_east, [[$inst getBBox] xMin] - [dbu $macro_halo])}]
-  }
+# Fabric zone
+set zone [fabric_zone_boxes]
+if {$spare_fabric_zone eq "west_of_macros"} {
+  figure zone_east_um [format %.2f [um [lindex $zone 0 2]]]
+} else {
+  figure zone_boxes_um [zone_text $zone]
 }
-figure zone_east_um [format %.2f [um $zone_east]]
 
 proc is_blocked {x y} {
   foreach box $::blocked {
@@ -373,18 +483,27 @@ proc is_blocked {x y} {
 }
 
 set grid {}
-set v 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  set u [expr {$v % 2}]
-  for {set x [expr {[$core xMin] + $u * $pitch}]} {$x < [$core xMax] + $pitch} {incr x [expr {2 * $pitch}]} {
-    set px [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset))}]
-    set py [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+if {$spare_reserved} {
+  foreach point $reserve_points {
+    lassign $point px py origin
     if {![is_blocked $px $py] && [logic_within $px $py [dbu $spare_reach]]} {
-      lappend grid [list $px $py 0 "$u,$v"]
+      lappend grid [list $px $py 0 $origin]
     }
-    incr u 2
   }
-  incr v
+} else {
+  set v 0
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    set u [expr {$v % 2}]
+    for {set x [expr {[$core xMin] + $u * $pitch}]} {$x < [$core xMax] + $pitch} {incr x [expr {2 * $pitch}]} {
+      set px [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset))}]
+      set py [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset))}]
+      if {![is_blocked $px $py] && [logic_within $px $py [dbu $spare_reach]]} {
+        lappend grid [list $px $py 0 "$u,$v"]
+      }
+      incr u 2
+    }
+    incr v
+  }
 }
 
 figure lattice_points [llength $grid]
@@ -478,8 +597,8 @@ set unfitted 0
 
 # FLOP is 1 for a flop where one fits, 2 for a flop or no cluster.
 proc add_cluster {grid_x grid_y flop origin} {
-  global free clusters spare_flop_master spare_tie_master spare_gates spare_zone_gates unfitted zone_east
-  set gates [expr {$grid_x < $zone_east ? $spare_zone_gates : $spare_gates}]
+  global free clusters spare_flop_master spare_tie_master spare_gates spare_zone_gates unfitted zone
+  set gates [expr {[in_zone $zone $grid_x $grid_y] ? $spare_zone_gates : $spare_gates}]
   set masters [concat [expr {$flop ? [list $spare_flop_master] : {}}] [list $spare_tie_master] $gates]
   set fitted [fit_near $free $masters $grid_x $grid_y]
   if {$fitted eq "" && $flop == 1} {
@@ -512,7 +631,7 @@ proc flop_near {x y limit} {
 
 foreach point [lsort -integer -index 0 [lsort -integer -index 1 $grid]] {
   lassign $point grid_x grid_y - origin
-  set flop [expr {$grid_x < $zone_east || ![flop_near $grid_x $grid_y [dbu $spare_flop_spacing]]}]
+  set flop [expr {[in_zone $zone $grid_x $grid_y] || ![flop_near $grid_x $grid_y [dbu $spare_flop_spacing]]}]
   add_cluster $grid_x $grid_y $flop $origin
 }
 
@@ -599,7 +718,7 @@ while {[llength [set missed [unreached [dbu $spare_flop_reach] 1]]] > 0} {
     }
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 19] {
       lassign $candidate - px py
-      set gates [expr {$px < $zone_east ? $spare_zone_gates : $spare_gates}]
+      set gates [expr {[in_zone $zone $px $py] ? $spare_zone_gates : $spare_gates}]
       set fitted [fit_near $free [concat [list $spare_flop_master $spare_tie_master] $gates] $px $py]
       if {$fitted eq ""} { continue }
       lassign $fitted free spots centre_x centre_y
@@ -710,7 +829,7 @@ figure clusters [llength $clusters]
 # SUPPLY OF THE FABRIC ZONE
 set zone_counts [dict create]
 foreach cluster $clusters {
-  if {[lindex $cluster 3] >= $zone_east} { continue }
+  if {![in_zone $zone [lindex $cluster 3] [lindex $cluster 4]]} { continue }
   foreach spot [lindex $cluster 5] {
     dict incr zone_counts [lindex $spot 0]
   }
@@ -723,6 +842,13 @@ dict for {master used} $spare_zone_usage {
   figure zone_$master $held
   if {$held < $spare_zone_factor * $used} {
     utl::error FLW 321 "the fabric zone holds $held spare $master, under $spare_zone_factor times the $used of the release 1.3 fix"
+  }
+}
+if {$spare_fabric_zone ne "west_of_macros"} {
+  puts $file ""
+  foreach part $spare_fabric_zone box $zone {
+    lassign [lmap value $box { um $value }] x_low y_low x_high y_high
+    puts $file [format "fabric zone, %-24s x %8.2f to %8.2f um, y %8.2f to %8.2f um" "$part:" $x_low $x_high $y_low $y_high]
   }
 }
 close $file
@@ -832,6 +958,28 @@ foreach cluster $clusters {
 }
 close $list_file
 close $cluster_file
+
+# Reserved boxes that took cells of a cluster, and spare cells outside every box
+if {$spare_reserved} {
+  set boxes_used [dict create]
+  set outside 0
+  foreach inst $added {
+    set box [$inst getBBox]
+    set inside ""
+    if {[dict exists $reserve_rows [$box yMin]]} {
+      foreach reserved [dict get $reserve_rows [$box yMin]] {
+        if {[$box xMin] >= [lindex $reserved 0] && [$box xMax] <= [lindex $reserved 2]} { set inside $reserved }
+      }
+    }
+    if {$inside eq ""} {
+      incr outside
+    } else {
+      dict set boxes_used $inside 1
+    }
+  }
+  figure reserve_boxes_used [dict size $boxes_used]
+  figure spare_cells_outside_reserve $outside
+}
 
 # Spare flops by clock and leaf
 set leaf_of [dict create]

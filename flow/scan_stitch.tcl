@@ -202,12 +202,18 @@ proc choose_tails {domain_flops chains} {
 }
 
 # ORDER BY LOCATION
-# The flops of a domain are cut into bands from north to south, one band a chain. Each chain
-# leaves its pin edge along the upper half of its band and comes back along the lower half, so
-# both ends lie near its ports, and then goes to its chosen last flop.
+# The flops of a domain are cut into bands along its pin edge, one band a chain: from north to
+# south for pins on the west or east edge, from west to east for pins on the north or south edge.
+# Each chain leaves its pin edge along the first half of its band and comes back along the second
+# half, so both ends lie near its ports, and then goes to its chosen last flop.
 proc order_chains {domain_flops chains} {
   global block die scan_chain_max
-  set domain_flops [lsort -integer -decreasing -index 2 $domain_flops]
+  set edge [pin_edge [$block findBTerm "scan_in\[[lindex $chains 0]\]"]]
+  if {$edge in {west east}} {
+    set domain_flops [lsort -integer -decreasing -index 2 $domain_flops]
+  } else {
+    set domain_flops [lsort -integer -increasing -index 1 $domain_flops]
+  }
   set count [llength $domain_flops]
   set chain_count [llength $chains]
   set bands [dict create]
@@ -228,15 +234,21 @@ proc order_chains {domain_flops chains} {
       utl::error FLW 51 "chain $chain would hold [expr {[llength $band] + 1}] flops, over $scan_chain_max"
     }
     set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    set edge_x [expr {[$pin_box xMin] < ([$die xMin] + [$die xMax]) / 2 ? [$die xMin] : [$die xMax]}]
+    if {$edge in {west east}} {
+      set edge_at [expr {[$pin_box xMin] < ([$die xMin] + [$die xMax]) / 2 ? [$die xMin] : [$die xMax]}]
+      set across 1
+    } else {
+      set edge_at [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+      set across 2
+    }
     set half [expr {[llength $band] / 2}]
     set outward {}
     set homeward {}
     foreach flop [lrange $band 0 [expr {$half - 1}]] {
-      lappend outward [list [lindex $flop 0] [expr {abs([lindex $flop 1] - $edge_x)}]]
+      lappend outward [list [lindex $flop 0] [expr {abs([lindex $flop $across] - $edge_at)}]]
     }
     foreach flop [lrange $band $half end] {
-      lappend homeward [list [lindex $flop 0] [expr {abs([lindex $flop 1] - $edge_x)}]]
+      lappend homeward [list [lindex $flop 0] [expr {abs([lindex $flop $across] - $edge_at)}]]
     }
     set chain_order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
     set chain_order [lmap entry $chain_order {lindex $entry 0}]
@@ -308,8 +320,14 @@ dict for {chain chain_order} $chains {
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $port_net
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {[$pin_box xMin] < [$core xMin] ? [$core xMin] : [$core xMax] - [$buffer_master getWidth]}]
-  $buffer setLocation $x [$pin_box yMin]
+  switch [pin_edge $port] {
+    west - east {
+      set x [expr {[$pin_box xMin] < [$core xMin] ? [$core xMin] : [$core xMax] - [$buffer_master getWidth]}]
+      $buffer setLocation $x [$pin_box yMin]
+    }
+    north { $buffer setLocation [$pin_box xMin] [expr {[$core yMax] - [$buffer_master getHeight]}] }
+    south { $buffer setLocation [$pin_box xMin] [$core yMin] }
+  }
   $buffer setPlacementStatus PLACED
 }
 

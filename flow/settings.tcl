@@ -10,16 +10,17 @@ set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set tie_cells   {sky130_fd_sc_hd__conb_1}
 set dont_use    {*probe* *lpflow* *clkbufkapwr* *clkinvkapwr*}
 
-# SPEED GRADE
-# The 81.92 MHz grade (releases 1.x) is the default. GRADE=fast in the environment selects the
-# 98.304 MHz grade of release 2.0, with its own SDCs, slack targets and area guard; the outline,
-# floorplan and every other setting are those of 1.x.
+# SPEED GRADE AND OUTLINE
+# The 81.92 MHz grade on the 3:1 outline (releases 1.x) is the default. GRADE=fast in the
+# environment selects the 98.304 MHz grade of release 2.0, with its own SDCs, slack targets and
+# area guard on the 1.x outline. GRADE=compact selects release 3.0, the 81.92 MHz grade in the
+# 2,828 x 1,414 um slot of the second chip, with its own outline, zones and pin edges.
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "base"}]
-if {$grade ni {base fast}} {
-  error "settings.tcl: GRADE is base or fast, not $grade"
+if {$grade ni {base fast compact}} {
+  error "settings.tcl: GRADE is base, fast or compact, not $grade"
 }
-set flow_core_period [dict get {base 12.207 fast 10.172} $grade]   ;# ns
-set shift_sdc        [dict get {base constraints/shift.sdc fast constraints/shift_fast.sdc} $grade]
+set flow_core_period [dict get {base 12.207 fast 10.172 compact 12.207} $grade]   ;# ns
+set shift_sdc        [dict get {base constraints/shift.sdc fast constraints/shift_fast.sdc compact constraints/shift.sdc} $grade]
 
 # FLOORPLAN
 set core_utilization 0.45    ;# cells, taps and macros over the core
@@ -48,6 +49,12 @@ set pin_size         {2.0 0.3}
 set pin_edge_margin  30.0
 set pin_group_gap    4       ;# pin pitches between interface groups
 set pin_order_file   pins/pin_order.cfg
+set pin_layer_vertical met2  ;# pins on the north and south edges
+set pin_span         {}      ;# edge and its pin span in um, where the pins do not fill the edge
+set north_strip      $outer_strip
+set south_strip      $outer_strip
+set die_size         {}      ;# fixed die, width and height in um, instead of one sized by utilization
+set zone_density_beside_rows 0 ;# percent cap on cell density in logic zones beside the macro rows, 0 for none
 
 # Zones west to east, widths in um as planned for a 3,940 um core; macro columns keep the SRAM width.
 set zones {
@@ -80,6 +87,37 @@ set macros {
 }
 array set row_orient {north R0 south MX}
 
+# RELEASE 3.0 OUTLINE
+# The second chip's slot fixes the die. The five columns leave about 410 um of the core's width.
+# The fabric side and the control registers take a full-height zone between the terrain and
+# histogram columns, below the north pins, so that the AHB-Lite and terrain traffic runs straight
+# down into the channel instead of through a 60 um column gap. East pins enter level with the
+# channel, so the east zone only serves the last column's side pins. The derivation and the
+# trials that led here are in the plan.
+if {$grade eq "compact"} {
+  set die_size        {2828.0 1414.0}
+  set north_strip     100.0
+  set south_strip     60.0
+  set pin_order_file  pins/pin_order_compact.cfg
+  set pin_span        {north {925.0 1275.0} east {480.0 895.0}}
+  set zones {
+    west     edge   10
+    column1  macro  0
+    gap12    gap    60
+    column2  macro  0
+    fabric   logic  120
+    column3  macro  0
+    gap34    gap    60
+    column4  macro  0
+    gap45    gap    60
+    column5  macro  0
+    east     logic  100
+  }
+  # Beside the macro rows the logic zones carry the north macros' read ports and the AHB-Lite
+  # traffic to the channel, and logic packed there overflowed in the trials.
+  set zone_density_beside_rows 20
+}
+
 # POWER GRID
 set power_net     vccd1
 set ground_net    vssd1
@@ -93,16 +131,19 @@ set met5_offset   10.2
 set feed_length   3.2        ;# supply pin at each met5 strap end
 
 # PLACEMENT
-set place_density 0.45       ;# no region packs denser than the block, which leaves room for the tree and repair
+set place_density [dict get {base 0.45 fast 0.45 compact 0.33} $grade]   ;# no region packs denser than the block, which leaves room for the tree and repair
 # At the 98.304 MHz grade global route went a track or two over the adjusted capacity at the
 # west edge of the lanes zone, where the weight tables' row codes crowd, so the placer keeps a
 # site free on each side of their cells.
-set place_padded_units [dict get {base {} fast {u_weight_tables}} $grade]
+# In the 3.0 slot the geometry lanes, their weight units and the weight tables share the channel
+# with the rest, so each of their cells keeps a site free on each side to hold the lanes to the
+# density at which the 1.x lanes zone routed (see the plan's zone table).
+set place_padded_units [dict get {base {} fast {u_weight_tables} compact {u_weight_tables g_lane*}} $grade]
 set reset_ports   {core_rst_n fabric_rst_n}
 set reset_entry_inset 20.0   ;# from the core edge, for the reset synchronizers beside their clock pin
-# The 98.304 MHz grade puts each domain reset synchronizer and its test-mode bypass at the centre
-# of the domain reset's loads (see 3_gpl.tcl)
-set reset_sync_at_loads      [dict get {base 0 fast 1} $grade]
+# The 98.304 MHz grade and release 3.0 put each domain reset synchronizer and its test-mode
+# bypass at the centre of the domain reset's loads (see 3_gpl.tcl)
+set reset_sync_at_loads      [dict get {base 0 fast 1 compact 1} $grade]
 set reset_sync_last_regexp   {^u_reset_control\.u_(core|fabric)_reset\.sync_stage\\?\[1\\?\]}
 set conb_padding  1          ;# sites each side of a tie cell
 set place_paths   20         ;# worst paths reported per clock
@@ -141,6 +182,7 @@ set cts_max_skew     0.15
 # come from the trial layouts of the 98.304 MHz grade (see the plan).
 set clock_root_delay [dict get {
   base {}
+  compact {}
   fast {core_clk {cell sky130_fd_sc_hd__clkbuf_8 target {4.227 1.586} to_finish {-0.24 -0.25} step {0.15 0.05} most 8}}
 } $grade]
 set sram_clock_pins  {clk0 clk1}
@@ -162,8 +204,14 @@ set clock_layers         met3-met4
 # At the 98.304 MHz grade single gcell edges went over the adjusted capacity by a track, with
 # physical tracks free: on met1 in the channel at the west edge of the last macro column, where
 # met1 carries 13% of its capacity, and on met3 in the lanes zone, where the clock nets (met3 and
-# met4 only) cross. Both layers take a smaller adjustment there.
-set global_route_adjust  [dict get {base {met1 0.3 met2 0.3 met3 0.1 met4 0.1} fast {met1 0.2 met2 0.3 met3 0.05 met4 0.1}} $grade]
+# met4 only) cross. Both layers take a smaller adjustment there. In the 3.0 slot single edges went
+# a track over along the west faces of the north macros, where a gcell lies mostly under the macro
+# and the wires from its side pins pass down to the channel, and with the spare sites held free of
+# met1, at the bottom-west corners of the histogram and last north macros, on met1 as in 2.0 and
+# on met4. met1, met2 and met4 carry 30%, 39% and 18% of their capacity, so all three take a
+# smaller adjustment.
+set global_route_adjust  [dict get {base {met1 0.3 met2 0.3 met3 0.1 met4 0.1} fast {met1 0.2 met2 0.3 met3 0.05 met4 0.1}
+                                   compact {met1 0.2 met2 0.15 met3 0.1 met4 0.05}} $grade]
 set route_wns_limit      [format %.2f [expr {-0.01 * $flow_core_period}]]   ;# setup at global route, 1% of the core period
 set route_hold_limit     0.0
 set diode_cell           sky130_fd_sc_hd__diode_2
@@ -599,4 +647,27 @@ proc scan_enable_fanout {} {
     set largest [expr {max($largest, $loads)}]
   }
   return $largest
+}
+
+# Die edge that a port's pin lies on
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  utl::error FLW 5 "port [$bterm getName] lies on no die edge"
+}
+
+# Point inside the core level with a port's pin, inset (dbu) from the core edge beside it
+proc pin_entry {bterm inset} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  switch [pin_edge $bterm] {
+    west  { return [list [expr {[$core xMin] + $inset}] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+    east  { return [list [expr {[$core xMax] - $inset}] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+    north { return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMax] - $inset}]] }
+    south { return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + $inset}]] }
+  }
 }

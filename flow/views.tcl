@@ -3,6 +3,8 @@ set reports [stage_begin views]
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+# The layout may be read from a folder other than the flow folder, which then only takes the logs.
+set layout_dir [expr {[info exists ::env(VIEW_LAYOUT_DIR)] ? $::env(VIEW_LAYOUT_DIR) : $flow_dir}]
 file mkdir $view_dir
 
 # ONE CORNER A SESSION
@@ -16,7 +18,7 @@ if {$mode ni {func shift}} {
 }
 read_liberty [dict get $corner_cells $corner]
 read_liberty $kit(sram_lib)
-read_db $flow_dir/6_finish.odb
+read_db $layout_dir/6_finish.odb
 
 # CONSTRAINTS WITHOUT BOARD DRIVERS
 # The model would count the constraints' port driver into every arc, so set_driving_cell is made
@@ -34,7 +36,7 @@ if {$mode eq "shift"} {
   exit
 }
 
-set spef $flow_dir/6_final_$corner.spef
+set spef $layout_dir/6_final_$corner.spef
 read_spef $spef
 
 # TIMING MODEL

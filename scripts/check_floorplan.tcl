@@ -1,15 +1,9 @@
 source flow/settings.tcl
 
 # TARGETS
-set target_utilization       45.0   ;# cells, taps and macros over the core, in percent
-set utilization_tolerance    0.5
-set placed_utilization_max   50.0   ;# placement repair adds a few points before the tree
-set target_aspect            3.0
-set aspect_tolerance         0.1
 set target_strip             60.0
 set target_gap               60.0
 set target_halo              10.0
-set target_pin_layer         met3
 set target_signal_layers     {met1 met2 met3 met4}
 set target_supply_layers     {met1 met4 met5}
 set target_chain_max         1250
@@ -27,13 +21,42 @@ set target_macros {
   F2     u_transform_buffer/u_bank2/u_macro   5 north
   F3     u_transform_buffer/u_bank3/u_macro   5 south
 }
-set west_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* tile_* fabric_clk fabric_rst_n scan_en test_mode scan_in?8? scan_in?9? scan_out?8? scan_out?9?}
-set east_ports {ramp_* echo_* core_clk core_rst_n scan_in?[0-7]? scan_out?[0-7]?}
 set interfaces {
   ahb     {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
   terrain {tile_*}
   ramp    {ramp_*}
   echo    {echo_*}
+}
+
+# Release 3.0 fills a fixed slot, so the die is the target and utilization follows from it.
+if {$grade eq "compact"} {
+  set target_die             {2828.00 1414.00}   ;# um
+  set die_tolerance          0.005
+  set utilization_window     {59.0 62.0}   ;# cells, taps and macros over the core, in percent
+  set target_pin_layers      {north met2 east met3}
+  set edge_ports {
+    north {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* tile_* fabric_clk fabric_rst_n scan_in?8? scan_out?8? scan_in?9? scan_out?9?}
+    east  {ramp_* echo_* core_clk core_rst_n scan_en test_mode scan_in?[0-7]? scan_out?[0-7]?}
+  }
+  set pin_free_edges         {west south}
+  set target_west_zone       1
+  set logic_between_columns  {3}       ;# the fabric zone between columns 2 and 3 holds logic
+  set logic_zone_min         100.0     ;# um
+} else {
+  set target_utilization     45.0   ;# cells, taps and macros over the core, in percent
+  set utilization_tolerance  0.5
+  set placed_utilization_max 50.0   ;# placement repair adds a few points before the tree
+  set target_aspect          3.0
+  set aspect_tolerance       0.1
+  set target_pin_layer       met3
+  set target_pin_layers      [list west $target_pin_layer east $target_pin_layer]
+  set edge_ports {
+    west {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* tile_* fabric_clk fabric_rst_n scan_en test_mode scan_in?8? scan_in?9? scan_out?8? scan_out?9?}
+    east {ramp_* echo_* core_clk core_rst_n scan_in?[0-7]? scan_out?[0-7]?}
+  }
+  set pin_free_edges         {}
+  set target_west_zone       0
+  set logic_between_columns  {}
 }
 
 # RESULTS
@@ -62,12 +85,26 @@ proc in_list {name patterns} {
 }
 
 # SETTINGS
-verdict "setting core_utilization" [expr {abs(100 * $core_utilization - $target_utilization) < 1e-6}] "[expr {100 * $core_utilization}] %"
-verdict "setting core_aspect" [expr {abs($core_aspect - $target_aspect) < 1e-6}] $core_aspect
-verdict "setting outer_strip" [expr {$outer_strip >= $target_strip}] "$outer_strip um"
+if {$grade eq "compact"} {
+  set die_setting_ok [expr {[llength $die_size] == 2}]
+  foreach size $die_size target $target_die {
+    if {$size eq "" || $target eq "" || abs($size - $target) > $die_tolerance} { set die_setting_ok 0 }
+  }
+  verdict "setting die_size" $die_setting_ok "[join $die_size { x }] um"
+  verdict "setting outer strips" [expr {$north_strip >= $target_strip && $south_strip >= $target_strip}] "north $north_strip um, south $south_strip um"
+} else {
+  verdict "setting core_utilization" [expr {abs(100 * $core_utilization - $target_utilization) < 1e-6}] "[expr {100 * $core_utilization}] %"
+  verdict "setting core_aspect" [expr {abs($core_aspect - $target_aspect) < 1e-6}] $core_aspect
+  verdict "setting outer_strip" [expr {$outer_strip >= $target_strip}] "$outer_strip um"
+}
 verdict "setting column_gap_min" [expr {$column_gap_min >= $target_gap}] "$column_gap_min um"
 verdict "setting macro_halo" [expr {$macro_halo >= $target_halo}] "$macro_halo um"
-verdict "setting pin_layer" [expr {$pin_layer eq $target_pin_layer}] $pin_layer
+if {$grade eq "compact"} {
+  verdict "setting pin layers" [expr {$pin_layer_vertical eq [dict get $target_pin_layers north] && $pin_layer eq [dict get $target_pin_layers east]}] \
+    "north $pin_layer_vertical, east $pin_layer"
+} else {
+  verdict "setting pin_layer" [expr {$pin_layer eq $target_pin_layer}] $pin_layer
+}
 lassign [split $signal_layers -] low high
 verdict "setting signal_layers" [expr {$low eq [lindex $target_signal_layers 0] && $high eq [lindex $target_signal_layers end]}] $signal_layers
 lassign [split $clock_layers -] low high
@@ -119,13 +156,26 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start_utilization [expr {100 * $area / $core_area}]
-verdict "starting utilization" [expr {abs($start_utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f %% (%s)" $start_utilization [file tail $floorplan_def]]
 set placed_utilization [expr {100 * [block_utilization]}]
-verdict "placed utilization" [expr {$placed_utilization <= $placed_utilization_max && $placed_utilization >= $start_utilization - 0.01}] \
-  [format "%.2f %% (%s), at most %.1f %%" $placed_utilization [file tail $placed_def] $placed_utilization_max]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict "core aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "%.3f, core %.2f x %.2f um" $aspect [um [$core dx]] [um [$core dy]]]
+if {$grade eq "compact"} {
+  lassign $utilization_window utilization_low utilization_high
+  verdict "starting utilization" [expr {$start_utilization >= $utilization_low && $start_utilization <= $utilization_high}] \
+    [format "%.2f %% (%s), %.1f to %.1f %%" $start_utilization [file tail $floorplan_def] $utilization_low $utilization_high]
+  verdict "placed utilization" [expr {$placed_utilization <= $utilization_high && $placed_utilization >= $start_utilization - 0.01}] \
+    [format "%.2f %% (%s), at most %.1f %%" $placed_utilization [file tail $placed_def] $utilization_high]
+  set die_width  [um [$die dx]]
+  set die_height [um [$die dy]]
+  lassign $target_die target_width target_height
+  verdict "die outline" [expr {abs($die_width - $target_width) <= $die_tolerance && abs($die_height - $target_height) <= $die_tolerance}] \
+    [format "%.3f x %.3f um, core %.2f x %.2f um" $die_width $die_height [um [$core dx]] [um [$core dy]]]
+} else {
+  verdict "starting utilization" [expr {abs($start_utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f %% (%s)" $start_utilization [file tail $floorplan_def]]
+  verdict "placed utilization" [expr {$placed_utilization <= $placed_utilization_max && $placed_utilization >= $start_utilization - 0.01}] \
+    [format "%.2f %% (%s), at most %.1f %%" $placed_utilization [file tail $placed_def] $placed_utilization_max]
+  set aspect [expr {double([$core dx]) / [$core dy]}]
+  verdict "core aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] [format "%.3f, core %.2f x %.2f um" $aspect [um [$core dx]] [um [$core dy]]]
+}
 
 # MACROS
 set srams {}
@@ -247,6 +297,11 @@ foreach {label path column row} $target_macros {
 for {set column 2} {$column <= 5} {incr column} {
   set west $column_x1([expr {$column - 1}])
   set east $column_x0($column)
+  if {$column in $logic_between_columns} {
+    verdict "logic zone column [expr {$column - 1}] to $column" [expr {[um [expr {$east - $west}]] >= $logic_zone_min}] \
+      [format "%.2f um, at least %.1f um" [um [expr {$east - $west}]] $logic_zone_min]
+    continue
+  }
   if {[um [expr {$east - $west}]] > 2 * $target_gap} { continue }
   set rows_covered 0
   foreach keepout $soft {
@@ -255,10 +310,28 @@ for {set column 2} {$column <= 5} {incr column} {
   verdict "soft blockage gap [expr {$column - 1}] to $column" [expr {$rows_covered >= 2}] "$rows_covered soft blockages"
 }
 
+# West edge zone
+# The strip from the west core edge to the first column's halo is kept free of logic over the
+# core's full height.
+if {$target_west_zone} {
+  set zone_end [expr {$column_x0(1) - $halo}]
+  set zone ""
+  foreach keepout $soft {
+    if {[$keepout xMin] <= [$core xMin] && [$keepout xMax] >= $zone_end && [$keepout yMin] <= [$core yMin] && [$keepout yMax] >= [$core yMax]} {
+      set zone $keepout
+    }
+  }
+  verdict "soft blockage west edge" [expr {$zone ne ""}] \
+    [expr {$zone ne "" ? [format "x %.2f to %.2f um over the core height" [um [$zone xMin]] [um [$zone xMax]]] \
+                       : [format "none over the core height from x %.2f to %.2f um" [um [$core xMin]] [um $zone_end]]}]
+}
+
 # PINS
 set side_problems {}
 set layer_problems {}
-set pins_by_side [dict create west {} east {}]
+set pins_by_side [dict create]
+foreach side [dict keys $edge_ports] { dict set pins_by_side $side {} }
+set pins_on_free_edges {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} { continue }
@@ -266,22 +339,44 @@ foreach bterm [$block getBTerms] {
   if {[llength $bpins] != 1} { lappend side_problems "$name has [llength $bpins] pins"; continue }
   set boxes [[lindex $bpins 0] getBoxes]
   set box [lindex $boxes 0]
-  if {[[$box getTechLayer] getName] ne $target_pin_layer} { lappend layer_problems "$name on [[$box getTechLayer] getName]" }
   if {[$box xMin] == [$die xMin]} {
     set side west
   } elseif {[$box xMax] == [$die xMax]} {
     set side east
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
   } else {
     set side elsewhere
   }
-  set expected [expr {[in_list $name $west_ports] ? "west" : [in_list $name $east_ports] ? "east" : "unlisted"}]
+  set expected unlisted
+  dict for {edge patterns} $edge_ports {
+    if {[in_list $name $patterns]} { set expected $edge; break }
+  }
+
+  # The layer follows the edge the pin lies on, or else the edge it belongs to.
+  set layer_edge [expr {[dict exists $target_pin_layers $side] ? $side : $expected}]
+  set layer_name [[$box getTechLayer] getName]
+  if {[dict exists $target_pin_layers $layer_edge] && $layer_name ne [dict get $target_pin_layers $layer_edge]} {
+    lappend layer_problems "$name on $layer_name"
+  }
+  if {$side in $pin_free_edges} { lappend pins_on_free_edges "$name on $side" }
   if {$side ne $expected} { lappend side_problems "$name on $side, wanted $expected" ; continue }
-  dict lappend pins_by_side $side [list $name [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set position [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  dict lappend pins_by_side $side [list $name $position]
 }
+set side_counts [join [lmap side [dict keys $edge_ports] {format "%d %s" [llength [dict get $pins_by_side $side]] $side}] {, }]
 verdict "pin sides" [expr {[llength $side_problems] == 0}] \
-  "[llength [dict get $pins_by_side west]] west, [llength [dict get $pins_by_side east]] east[expr {[llength $side_problems] ? ": [lrange $side_problems 0 4]" : ""}]"
+  "$side_counts[expr {[llength $side_problems] ? ": [lrange $side_problems 0 4]" : ""}]"
+if {[llength $pin_free_edges] > 0} {
+  verdict "pin-free edges" [expr {[llength $pins_on_free_edges] == 0}] \
+    "[expr {[llength $pins_on_free_edges] ? [lrange $pins_on_free_edges 0 4] : "no signal pin on [join $pin_free_edges { or }]"}]"
+}
+set pin_layers [lsort -unique [dict values $target_pin_layers]]
+set layer_summary [expr {[llength $pin_layers] == 1 ? "all on $pin_layers" : [join [lmap {edge layer_name} $target_pin_layers {list $edge on $layer_name}] {, }]}]
 verdict "pin layer" [expr {[llength $layer_problems] == 0}] \
-  "[expr {[llength $layer_problems] ? [lrange $layer_problems 0 4] : "all on $target_pin_layer"}]"
+  "[expr {[llength $layer_problems] ? [lrange $layer_problems 0 4] : $layer_summary}]"
 set group_problems {}
 dict for {side pins} $pins_by_side {
   set runs {}

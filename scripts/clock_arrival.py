@@ -43,14 +43,53 @@ def register_means(path, clock):
     return means
 
 
+# MEANS WITHOUT TARGETS
+# A layout that the chip was not built on has no arrival to meet, so its means are only reported,
+# at every corner. A missing or damaged row still fails.
+def report_means(args):
+    lines = [f"Mean {args.clock} arrival at the registers, reported without a target",
+             f"clock report {args.report}", ""]
+    failures = []
+    figures = []
+    try:
+        means = register_means(args.report, args.clock)
+        lines.append(f"{'corner':<14} {'scene':<10} {'registers':>9} {'mean (ns)':>10}")
+        for corner, scene in SCENES.items():
+            if scene not in means:
+                failures.append(f"no {args.clock} register row at {scene} in {args.report}")
+                continue
+            count, mean = means[scene]
+            lines.append(f"{corner:<14} {scene:<10} {count:>9d} {mean:>10.3f}")
+            figures.append(f"{mean:.3f} ns at {corner}")
+    except (Failure, ValueError) as failure:
+        failures.append(str(failure))
+
+    lines.append("")
+    lines += [f"arrival: FAIL {failure}" for failure in failures]
+    if not failures:
+        lines.append(f"arrival: {args.clock} mean {', '.join(figures)}")
+    write_lines(args.out, lines)
+    return 1 if failures else 0
+
+
+def write_lines(out, lines):
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", type=Path)
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--target", action="append", required=True, metavar="CORNER=NS")
-    parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--target", action="append", metavar="CORNER=NS")
+    parser.add_argument("--tolerance", type=float)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
+    if not args.target:
+        return report_means(args)
+    if args.tolerance is None:
+        parser.error("--target needs --tolerance")
 
     lines = [f"Mean {args.clock} arrival at the registers against the chip's figures, within "
              f"{args.tolerance:.3f} ns", f"clock report {args.report}", ""]
@@ -83,9 +122,7 @@ def main():
     lines += [f"arrival: FAIL {failure}" for failure in failures]
     if not failures:
         lines.append(f"arrival: PASS {args.clock} within {args.tolerance:.3f} ns at {len(args.target)} corners")
-    args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
+    write_lines(args.out, lines)
     return 1 if failures else 0
 
 

@@ -8,7 +8,8 @@ target=${HANDOFF_TARGET:-scripts/handoff.sh}
 release=${RELEASE:-}
 finish_log=${FINISH_LOG:-$flow/logs/6_finish.log}
 design=echo_synthesizer
-view_logs=$flow/reports/views
+view_logs=${VIEW_LOGS:-$flow/reports/views}
+pin_order=${PIN_ORDER:-pins/pin_order.cfg}
 
 # FILES
 # Name in the folder, where it is copied from, and the log of the session that wrote it
@@ -24,7 +25,7 @@ items=(
     "${design}_shift.sdc        $views/${design}_shift.sdc    $view_logs/views_shift.log"
     "setup_kit.sh               scripts/setup_kit.sh          -"
     "check_no_512.sh            scripts/check_no_512.sh       -"
-    "pin_order.cfg              pins/pin_order.cfg            -"
+    "pin_order.cfg              $pin_order                    -"
 )
 if [[ -n ${SPARE_LIST:-} ]]; then
     items+=("${design}_spare_cells.tsv  $SPARE_LIST  $finish_log")
@@ -85,6 +86,8 @@ when() { date -u -r "$1" '+%Y-%m-%d %H:%M UTC'; }
         file=$staging/$name
         if [[ $log != - ]]; then
             written="$log, $(when "$log")"
+        elif ! git ls-files --error-unmatch -- "$source" > /dev/null 2>&1; then
+            written="not committed"
         elif git diff --quiet HEAD -- "$source"; then
             written="as committed"
         else

@@ -191,6 +191,21 @@ dict for {corner setting} $corners {
   }
 }
 
+# SETTLE OF A CUT CORE-SIDE WRITE
+# Asked for with CUT_WRITE_SETTLE. The write is performed by the fifth core edge after the one that
+# catches the fall, so the bound is the latest fall at the first stage of u_core_run at ss, with
+# that flop's setup time, plus four periods of core_clk as the constraints give it.
+set settle {}
+if {[info exists ::env(CUT_WRITE_SETTLE)] && $::env(CUT_WRITE_SETTLE) ne ""} {
+  set run_pins [get_pins -quiet u_reset_control.u_core_run.*/D]
+  if {[llength $run_pins] == 0} { fail "no flop of u_reset_control.u_core_run has a D pin" }
+  set stage_path [path_of "fabric_rst_n to the first stage of u_core_run at slow" -scenes func_slow \
+    -fall_from $reset_port -to $run_pins -path_delay max]
+  set core_period [get_property [get_clocks core_clk] period]
+  set settle [list [get_full_name [get_cells -of_objects [get_property $stage_path endpoint]]] \
+    [get_property $stage_path arrival] [expr {[$stage_path margin] * 1e9}] $core_period]
+}
+
 # REPORT
 set file [open $report w]
 puts $file "Order of the fabric reset at the data_open gate, with preset and clear arcs"
@@ -237,6 +252,12 @@ set budget [dict get $outputs slow hresp budget]
 puts $file ""
 puts $file [format "transfer_cut window at ss: %.1f ns output budget + %.3f ns to the later output = %.2f ns" \
   $budget $latest_output [expr {$budget + $latest_output}]]
+if {[llength $settle] > 0} {
+  lassign $settle stage stage_time setup core_period
+  set line "cut write settle at ss: %.3f ns to the first stage of u_core_run + %.3f ns setup + 4 x %.3f ns core period = %.2f ns"
+  puts $file [format $line $stage_time $setup $core_period [expr {$stage_time + $setup + 4 * $core_period}]]
+  puts $file "first stage of u_core_run: $stage"
+}
 puts $file [format "worst margin: %.3f ns" $worst_margin]
 puts $file ""
 puts $file "PATHS"
