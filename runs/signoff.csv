@@ -13,6 +13,20 @@ echo_synthesizer,setup_slack_ns,1.19164
 echo_synthesizer,synth_cells,34261
 echo_synthesizer,timed_endpoints,36484
 echo_synthesizer,wire_length_um,2.43523e+06
+echo_synthesizer_compact,bench_ramp_cycles,3795
+echo_synthesizer_compact,cell_area_um2,510716
+echo_synthesizer_compact,core_area_um2,3.92494e+06
+echo_synthesizer_compact,die_area_um2,3.99879e+06
+echo_synthesizer_compact,excepted_endpoints,6036
+echo_synthesizer_compact,exceptions,16
+echo_synthesizer_compact,hold_slack_ns,0.084087
+echo_synthesizer_compact,max_delays_ns,36.837
+echo_synthesizer_compact,period_ns,12.207
+echo_synthesizer_compact,power_mw,150.033
+echo_synthesizer_compact,setup_slack_ns,1.08945
+echo_synthesizer_compact,synth_cells,34399
+echo_synthesizer_compact,timed_endpoints,36502
+echo_synthesizer_compact,wire_length_um,3.19154e+06
 echo_synthesizer_eco1,bench_ramp_cycles,3795
 echo_synthesizer_eco1,cell_area_um2,472955
 echo_synthesizer_eco1,core_area_um2,5.27832e+06
