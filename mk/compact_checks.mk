@@ -28,7 +28,7 @@ COMPACT_SPARE_LIST    ?= $(COMPACT_LAYOUT)/spare_cells.tsv
 endif
 
 .PHONY: compact-scan-shift compact-reset-x compact-reset-x-final compact-reset-order compact-reset-order-bad \
-        compact-arrival compact-views compact-handoff compact-read-back signoff-3x-checks
+        compact-arrival compact-views compact-handoff compact-read-back signoff-3x-checks compact-worst-paths
 
 # The finish stage's netlist without taps and fill, kept out of the stage's folder
 $(COMPACT_FINISH_NETLIST): $(COMPACT_FLOW)/6_finish.odb
@@ -140,6 +140,16 @@ compact-handoff: compact-views
 
 compact-read-back: compact-handoff
 	$(COMPACT_READ_BACK_RUN)
+
+# WORST PATHS
+# The excerpt of release 3.0 beside those of 1.x and 2.0, from a whole sign-off run's timing
+# reports. RUN names the run and COMPACT_SIGNOFF_OUT its folder.
+COMPACT_SIGNOFF_OUT ?= build/signoff/$(COMPACT_NAME)
+
+compact-worst-paths:
+	@test -n "$(RUN)" || { echo "compact-worst-paths: give RUN, the name of the sign-off run"; exit 1; }
+	python3 scripts/worst_paths.py $(COMPACT_SIGNOFF_OUT)/timing --run "$(RUN)" > runs/worst_paths_3_0.rst.new
+	mv runs/worst_paths_3_0.rst.new runs/worst_paths_3_0.rst
 
 # ALL CHECKS OF RELEASE 3.0
 # Every check runs even after a failure, and the target fails if any did. The sign-off run is not
