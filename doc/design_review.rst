@@ -632,3 +632,76 @@ flip-flop at the port. ``fabric_clk`` arrived within 0.06 ns of its 1.x mean at 
 R33. Every change of the flow and constraints keeps the 1.x values unless ``GRADE=fast`` is set,
 and the eleven fault patches of releases 1.1 and 1.3 apply to the 2.0 sources without offset or
 fuzz.
+
+Review of the release 3.0 outline
+---------------------------------
+
+The outline of release 3.0 puts the release 1.3 function into the 2,828 x 1,414 um slot of a
+second chip, with the fabric interface on the north edge and the ramp and echo interfaces on the
+east edge. The review worked the outline against the 1.x floorplan and layouts, the lock and the
+stage scripts. Its findings L1 to L5 shaped the plan, section Release 3.0 compact outline, and
+the way the trials were judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The slot's core is 29% narrower than that of 1.x, so the 1,430 um of 1.x logic zones
+       shrink to 228 um and the geometry lanes, weight units and weight tables move into the
+       channel between the macro rows. The outline gave no density or routing margin for them,
+       so the first trial would also have been the first estimate.
+     - serious
+     - Before the first trial the plan gives a zone table: the 1.3 synthesis spread over the
+       zones of the floorplan, with the density of each zone, and the demand by layer from the
+       1.3 and 2.0 wiring against the adjusted capacity, with its margin.
+     - the plan's zone table against the global-route usage by zone of R46 and R48
+       (``runs/r16_compact_slot.rst``): the lanes keep 52% of met2 at the mean and 35% at the
+       busiest cut in R48's global route, and the least margin is that of the fabric zone
+   * - L2
+     - A trial judged at placement passes layouts that the flow then fails. Placement's global
+       route sees neither the clock tree, nor repair, nor the sites that the spare cells will
+       take.
+     - serious
+     - Every trial runs through the tree, repair and the route stage's global route, with the
+       spare sites reserved from the floorplan on. It is judged by overflow 0 there and by the
+       usage by layer and zone.
+     - R40 to R48 (``runs/r16_compact_slot.rst``). R43 had no overflow at placement and one
+       track over at the route stage. R48 has overflow 0 at the route stage, with the sites
+       reserved and kept free of met1
+   * - L3
+     - The lock held the die area but not the slot, so a die of the same area and another shape
+       would have passed. No start DEF is frozen for a new chip, so nothing held the pins to
+       their edges either.
+     - serious
+     - Locked goals on the die width and height. The pin edges, pin layers and the outline are
+       checked by the project's floorplan check, which runs in CI and has a failing case that
+       moves ``hsel`` to the south edge.
+     - the sign-off goals ``die_width_um`` and ``die_height_um``, met in R46 and R48 (goals 7 of
+       7); ``make compact-check-floorplan`` (67 checks passed on R48) and ``make
+       compact-check-floorplan-bad`` in CI and in the checks of R48
+   * - L4
+     - Two stage scripts take the fabric side to be the west: global placement puts the
+       raw-reset flops at the west or east core edge, and the spare stage takes the fabric zone
+       to lie west of the first macro column. In 3.0 the fabric pins are on the north edge.
+     - moderate
+     - Every script that reads an edge takes it from the configuration's pin edges, and the
+       fabric zone from the layout's zones.
+     - the reset entry and spare zone reports of R48 with 3.0 coordinates:
+       ``reports/3_gpl/reset_entry.txt`` and ``reset_at_loads.txt`` of the flow (raw-reset flops
+       beside the east and north clock pins), and ``reports/1_floorplan/spare_reserve.txt`` with
+       the spare stage's zone report (fabric zone at x = 1,050 to 1,149 um and below the north
+       pins)
+   * - L5
+     - Six configurations, releases 1.0 to 1.3, 2.0 and 3.0, do not fit one ``make signoff``.
+       The five of release 2.0 already took 17,358 s in R39.
+     - moderate
+     - ``make signoff`` rebuilds releases 1.0 to 2.0 and compares each layout with the checksums
+       of its release, and signs off release 3.0 with its own checks. ``make signoff-releases``
+       signs off the five earlier configurations.
+     - open: the release runs are not yet made

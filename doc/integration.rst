@@ -137,6 +137,128 @@ netlist and layout are new, closed from the RTL at the new period. For the chip:
   site, are listed apart; a fix that needs one of them rebuilds its driver from spare gates
   (plan, section Release 2.0 speed grade).
 
+Release 3.0
+-----------
+
+Release 3.0 is the release 1.3 function laid out anew for the 2,828 x 1,414 um slot of a second
+chip, with the fabric interfaces on the north edge and the core interfaces on the east edge. The
+function, the register map and ID 0x4543_4833 are those of release 1.3, and so are both clocks
+(``core_clk`` at 81.92 MHz, ``fabric_clk`` at 62.5 MHz), the port budgets in ns, the supplies, the
+minimum reset length and the shift conditions. Software cannot tell release 3.0 from 1.3 or 2.0
+by ID. The sources are those of 1.3, synthesized again at 12.207 ns, and the netlist, the layout
+and every view are new (R48). For this release the outline, pins and figures below take the
+place of those in the sections on the outline, the clocks and power further down.
+
+- The die is 2,828.00 x 1,414.00 um, with the long edges east and west, and the core
+  2,807.38 x 1,398.08 um. The abstract blocks li1 to met5 over the whole outline, as in 1.x.
+- Signal pins stand on the north and east edges only, in the order of
+  ``pins/pin_order_compact.cfg``, which the package carries as ``pin_order.cfg``:
+
+.. list-table:: Pins of release 3.0 (R48)
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Span (um)
+   * - north
+     - ``tile_valid``, ``tile_ready``, ``tile_last``, ``tile_data[31:0]``; ``scan_in[8]``,
+       ``scan_out[8]``, ``scan_in[9]``, ``scan_out[9]``; ``fabric_clk`` (x = 1,041.67),
+       ``fabric_rst_n``; the AHB-Lite slave, ``hsel`` to ``haddr[11:0]``, ``hwdata[31:0]``,
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]``. 127 pins, west to east
+     - met2, 0.30 x 2.00 um
+     - x = 924.83 to 1,274.89 (terrain stream to 1,013.15, AHB-Lite from 1,054.55)
+   * - east
+     - ``ramp_valid``, ``ramp_ready``, ``ramp_data[63:0]``; ``core_clk`` (y = 676.26),
+       ``core_rst_n``; ``scan_en``, ``test_mode``; ``scan_in[0]`` to ``scan_out[7]``;
+       ``echo_valid``, ``echo_ready``, ``echo_data[31:0]``. 120 pins, north to south
+     - met3, 2.00 x 0.30 um
+     - y = 895.22 to 479.74 (ramp descriptor to 689.18, echo stream from 584.46)
+   * - west, south
+     - no signal pins
+     -
+     -
+
+- The ramp and echo pins stand level with the channel between the macro rows, 2.72 or 3.40 um
+  apart, and the north pins 2.30 or 2.76 um apart above the fabric zone between the terrain and
+  histogram columns. Scan chains 0 to 7 have their pins on the east edge and chains 8 and 9 on
+  the north edge. Their lengths are 824, 824, 824, 818, 825, 824, 825 and 825 flip-flops on
+  ``core_clk`` and 342 and 340 on ``fabric_clk``, and the package's chain file gives their order.
+- The mean clock arrival at the block's registers, from which every port delay counts (section
+  Clocks), is given below for R48. No chip tree has been built on earlier figures for this slot,
+  so the chip's tree is balanced against these. ``make compact-arrival`` reads the flow's clock
+  report, and the sign-off measures the same means on its own extraction, 0.03 to 0.08 ns later.
+
+.. list-table:: Mean clock arrival at the registers, release 3.0 (R48)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flow's clock report (ns)
+     - Sign-off (ns)
+   * - core_clk
+     - ss_100C_1v60
+     - 4.058
+     - 4.140
+   * - core_clk
+     - tt_025C_1v80
+     -
+     - 2.308
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.480
+     - 1.550
+   * - fabric_clk
+     - ss_100C_1v60
+     - 1.600
+     - 1.635
+   * - fabric_clk
+     - tt_025C_1v80
+     -
+     - 0.932
+   * - fabric_clk
+     - ff_n40C_1v95
+     - 0.604
+     - 0.629
+
+- ``core_clk`` has a skew of 0.217 ns at ss and 0.075 ns at ff over 6,625 registers, and
+  ``fabric_clk`` 0.042 and 0.038 ns over 690 (R48, the flow's report). The ramp and echo
+  registers of the chip must then take the clock about 4.1 ns later at ss than the block's pin,
+  and the AHB-Lite and terrain stream registers about 1.6 ns later on ``fabric_clk``, or the
+  difference comes out of the port budgets.
+- ``make compact-handoff`` builds the package of section Hand-off package into
+  ``build/compact/handoff/``, from the views of ``make compact-views``: a Liberty model for
+  ss_100C_1v60 and one for ff_n40C_1v95, each written in a session with that corner alone, the
+  maximum and minimum SPEF, the SDC of ``func`` and ``shift``, the LEF, the netlist, the GDS, the
+  chain file and the spare-cell list. R48's package passed its read-back (manifest, kit, pins,
+  timing and GDS). The two caveats of the models in section Hand-off package apply. The read-back
+  measured the second on 3.0: at ss_100C_1v60 a model's slack differs from the flat figure by
+  about 0.20 ns on ``core_clk`` interfaces and 0.08 ns on ``fabric_clk`` ones (0.07 and 0.03 ns at
+  ff_n40C_1v95). The 0.44 ns of the first was measured on release 1.0 and not again for 3.0.
+- Power on the sustained workload at tt_025C_1v80 is 150.0 mW (R48, estimate), of which 111.6 mW
+  are the SRAMs and 14.4 mW the clock trees. That is an average supply current of about 83 mA at
+  1.80 V. Release 1.3 took 147.50 mW (R30).
+- The met5 straps end in supply pins of 1.6 x 3.2 um on the west and east edges, 68 for
+  ``vccd1`` and 70 for ``vssd1``. The static drop is 0.44% on ``vccd1`` (7.96 mV) and 0.43% on
+  ``vssd1`` (7.80 mV) with every one of them fed (R48, estimate), so the chip must keep its own
+  drop to the feed points within 2.56% on ``vccd1`` and 2.57% on ``vssd1``.
+- At the full ramp rate the DMA must give the tile stream at least 45% of the fabric cycles
+  between two scans, as for release 1.x, because the core period is again 12.207 ns (plan,
+  section Release 2.0 speed grade).
+- The ``transfer_cut`` rule is that of release 1.3 (interface specification, section Transfers
+  cut by a fabric reset), with the figures of the 3.0 layout (R48, ``make compact-reset-order``):
+  the window near an edge is 13.73 ns, the 8.0 ns output budget plus 5.733 ns from
+  ``fabric_rst_n`` to ``hresp`` at ss, and a cut core-side write is settled within 52 ns after
+  ``fabric_rst_n`` falls (2.291 ns to the first stage of ``u_core_run``, its 0.505 ns setup and
+  four core periods, 51.62 ns). The fabric reset reaches the gate of ``data_open`` 2.033 ns (ss)
+  and 0.655 ns (ff) before the earliest ``hready`` rise that it causes.
+- The layout carries its own spare cells: 607 clusters with 4,636 cells, 44 of them flops on
+  free-running clock leaves (36 on ``core_clk``, 8 on ``fabric_clk``) and on no scan chain. The
+  package's spare-cell list names them. Every net that a fix may tap has a spare ``buf_4`` within
+  the wire its driver can still take at ss, except 21 nets whose driver has no budget left or no
+  room beside it for the buffer or its tie. They are listed apart, as in release 2.0.
+
 Hand-off package
 ----------------
 

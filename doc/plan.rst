@@ -1581,3 +1581,419 @@ every spare flop on the 2.0 netlist. Run R36:
      - setup at ss -0.002 ns (core_clk), hold at ff -0.001 ns, against the finished layout
    * - cells moved, removed
      - none; fill removed 3,126 and added 4,110; 612 nets routed with every other wire held
+
+Release 3.0 compact outline
+---------------------------
+
+Release 3.0 puts the release 1.3 function, with ``core_clk`` at 81.92 MHz, into a
+2,828 x 1,414 um slot of a second chip. The sources are those of release 1.3, synthesized again at
+12.207 ns, and at the floorplan they give the 1.3 standard-cell area of 416,157.9 um2 with
+flip-flops counted as scan flip-flops. The ten SRAMs keep their five columns of two. The slot's
+core is 29% narrower than the 1.x core (2,807.38 against 3,968.42 um) and 5% taller, so the 1.x
+logic zones, 1,430 um wide together, shrink to 228 um. Most of the logic moves into the channel and
+the outer strips, and the pins move to the north and east edges. ``GRADE=compact`` selects the
+outline (block "RELEASE 3.0 OUTLINE" of ``flow/settings.tcl``), the pin order
+``pins/pin_order_compact.cfg``, the spare-site reserve and the global-route adjustments.
+
+The release layout is R48, the make build of these settings, with its spare cells. Its
+floorplan and placement are those of R46 component for component, so placement figures hold for
+both. R48 adds the met1 obstructions over the reserved spare sites and smaller global-route
+adjustments. The trials R40 to R48 are recorded in ``runs/r16_compact_slot.rst``.
+
+Outline
+~~~~~~~
+
+The die is the slot. The floorplan takes the widest core that the side margins allow and searches
+rows and macro rows as for 1.x (section Columns), with a strip target for each outer strip:
+
+.. code-block:: text
+
+   die            2,828.00 x 1,414.00 um
+   core width     (2,828.00 - 2 x 10.12) / 0.46 = 6,103.8, so 6,103 sites = 2,807.38 um
+   rows           at most (1,414.00 - 2 x 2.72) / 2.72 = 517.8, searched from 512 to 522,
+                  with the south and the north die margin each 1 to 5 rows
+   south strip    60 um target, 23 rows = 62.56 um
+   north strip    100 um target, at least (100 + 397.50) / 2.72 = 182.9, so 183 rows from
+                  the core top to the north row's bottom
+
+The narrowest strips that put the top edges of both rows on the 6.9 um grid are 23 rows south and
+184 rows north, in 514 rows (1,398.08 um) on a one-row south margin. That leaves 13.20 um of die
+north of the core. The north row then moves one row toward the channel, so that its bottom edge
+is on the grid too:
+
+.. code-block:: text
+
+   south strip        2.72 to    65.28 um     62.56 um
+   south row         65.28 to   462.78 um    397.50 um   top edge 0.32 um off the grid
+   channel          462.78 to   897.60 um    434.82 um
+   north row        897.60 to 1,295.10 um    397.50 um   bottom edge 0.20 um off the grid
+   north strip    1,295.10 to 1,400.80 um    105.70 um
+   core                                    1,398.08 um
+
+   west edge zone    10.00 um
+   columns           5 x 479.78 = 2,398.90 um
+   gaps 12, 34, 45   3 x 60.00  =   180.00 um
+   fabric and east   2,807.38 - 2,588.90 = 218.48 um for 120 + 100 um planned,
+                     scale 0.993: fabric 119.17 um, east 99.31 um
+
+   utilization       (416,157.9 cells + 1,907,125.5 macros + 30,584.3 taps) / 3,924,941.8 um2
+                     = 59.97% at the floorplan, 61.15% placed, 61.76% routed,
+                     62.38% with the spare cells (510,716 um2 of cells, R48)
+
+The north strip holds the AHB-Lite slave, the register bridge and the tile FIFO. The 100 um target
+gives it 13.60 um more than the 80 and 90 um targets of R40 to R44, at the expense of the channel.
+A target of 95 um finds no north row within the three rows that it may move. The slot's budget is
+the 1.3 synthesis plus 3%, 428,642.6 um2, and the floorplan stops above it (FLW-24). The floorplan
+check holds the floorplan and placed utilization between 59.0 and 62.0%.
+
+Macros and zones
+~~~~~~~~~~~~~~~~
+
+The macros stand as in 1.x. The north row is upright (R0) and the south row mirrored (MX), so the
+bottom face of every macro (port 0, ``addr1[7:4]``) meets the channel and the top face
+(``dout1``, ``addr1[0]``, ``clk1``) meets an outer strip. The columns stand at x = 20.24, 560.28,
+1,159.20, 1,699.24 and 2,239.28 um, 60.26 um apart, except for the 119.14 um between columns 2
+and 3 that holds the fabric zone. Besides the columns and the three 60 um gaps, which are
+soft-blocked between the macros as in 1.x, there are three zones:
+
+- the west edge zone, 10 um, soft-blocked over the core height, a routing strip for the side pins
+  of column 1;
+- the fabric zone between columns 2 and 3, over the full height, below the north pins;
+- the east zone beside column 5, level with the east pins.
+
+Global placement runs at a target density of 0.33. In the logic zones, the rows beside the macros
+take at most 20% (partial blockages), so that they stay routing passages, and the caps are removed
+before detailed placement. The cells of the geometry lanes, weight units and weight tables keep a
+free site on each side.
+
+Along the data flow, tiles enter at the north edge above column 2 into the tile FIFO in the north
+strip of columns 1 and 2, and the terrain writer takes them down through gap 12 into the terrain
+banks T0 to T3. The footprint scan in the channel of columns 1 and 2 feeds the geometry lanes,
+lane 0 in the channel of column 1 and lane 1 spread over columns 1 to 4 and the south strips.
+Weighting sits in the channel of columns 2 and 3 and of the fabric zone, the histogram in columns
+3 and 4 with its banks in column 3, and the spectrum in columns 4 and 5. The transform works on
+F0 to F3 from the channel of column 5 and the east zone, and playout sends the echo stream out at
+the east edge below the channel centre. The ramp descriptor enters at the east edge above the
+channel centre and runs west to ramp control in the channel of columns 3 and 4. The AHB-Lite slave
+and the register bridge sit in the north strip under their pins, and the control registers and
+the weight tables in the channel below take their writes from there.
+
+Pins and their access
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pins of release 3.0 (``pins/pin_order_compact.cfg``)
+   :header-rows: 1
+   :widths: 10 8 22 60
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Groups, in order
+   * - north, 127 pins
+     - met2
+     - x = 924.83 to 1,274.89
+     - terrain stream (924.83 to 1,013.15), chains 8 and 9, ``fabric_clk`` (1,041.67) and
+       ``fabric_rst_n``, AHB-Lite (1,054.55 to 1,274.89)
+   * - east, 120 pins
+     - met3
+     - y = 895.22 to 479.74
+     - ramp descriptor (895.22 to 689.18), ``core_clk`` (676.26) and ``core_rst_n``, ``scan_en``
+       and ``test_mode``, chains 0 to 7, echo stream (584.46 to 479.74)
+   * - west, south
+     -
+     -
+     - no signal pins; the supply feeds are on west and east
+
+The north pins stand 2.30 or 2.76 um apart over 350 um centred on the fabric zone, and the east
+pins 2.72 or 3.40 um apart over the channel's height. Signals route on met1 to met4 as in 1.x.
+
+The north pins reach the north strip directly, but their logic's traffic to the channel must pass
+the north macro row. Near the pins the only passage is the fabric zone, 119.14 um between T2 and
+H_even (99.14 um outside their halos), with 220 met2 and 123 met4 tracks of adjusted capacity.
+R48's routed wires use 113 and 63 of them at the mean of the north row and 142 and 77 at its
+busiest cut. The next passages, gap 12 and gap 34, lie about 365 um beyond either end of the pin
+span. The east pins stand level with the channel, so the ramp and echo wires enter the channel
+and the east zone straight away and pass no macro face.
+
+Crossing between the fabric side and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing structures of section Crossings keep their design. The fabric side now lies in the
+north strip under its pins, and the tile FIFO and the register bridge sit there with it (100% and
+96% of their cells). Their core-side outputs feed the terrain writer, the control registers and
+the weight tables in the channel, so the core-side paths out of them, rather than the crossings,
+pass the north macro row. Every crossing path keeps the bound of one core period less its setup
+uncertainty (11.837 ns). In R48 after the spare stage the worst of them, from the tile FIFO
+storage to its output word, has +8.150 ns at ss, and ``core_rst_n`` into the fabric peer
+synchronizer has +8.278 ns.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of 1.x: met1 rails, met4 straps at a 27.6 um pitch and met5 straps at a 40.8 um
+pitch, which cross the macros and join their met4 rings. The chip grid feeds both ends of every
+met5 strap on the west and east edges. The west edge has no signal pin in 3.0, and the east pins
+are on met3, clear of the met5 feeds. There are 69 met5 straps and 138 feed points at x = 1.60
+and 2,826.40 um, 68 for ``vccd1`` and 70 for ``vssd1`` (``reports/2_pdn/power_sources.txt``), and
+every SRAM has 18 or 20 met4 to met5 vias on each supply. The sign-off of R48 measures a static
+drop of 0.44% on ``vccd1`` and 0.43% on ``vssd1``. After the grid is built, the stage puts
+the met1 obstructions over the reserved spare sites (section Spare grid), since the grid would
+cut its rails at them.
+
+Clock and reset entry
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the east edge level with the channel (y = 676.26 um, centre line 680.19 um)
+and ``fabric_clk`` on the north edge above the west side of the fabric zone (x = 1,041.67 um). Both
+trees are the builder's, from the pin, with a leaf buffer at every SRAM clock pin as in 1.x. No
+root delay is added, because no chip tree has been balanced against release 3.0 yet, and the
+arrival check only reports the means.
+
+.. list-table:: Clock trees of R48 after the spare stage
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Centroid of the sinks (um)
+     - Insertion delay, ss / ff (ns)
+     - Skew, ss / ff (ns)
+   * - core_clk
+     - 6,625 registers (36 of them spare flops), 87 clock gates, 20 SRAM clock pins
+     - x = 1,397.2 on the channel centre line
+     - 4.058 / 1.480
+     - 0.217 / 0.075
+   * - fabric_clk
+     - 690 registers (8 of them spare flops), 1 clock gate
+     - (758.3, 1,362.1), over the tile FIFO storage
+     - 1.600 / 0.604
+     - 0.042 / 0.038
+
+The resets follow release 2.0. Every flop that samples a raw reset goes 20 um inside the core edge
+beside the root pin of its own clock, on whichever edge that pin is, and the raw reset crosses
+the block as data under the crossing bound. Global placement writes each such flop in
+``reports/3_gpl/reset_entry.txt``: the six on ``core_clk`` stand at (2,797.50, 676.26) um beside
+the east clock pin, and the six on ``fabric_clk`` at (1,041.67, 1,380.80) um below the north one.
+The peer synchronizers (``u_core_run``, ``u_fabric_run``) stay there. Each domain reset
+synchronizer, with its test-mode bypass, then moves to the centre of the cells that its domain
+reset reaches (``reports/3_gpl/reset_at_loads.txt``):
+
+.. code-block:: text
+
+   synchronizer      stage 0, x (um)   stage 1, x (um)     y (um)   loads of the domain reset
+   u_core_reset            1,243.31          1,254.81       730.55        1,947
+   u_fabric_reset          1,354.02          1,365.52     1,382.78           45
+
+The core reset synchronizer thus stands in the channel of column 3 and the fabric one in the north
+strip over column 3, about 1,550 and 330 um from their clock pins.
+
+Global route
+~~~~~~~~~~~~
+
+With ``GRADE=compact`` global route takes adjustments of 0.2, 0.15, 0.1 and 0.05 on met1 to met4,
+against 0.3, 0.3, 0.1 and 0.1 in release 1.x. From R45 on, the overflow left was on single gcell
+edges, most of them where a gcell lies mostly under a north macro and the wires from its side
+pins pass down to the channel. R45 went 10 tracks over along the west faces of H_even, F0 and F2,
+which met2 at 0.2 cleared (R46). With the spare sites kept free of met1, R47 went over on met1 at
+the bottom-west corner of H_even and on met4 at that of F2. With met1 at 0.2 and met4 at 0.05
+(R47b) the corner of F2 and four edges of the fabric zone beside the north row went over on met2
+and met4, which met2 at 0.15 cleared (R47c, rebuilt as R48). met1, met2 and met4 carry 25%, 37%
+and 18% of their resource in R48's global route. Its first global route at the route stage
+leaves two edges a track over, both with free tracks (met2 beside the west face of H_even, met4
+at the bottom-west corner of F2), and its second, after repair, none.
+
+Spare grid
+~~~~~~~~~~
+
+At 60% utilization the sites that only fill holds after routing are too few, and in the wrong
+places, for the spare clusters of release 2.0. The floorplan therefore reserves the sites of each
+cluster with hard blockages (``flow/spare_reserve.tcl``). The power grid stage puts a met1
+obstruction over each row of a box between its rails (``flow/spare_reserve_met1.tcl``), because
+the route otherwise runs met1 over the empty boxes and the spare stage then cannot reach a spare
+flop or a gate input. The obstructions stop a site short of the box's ends, since the router
+keeps met1 spacing to them from the pins of the cells beside a box. The spare stage removes both,
+places the clusters in the boxes and stops if the reserve report was made with other settings
+than its own. Lattice, pitch (95 um), spread, reach and mix are those of release 2.0. A cluster
+point in a soft or partial blockage keeps its place without a box. The fabric zone, whose clusters
+carry the mix twice, follows the configuration: the layout zone ``fabric`` over the core height
+and the north strip below the AHB-Lite pins. From ``reports/1_floorplan/spare_reserve.txt`` and
+the power grid stage's figures:
+
+.. code-block:: text
+
+   fabric_zone_um       1050.060 2.720 1149.200 1400.801 ; 1054.400 1300.800 1275.040 1400.801
+   mix_box              3 rows of 31 sites, 13 cells in 74 sites
+   zone_box             4 rows of 37 sites, 24 cells in 118 sites
+   lattice points                                    233
+     in a macro or its halo                          120
+   clusters added for the reach                      160
+   clusters in a soft or partial blockage             35
+   boxes reserved                                    236
+     in the fabric zone                                9
+   cells they hold                                  3167
+   sites they hold                                 22063
+   spare_reserve_met1_obstructions                   717
+
+The 22,063 reserved sites are 0.7% of the core's sites. A layout with the boxes still empty is no
+release. The sign-off of R46 before the spare stage found the fill cells west of an empty box
+with their n-well cut off from every tap (LVS: ``vccd1`` in 7 pieces) and 147 nwell spacing
+markers (``nwell.2a``) at the ends of the empty boxes. The spare stage fills the boxes, and the
+sign-off of release 3.0 is made on its output, where DRC and LVS pass (R48). The spare stage of R48
+(``reports/fast_spares*/figures.txt``, ``reach.txt``, ``drive.txt`` of the spare folder):
+
+.. code-block:: text
+
+   clusters                607: 273 on the lattice, 34 added for the reach, 300 beside weak drivers
+   boxes filled            232 of 236; 1,877 spare cells outside the boxes
+   cells added             4,636: 970 buf_4, 670 each of nand2_1, nor2_1 and inv_1, 335 each of
+                           a22oi_1, a21oi_1 and nand3_1, 44 sdfrtp_1 (36 core_clk, 8 fabric_clk),
+                           607 conb_1
+   fabric zone             8 flops, 126 buf_4, 112 each of nand2_1, nor2_1 and inv_1, 56 each
+                           of a21oi_1 and nand3_1
+   reach, largest          flop 1,007.64 um (limit 1,050), gates 92.11 to 99.73 um (limit 120)
+   tapped nets             43,855; 21 not tapped (1 without budget, 4 without room for the
+                           buffer, 16 without room for a tie)
+   route                   651 nets routed with 45,363 held, 0 violations
+   timing after the stage  setup +0.926 ns at ss (core_clk), hold +0.080 ns at ff (fabric_clk)
+
+Zone table
+~~~~~~~~~~
+
+Review finding L1 asks for the zones planned from the 1.3 synthesis and from the wiring of the
+1.3 and 2.0 layouts, before the trial. ``scripts/zone_usage.py`` divides the core into the zones
+of the floorplan report and each zone into five bands (north strip, north row, channel, south
+row, south strip):
+
+- Area is the zone's area outside the macros and their 10 um halos. The cells of a zone are the
+  1.3 synthesis area of each unit (386,072 um2 without the top-level glue), spread over the zones
+  as R46 places the unit's cells. Density is cells over area.
+- Demand on a layer is wire length on that layer inside the zone, divided by the zone's length
+  along the layer, in tracks. A zone's own wiring is each unit's wire per um2 of cells in the
+  1.3 or 2.0 layout, times the unit's cells in the zone. Buses are the wires that cross a zone
+  boundary in the 1.3 or 2.0 layout, on met1 and met3 along the channel and on met2 and met4
+  between the macros. A channel section takes the larger count of its two boundaries, each at the
+  1.x boundary beside the same column. Every figure is the larger of the 1.3 and 2.0 ones, so the
+  demand is an upper estimate.
+- Adjusted capacity is the zone's extent across the layer, less the macros' pins and
+  obstructions, over the pitch (0.34, 0.46, 0.68 and 0.92 um on met1 to met4), times one less
+  the adjustment. Margin is capacity less demand.
+
+The table was made with the adjustments of R46 (0.3, 0.2, 0.1 and 0.1). Those of R48 add 128
+met1 tracks to a channel section, 52 met2 and 26 met4 tracks to a column, and 6 to 13 met2 tracks
+to the narrow zones, so R48's margins are larger than those below. Neither the 1.3 nor the 2.0
+layout kept its global-route guides, so their figures come from the routed wires. Over the 1.x
+core, global route of release 1.0 and the routed wires of release 1.3 have the same length
+(2,418 mm), but global route puts more of it on met3 (685 against 504 mm) and less on met1 (626
+against 819 mm).
+
+.. code-block:: text
+
+   zone         cells    density   channel section, tracks, met1 / met2 / met3 / met4
+                (um2)              demand                  margin                 capacity
+   west edge       60    0.010     149 /   0 /  81 /   0   746 /  17 / 494 /  10   895 /  17 / 576 /  10
+   column 1    64,141    0.237     292 / 205 / 163 /  61   603 / 629 / 412 / 408   895 / 834 / 576 / 469
+   gap 12       8,663    0.129     343 /  26 / 204 /   8   552 /  78 / 372 /  51   895 / 104 / 576 /  59
+   column 2    65,536    0.243     355 / 256 / 228 /  94   540 / 578 / 348 / 375   895 / 834 / 576 / 469
+   fabric      20,346    0.136     389 /  64 / 235 /  22   506 / 143 / 340 /  95   895 / 207 / 576 / 117
+   column 3    62,830    0.233     417 / 245 / 258 /  84   478 / 589 / 318 / 385   895 / 834 / 576 / 469
+   gap 34       8,153    0.121     547 /  29 / 376 /   9   348 /  75 / 200 /  50   895 / 104 / 576 /  59
+   column 4    63,800    0.236     589 / 239 / 407 /  78   306 / 595 / 168 / 391   895 / 834 / 576 / 469
+   gap 45       8,918    0.132     652 /  34 / 458 /  13   243 /  70 / 118 /  46   895 / 104 / 576 /  59
+   column 5    65,877    0.244     630 / 273 / 450 / 103   265 / 561 / 126 / 366   895 / 834 / 576 / 469
+   east        17,747    0.137     345 /  48 / 249 /  17   550 / 125 / 326 /  80   895 / 173 / 576 /  97
+   core       386,072    0.210
+
+The buses of 1.x grow toward the east, where the channel carries the spectrum and transform
+traffic, and the least margins are those of met3 in gap 45 and column 5 (20% and 22% of the
+capacity). Between the macros, in the busier row, the plan gives met2 / met4 tracks:
+
+.. code-block:: text
+
+   zone         own wiring   buses, 1.3   buses, 2.0   demand    capacity
+   west edge      0 / 0                                 0 /  0    17 /  10
+   gap 12         2 / 1        7 / 6        8 / 5      10 /  7   104 /  59
+   fabric        12 / 4                                12 /  4   207 / 117
+   gap 34         1 / 0       25 / 11      32 / 26     33 / 26   104 /  59
+   gap 45         2 / 1       53 / 28      47 / 32     55 / 33   104 /  59
+   east          10 / 6       30 / 24      30 / 22     40 / 30   172 /  97
+
+These buses come from the 1.x zone between the same columns where its rows held no logic: gap 12,
+the spectrum zone for gap 34, the 80 um gap 45 and the east zone. The 1.x fabric and lanes zones
+had cells in their rows, so the west edge and fabric zones have no bus figure. 1.x does not bound
+this traffic. Its strips held 7,566 um2 of cells, where the 3.0 strips hold 70,864 um2 north and
+34,194 um2 south, and their wires reach the channel through the gaps and the fabric zone. The
+trials' own figures therefore stand for these passages (``runs/r16_compact_slot.rst``).
+
+Lanes
+~~~~~
+
+75% of the cells of the geometry lanes, weight units and weight tables sit in the channel sections
+of columns 1 to 3 and of the fabric zone, which form the 3.0 lanes zone (677,671 um2 as
+rectangles, 648,484 um2 outside the halos). The review measure of density counts netlist cells
+and spare cells, without the flow's buffers, over the rectangles. The 1.x lanes zone has no macro,
+so its rectangle and its area are the same. Margins are the least of the four sections on each
+layer, in percent of the adjusted capacity of the run:
+
+.. code-block:: text
+
+                                          density          margin, met1 / met2 / met3 / met4
+                                          review   area    at the mean         at the busiest cut
+   1.3, lanes zone                        0.262    0.287   85 / 72 / 87 / 87%
+   1.3, its channel section                        0.393   76 / 63 / 77 / 86%  64 / 43 / 63 / 67%
+   3.0 plan                               0.238    0.248   53 / 69 / 55 / 80%
+   R46 and R48, placement                 0.261    0.296
+   R46, global route                                       71 / 50 / 60 / 72%  63 / 31 / 52 / 46%
+   R48, global route                                       75 / 52 / 59 / 74%  68 / 35 / 51 / 49%
+   R48, routed with the spare cells       0.274    0.322   71 / 57 / 65 / 66%  64 / 42 / 57 / 50%
+
+The area column counts the flow's buffers, and in R48's routed row the spare cells too. The fabric
+zone sets the 3.0 margins on every layer, except met1 and met3 at the busiest cut, which column 3
+sets. The plan's 1.x wiring expects more on met1 and met3 than the layouts use, and less on met2
+and met4, which carry the traffic from the strips. The lanes hold 0.261 at placement, against
+0.262 in the finished 1.3 layout with its spare cells. Through routing the netlist cells grow by
+0.003, and the spare cells in these sections add 0.011 (7,383 um2), where the 1.2 spares added
+0.004 to the 1.3 lanes zone. R48 thus finishes at 0.274, 0.012 above release 1.3.
+
+Scripts that follow the pin edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review finding L4 asks for every script that read an edge, a zone or a coordinate of the 1.x
+floorplan. Each now takes them from the configuration or the layout, and with ``GRADE`` unset
+runs the commands of release 1.x. ``pin_edge`` in ``flow/settings.tcl`` gives the die edge of a
+port's pin, and ``pin_entry`` the point inside the core level with it, at an inset from the core
+edge.
+
+- ``flow/settings.tcl``: the compact block sets the die, both strip targets, the pin order, the
+  pin spans (north x = 925 to 1,275 um, east y = 480 to 895 um), the zones with the new kind
+  ``edge``, the 20% cap beside the macro rows and the adjustments; ``pin_layer_vertical`` (met2)
+  serves north and south pins. 1.x sized the outline by utilization with pins on west and east.
+- ``flow/1_floorplan.tcl``: a fixed die with sites and rows from the slot, the north margin
+  searched with the south one, a target for each strip, soft blockage over an edge zone, density
+  caps beside the macro rows, pins on any edge (north and south west to east on met2, within
+  their span), the slot budget FLW-24 and the spare reserve.
+- ``flow/3_gpl.tcl``: raw-reset flops at ``pin_entry`` of their clock pin on any edge, where 1.x
+  took the west or east core edge. The density caps are removed before detailed placement, since
+  the legalizer takes every blockage as hard.
+- ``flow/4_cts.tcl``: trunk start and root-delay buffers from ``pin_entry`` of a north or south
+  pin, stepped along y. 3.0 uses neither.
+- ``flow/scan_stitch.tcl``: bands along the chains' pin edge (west to east for chains 8 and 9 on
+  the north edge), distance across that edge, and the scan-out buffer beside its pin on any edge.
+- ``flow/fast_spares_common.tcl``, ``flow/fast_spares.tcl``, ``flow/spare_reserve.tcl`` and
+  ``flow/spare_reserve_met1.tcl``: the fabric zone from ``spare_fabric_zone`` (zone ``fabric``
+  and the north strip below the AHB-Lite group) in place of the strip west of the first column.
+  Lattice points, blockages and met1 obstructions come from the reserve report, and partial
+  blockages do not block.
+- ``scripts/check_floorplan.tcl``: for 3.0 the die of the slot, utilization 59 to 62%, north pins
+  on met2 and east pins on met3, no signal pin on west or south, the soft-blocked west edge zone,
+  and the fabric zone as a logic zone of at least 100 um. It passes its 67 checks on R48, and
+  ``scripts/pin_to_south.tcl`` moves ``hsel`` to the south edge for its failing case.
+- ``scripts/clock_arrival.py``: without ``--target`` it reports the means only, as for 3.0.
+- ``scripts/handoff.sh``: ``PIN_ORDER`` and ``VIEW_LOGS`` name the 3.0 files, and a source that
+  git does not track is marked ``not committed``.
+- ``scripts/reset_order.tcl``: with ``CUT_WRITE_SETTLE`` it measures the fall of
+  ``fabric_rst_n`` (north edge) at the first stage of ``u_core_run`` (east edge) and adds that
+  flop's setup and four core periods, where 1.x took the delay from the 1.3 layout. R48 gives
+  51.62 ns, and a ``transfer_cut`` window of 13.73 ns.
+
+``flow/5_route.tcl`` also writes the global-route guides with ``GRADE=compact``, for the zone
+figures. The change stages of releases 1.1 to 1.3 and the 1.2 spare stage keep the 1.x floorplan
+and do not run for 3.0.

@@ -372,10 +372,113 @@ area counts standard cells without fill and taps.
      - 0
      - 472,885 (1.0), 472,955 (1.1), 487,242 (1.2, 1.3), 501,054 (2.0)
      - ``r15_speed_grade.rst``
+   * - R40 release 3.0, first outline in the second chip's slot
+     - global route at the route stage, stopped on overflow
+     - +0.339 (placement), +1.001 (tree)
+     - 0
+     - +0.100 (tree)
+     - 353 at placement, 65 at the route stage
+     -
+     -
+     - ``r16_compact_slot.rst``
+   * - R41 release 3.0, west edge zone, east pins level with the channel
+     - placement
+     -
+     -
+     -
+     - 2,530 at placement
+     -
+     -
+     - ``r16_compact_slot.rst``
+   * - R42 release 3.0, fabric zone between columns 2 and 3
+     - global route at the route stage, stopped on overflow
+     - +0.367 (placement), +1.110 (tree)
+     - 0
+     - met (tree)
+     - 268 at placement; 1,684 at the route stage, 382 after repair
+     -
+     - 457,591 (placement)
+     - ``r16_compact_slot.rst``
+   * - R43 release 3.0, density caps beside the macro rows
+     - global route at the route stage, stopped on overflow
+     - +0.795
+     - 0
+     - +0.422 (ss, tree)
+     - 0 at placement, 1 at the route stage
+     -
+     - 461,404 (placement)
+     - ``r16_compact_slot.rst``
+   * - R44 release 3.0, spare sites reserved at the floorplan
+     - global route at the route stage, stopped on overflow
+     - +0.770
+     - 0
+     - +0.491 (ss)
+     - 2
+     -
+     -
+     - ``r16_compact_slot.rst``
+   * - R45 release 3.0, 100 um north strip, north pins over the fabric zone
+     - global route at the route stage, stopped on overflow
+     - +0.953
+     - 0
+     - +0.106
+     - 10
+     -
+     -
+     - ``r16_compact_slot.rst``
+   * - R46 release 3.0, met2 adjustment 0.2; sign-off before the spare stage
+     - GDS; SIGNOFF FAIL on drc and lvs, from the empty spare boxes, and on the missing record
+       row
+     - +0.957 (+1.046 at the route stage), sign-off +1.132
+     - 0
+     - +0.079 (fabric_clk), +0.098 (core_clk)
+     - 0 (1 at placement)
+     - 147 (``nwell.2a``)
+     - 486,811
+     - ``r16_compact_slot.rst``
+   * - R47a release 3.0, met1 obstructions over the reserved spare sites
+     - global route at the route stage, stopped on overflow
+     - +1.040
+     - 0
+     - +0.121
+     - 2
+     -
+     -
+     - ``r16_compact_slot.rst``
+   * - R47b release 3.0, met1 adjustment 0.2, met4 0.05
+     - global route at the route stage, stopped on overflow
+     - +0.978
+     - 0
+     - +0.116
+     - 5
+     -
+     -
+     - ``r16_compact_slot.rst``
+   * - R47c release 3.0, met2 adjustment 0.15 (scratch build of the committed settings)
+     - GDS
+     - +0.991 (route stage)
+     - 0
+     - +0.125
+     - 0
+     - 0 (router)
+     -
+     - ``r16_compact_slot.rst``
+   * - R48 release 3.0, make build of R47c with its spare cells (``8d3b0ab``): whole sign-off
+       and the project's 3.0 checks
+     - GDS; SIGNOFF FAIL on the record check alone (no row for ``timed_endpoints`` in
+       ``runs/signoff.csv``), DRC and LVS pass; every own check passed
+     - +0.926 (+1.089 in the sign-off)
+     - 0
+     - +0.080 (fabric_clk), +0.084 in the sign-off
+     - 0 (2 at placement, 2 before repair)
+     - 0
+     - 510,716 (486,366 before the spares)
+     - ``r16_compact_slot.rst``
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
-R17's layout, with ``--record``), of R22 for release 1.2, of R28 for release 1.3 and of R37 for release 2.0. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+R17's layout, with ``--record``), of R22 for release 1.2, of R28 for release 1.3, of R37 for release 2.0
+and, from commit ``ed23f4e``, those of release 3.0 on R48's layout. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
 ``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
 ``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
 ``make eco1-pictures`` from R16's final DEF, which R19 rebuilt byte for byte.
@@ -383,5 +486,6 @@ R17's layout, with ``--record``), of R22 for release 1.2, of R28 for release 1.3
 ``runs/eco2_cluster.png`` (cluster 100 with its tie net) are drawn by ``make eco2-pictures``
 from R21's final DEF. ``runs/eco3_fix.png`` (the used spares filled and named, with the wires of
 the 56 rerouted nets) is drawn by ``make eco3-pictures`` from R30's final DEF.
-``runs/fast_layout.png`` is drawn by ``make fast-picture`` from R36's final DEF, and
-``runs/worst_paths_2_0.rst`` by ``make fast-worst-paths`` from R37.
+``runs/fast_layout.png`` is drawn by ``make fast-picture`` from R36's final DEF,
+``runs/worst_paths_2_0.rst`` by ``make fast-worst-paths`` from R37, and
+``runs/worst_paths_3_0.rst`` by ``make compact-worst-paths`` from R48.

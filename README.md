@@ -5,7 +5,8 @@ every FMCW ramp it takes a 64-bit descriptor, scans a 64 x 32 terrain tile, accu
 cell's backscatter into a 512-bin slant-range histogram, turns the histogram into a speckled
 beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
 10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
-AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. Release 2.0 is a second
+AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. Release 3.0, in progress,
+lays the release 1.3 function out for the 2,828 x 1,414 um slot of a second chip. Release 2.0 is a second
 speed grade of the same function at 98.304 MHz (12.288 MSa/s), a new netlist and layout for
 the same chip slot. Release 1.3, the current 81.92 MHz release, flags transfers cut by a fabric
 reset in `FABRIC_STATUS[2]`, made in metal on the spare cells of release 1.2. Release 1.2 added
@@ -279,6 +280,63 @@ a report changed by 0.3 ns or 20%); the reset order at the `data_open` gate with
 clear arcs (reset ahead by 1.816 ns at ss and 0.611 ns at ff; fails with a 10 ns late reset
 wire); read-back of the 2.0 package, 5 of 5.
 
+## Release 3.0
+
+Release 3.0 is the release 1.3 function at 81.92 MHz in the 2,828.00 x 1,414.00 um slot of a
+second chip, 24.9% smaller than the 1.x slot, with the fabric interface (AHB-Lite, terrain stream,
+`fabric_clk`, `fabric_rst_n`, chains 8 and 9) on the north edge and the RF side (ramp descriptor,
+echo stream, `core_clk`, `core_rst_n`, `scan_en`, `test_mode`, chains 0 to 7) on the east edge.
+The software sees the same block: function, register map, ID 0x4543_4833 and port budgets equal
+release 1.3's. The sources are a copy of the 1.3 sources (`eco/release_3_0/` holds no patch),
+synthesized again at 12.207 ns, and the layout runs the 1.x stage scripts with `GRADE=compact`.
+
+![Release 3.0 layout](runs/compact_layout.png)
+
+The finished 3.0 layout with its spare cells, north up (`make compact-picture`, run R48). The
+ten macros keep five columns of two. The logic fills the channel and the outer strips; the
+120 um fabric zone between the terrain and histogram columns, below the north pins, carries the
+AHB-Lite and terrain traffic down to the channel, and the east pins enter level with the channel.
+The plan is in `doc/plan.rst`, section "Release 3.0 compact outline", with the zone table of
+review finding L1; the review rows L1 to L5 are in `doc/design_review.rst`, the chip's notes in
+`doc/integration.rst`, section "Release 3.0", the trials R40 to R48 in
+`runs/r16_compact_slot.rst`, and the worst paths in `runs/worst_paths_3_0.rst`.
+
+The configuration `signoff/echo_synthesizer_compact.toml` has no frozen table (a new chip) and
+runs the eleven fault patches of releases 1.1 and 1.3 against the 3.0 sources. Its whole sign-off
+on the final layout of R48 (commit `8d3b0ab`) passed every check but `record`, since the
+configuration had no row in `runs/signoff.csv` yet; the row was then written with `--record` on
+the same layout. The project's own 3.0 checks (`make signoff-3x-checks`) all passed on R48, and
+each failing case failed as it must. Release 3.0 is not yet declared: the clean-checkout runs of
+`make signoff`, `make signoff-releases` and `--release` are still to be made on a release commit.
+
+| Figure | Limit | Release 1.3 (R28, R30) | Release 3.0 (R48) |
+|---|---|---|---|
+| die | 2,828.00 x 1,414.00 um (3.0); 5,326,000 to 5,327,000 um2 (1.x) | 3,988.66 x 1,335.52 um | 2,828.00 x 1,414.00 um, 3,998,792 um2 |
+| standard-cell area at the floorplan | 1.3 + 3% (3.0 guard) | 416,157.9 um2 | 416,157.9 um2 |
+| utilization, floorplan / routed | | 45.0% / 46.37% | 59.97% / 61.76%, 62.38% with the spares |
+| global-route usage, met1 / met2 / met3 / met4 | overflow 0 | overflow 0 | 25.5 / 37.3 / 41.3 / 17.6%, overflow 0 |
+| setup, func, ss_100C_1v60 | 0 ns, 5% OCV, 0.37 ns uncertainty | +1.185 ns | +1.089 ns, a geometry lane's square root into its valid pipe (`runs/worst_paths_3_0.rst`) |
+| setup, fabric_clk, ss | 0 ns | +2.533 ns | +2.899 ns (`haddr` into the slave's state) |
+| hold, func, ff_n40C_1v95 | 0 ns, 0.05 ns uncertainty | +0.097 ns | +0.084 ns (`scan_in[1]` into the butterfly) |
+| mean register arrival, core_clk / fabric_clk, ss and ff | reported for the chip | 4.227 / 1.586 ns (core_clk) | 4.058 / 1.480 ns and 1.600 / 0.604 ns (flow's report); 4.140 / 1.550 ns and 1.635 / 0.629 ns (sign-off) |
+| clock skew, clock-pin slew at tt | 150 ps slew | 0.328 ns, 117 ps | 0.217 ns (core_clk registers, ss), 129 ps |
+| synthesized cells | about 36,000 (limit 72,000) | 34,507 | 34,399 |
+| power at tt_025C_1v80 | | 147.5 mW (estimate) | 150.0 mW (estimate) |
+| static IR drop | 3% per rail, each SRAM at 8 mW | 0.64% vccd1, 0.58% vssd1 | 0.44% vccd1, 0.43% vssd1 (estimate) |
+| sustained ramp | 4,096 cycles | 3,795 cycles | 3,795 cycles |
+| scan | ten chains of at most 1,250 flops | 816 to 826, 340 and 342 | 818 to 825, 340 and 342; every chain shifts |
+| spare cells | | 2,881 (1.2), 27 used | 4,636 in 607 clusters, 44 flops on free-running leaves |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass; one survivor | pass; the same survivor (`STALL_COUNT` saturation) |
+| faults of 1.1 and 1.3 | each fails the bench | 11 of 11 | 11 of 11 |
+| DRC, LVS, antenna, router | no marker | clean | clean |
+
+The project's 3.0 checks on R48: floorplan check 67 of 67 (and it fails with `hsel` on the south
+edge); scan shift 10 of 10 chains; four-state reset on the 3.0 sources and the final netlist,
+reading all 44 spare flops; reach and drive of the spares (REACH PASS, DRIVE PASS; each fails
+without cluster 111 or 007); the reset order at the `data_open` gate (reset ahead by 0.655 ns;
+fails with a 10 ns late reset wire), which gives the `transfer_cut` window of 13.73 ns and the
+settle bound of a cut write of 51.62 ns; read-back of the 3.0 package, 5 of 5.
+
 ## Status
 
 Releases 1.0 to 1.3 are signed off at their targets; release 1.3 closed its clean-checkout
@@ -291,30 +349,32 @@ release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release r
 `29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27) and are equal in
 R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 differs only in hold at ff, +0.096 ns.
 Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`) and are equal
-in R39, the release run on commit `bbfa019`. The run records are
-in `runs/`.
+in R39, the release run on commit `bbfa019`. Release 3.0 is not yet signed off: its figures
+come from the sign-off of the R48 layout (commit `8d3b0ab`), which passed every check but the
+then missing record row, and from the project's 3.0 checks on the same layout. The run records
+are in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37, R39) |
-|---|---|---|---|---|---|---|
-| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) | 10.172 ns: setup +0.896 ns, the playout's skip count into the ramp control's skip total (`runs/worst_paths_2_0.rst`) |
-| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) | met, +3.431 ns |
-| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss | +0.097 ns at ff, +0.372 ns at ss | +0.095 ns at ff (a weight unit into the histogram), +0.416 ns at ss |
-| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns | setup +5.822 ns (the crossing bound follows the core period), hold +0.095 ns |
-| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns | met; within 0.132 ns (core_clk) and 0.036 ns (fabric_clk, the new `data_open` flop among the port registers) | met; port registers within 0.218 ns of the mean clock arrival |
-| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt | unchanged (frozen check); clock-pin slew 117 ps at tt | core_clk mean arrival 4.311 ns at ss, 1.630 ns at ff (sign-off; 4.255 and 1.578 ns in the flow's report), skew 0.345 ns, clock-pin slew 147 ps at tt; one root buffer |
-| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles | 3,795 cycles | 3,795 cycles |
-| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles | 3,699 to 3,779 cycles per ramp in run `workload` | met in run `workload`, whose bound the bench checks |
-| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs | held in all eleven runs | held in all eleven runs at 10.172 ns |
-| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) | 0.64% on vccd1, 0.58% on vssd1 (estimate) | 0.76% on vccd1, 0.69% on vssd1 (estimate, each SRAM at 9.6 mW) |
-| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.3) |
-| layers | signals met1 to met4, grid met4 and met5 | met | met | met | met; the fix keeps to met1 to met4, met5 and via4 unchanged | met |
-| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL (R28); no cell added, 27 spares used | 36,979 in the synthesized netlist, 47,659 placed with taps, buffers and spares |
-| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same | the same; base layers of the GDS equal to 1.2 | the same (R37) |
-| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low | chains 8 and 9 at 340 and 342 with the three used flops; 29 free spare flops on no chain | chains of 817 to 825 and 340 and 342 flip-flops; every chain shifts; 30 spare flops on no chain |
-| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 | lines 99.4%, branches 98.4% (1.3 RTL) | lines 99.4%, branches 98.4% |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; five faults of the fix caught | 30 of 30, 19 of 20; eleven faults of 1.1 and 1.3 caught |
-| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.50 mW (estimate) | 147.5 mW (estimate) | 176.3 mW (estimate, 133.9 mW of it the SRAMs, 13.2 mW the clock trees) |
-| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) | read-back 5 passed, 0 failed; 14 files with the spare-cell list | read-back 5 passed, 0 failed; 14 files with the spare-cell list |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37, R39) | Release 3.0 (R48) |
+|---|---|---|---|---|---|---|---|
+| core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) | 10.172 ns: setup +0.896 ns, the playout's skip count into the ramp control's skip total (`runs/worst_paths_2_0.rst`) | setup +1.089 ns, a geometry lane's square root into its valid pipe (`runs/worst_paths_3_0.rst`) |
+| fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) | met, +3.431 ns | met, +2.899 ns |
+| hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss | +0.097 ns at ff, +0.372 ns at ss | +0.095 ns at ff (a weight unit into the histogram), +0.416 ns at ss | +0.084 ns at ff (`scan_in[1]` into the butterfly), +0.288 ns at ss |
+| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns | setup +5.822 ns (the crossing bound follows the core period), hold +0.095 ns | setup +22.103 ns, hold +0.084 ns |
+| port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns | met; within 0.132 ns (core_clk) and 0.036 ns (fabric_clk, the new `data_open` flop among the port registers) | met; port registers within 0.218 ns of the mean clock arrival | met; port registers within 0.097 ns (core_clk) and 0.028 ns (fabric_clk) of the mean clock arrival |
+| clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt | unchanged (frozen check); clock-pin slew 117 ps at tt | core_clk mean arrival 4.311 ns at ss, 1.630 ns at ff (sign-off; 4.255 and 1.578 ns in the flow's report), skew 0.345 ns, clock-pin slew 147 ps at tt; one root buffer | core_clk mean arrival 4.140 ns at ss, 1.550 ns at ff (sign-off; 4.058 and 1.480 ns in the flow's report), fabric_clk 1.635 and 0.629 ns, skew 0.217 ns, clock-pin slew 129 ps at tt |
+| sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles | 3,795 cycles | 3,795 cycles | 3,795 cycles |
+| ramp without bank contention | 2,048/L + 3,000 = 4,024 cycles at L = 2 | 3,702 cycles (testbench run `workload`) | 3,702 cycles | 3,702 cycles | 3,699 to 3,779 cycles per ramp in run `workload` | met in run `workload`, whose bound the bench checks | met in run `workload` |
+| fixed latencies | SRAM read captured on the next rising edge; read address to write at most 4 cycles, same-bin updates without a stall | held by RTL assertions in all nine testbench runs; address to write is 3 cycles | held in all ten runs | held in all ten runs | held in all eleven runs | held in all eleven runs at 10.172 ns | held in all eleven runs |
+| static IR drop | at most 3% per rail, each SRAM at 8 mW | 0.64% on vccd1 (11.5 mV), 0.58% on vssd1, fed at the 64 and 66 met5 strap ends (estimate: the SRAMs have no characterized power) | 0.64% on vccd1 (11.5 mV) (estimate) | 0.64% on vccd1 (estimate) | 0.64% on vccd1, 0.58% on vssd1 (estimate) | 0.76% on vccd1, 0.69% on vssd1 (estimate, each SRAM at 9.6 mW) | 0.44% on vccd1, 0.43% on vssd1 (estimate) |
+| outline | die_area_um2 between 5,326,000 and 5,327,000 | die 3,988.66 x 1,335.52 um, 5,326,935 um2; 45.0% utilization at the floorplan, 46.10% routed | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check against release 1.3) | die 2,828.00 x 1,414.00 um (width and height goals), 3,998,792 um2; 59.97% utilization at the floorplan, 61.76% routed, 62.38% with the spares |
+| layers | signals met1 to met4, grid met4 and met5 | met | met | met | met; the fix keeps to met1 to met4, met5 and via4 unchanged | met | met; north pins on met2, east pins on met3 |
+| size | about 36,000 cells (limit 72,000) | 34,249 logic cells in the synthesized netlist, 41,066 placed with taps and buffers | 34,307 in the synthesis of the patched RTL, 41,072 placed | the same synthesis; 2,881 spare cells added | 34,507 in the synthesis of the 1.3 RTL (R28); no cell added, 27 spares used | 36,979 in the synthesized netlist, 47,659 placed with taps, buffers and spares | 34,399 in the synthesized netlist; 4,636 spare cells added |
+| DRC, LVS, antenna | no marker | 0 DRC markers, LVS clean, 0 antenna violations, 0 router violations | the same | the same | the same; base layers of the GDS equal to 1.2 | the same (R37) | the same |
+| scan | ten chains of at most 1,250 flip-flops, one clock each | chains of 816 to 825 (core_clk) and 338 to 341 (fabric_clk) flip-flops; every chain shifts in the scan simulation | chain 3 at 826; every chain shifts | chains as in 1.1; the 32 spare flops on no chain, scan inputs and reset tied low | chains 8 and 9 at 340 and 342 with the three used flops; 29 free spare flops on no chain | chains of 817 to 825 and 340 and 342 flip-flops; every chain shifts; 30 spare flops on no chain | chains of 818 to 825 and 340 and 342 flip-flops; every chain shifts; 44 spare flops on no chain |
+| coverage | 90% of lines and branches | lines 99.4%, branches 98.4% | lines 99.4%, branches 98.4% (patched RTL) | as in 1.1 | lines 99.4%, branches 98.4% (1.3 RTL) | lines 99.4%, branches 98.4% | passes, as for the 1.3 RTL |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic | 30 of 30, 19 of 20; six faults of the new logic caught | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; five faults of the fix caught | 30 of 30, 19 of 20; eleven faults of 1.1 and 1.3 caught | passes, with the survivor of 1.x; eleven faults of 1.1 and 1.3 caught |
+| power | | 147.3 mW at tt_025C_1v80 on the sustained workload (estimate, 111.6 mW of it the SRAMs, 11.7 mW the clock trees) | 147.3 mW (estimate) | 147.50 mW (estimate) | 147.5 mW (estimate) | 176.3 mW (estimate, 133.9 mW of it the SRAMs, 13.2 mW the clock trees) | 150.0 mW (estimate) |
+| hand-off views | LEF, models and netlist link; models within 20 ps of flat timing | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed | read-back 5 passed, 0 failed (R24) | read-back 5 passed, 0 failed; 14 files with the spare-cell list | read-back 5 passed, 0 failed; 14 files with the spare-cell list | read-back 5 passed, 0 failed; 14 files with the spare-cell list |
 
 Notes and open points:
 
@@ -396,7 +456,20 @@ Notes and open points:
 - `make signoff` over the five configurations took 4 h 49 min in R39, against an aim of about
   three hours. The 1.x line's four sign-offs run in a row and took 163 min alone on `1cb39d8`;
   in R39 they shared the 15 cores with the 2.0 line, the `--release` run and two CI runs. The
-  time alone on the machine was not measured.
+  time alone on the machine was not measured. `make signoff` now rebuilds and checksums the
+  earlier releases and signs off release 3.0, and `make signoff-releases` signs off the five
+  earlier configurations; the time and peak memory of each on an otherwise idle machine are
+  not yet measured.
+- Release 3.0: the clean-checkout runs of `make signoff`, `make signoff-releases` and
+  `signoff run signoff/echo_synthesizer_compact.toml --release` are not yet made, so the release
+  is not declared. A whole sign-off of R48 with the record row in place is the next run.
+- Release 3.0 misses the plan's bound on the lanes' cell density in its finished layout: by the
+  review's measure the lanes hold 0.261 at placement but 0.274 routed with the spare cells (R48),
+  against 0.262 for the finished 1.3 lanes zone; the spare cells in the lanes' sections add 0.011.
+  Global route keeps overflow 0 with the adjustments of R47, and detailed routing is clean, but
+  the margin that L1 asked for is smaller than planned (`doc/plan.rst`, "Lanes").
+- Release 3.0: the reach-bad and drive-bad clusters (111 and 007) belong to the R48 layout; a
+  new layout may need others, and the failing case then says so.
 
 ## Building and testing
 
@@ -420,7 +493,11 @@ sign-off cores each. Run one after the other, the fifteen steps took 1,735 s in 
 `b922650`, over the 20-minute aim. In four lanes, a clean clone of commit `9019498` with an
 empty HOME passed all 16 steps in 723 s on an otherwise idle machine; the longest lane, the 1.1
 change's tests and mutants, took 653 s. Beside two sign-offs of the release run R39 the same
-steps took 1,026 s.
+steps took 1,026 s. With release 3.0 a fifth lane runs its placement, its lock, design and bench
+checks, `--early` on its placed DEF and the floorplan check with its failing case
+(`make compact-check-floorplan-bad`, `hsel` moved to the south edge), and each lane has three
+sign-off cores. A clean clone of commit `8d3b0ab` with an empty HOME passed all 21 steps in
+838 s beside a 3.0 sign-off; the 3.0 lane took 474 s.
 
 Other targets:
 
@@ -433,7 +510,13 @@ Other targets:
 | `make read-back`, `make read-back-bad` | the read-back of the package, and its run on spoiled copies |
 | `make eco` | the scripted ECO stage on the finished layout |
 | `make bench` | the nine testbench runs in the four-state simulator |
-| `make signoff` | for release 1.0, then 1.1, 1.2 and 1.3: the whole sign-off, the scan shift, four-state reset and read-back checks; also the start checks on spoiled starts, for 1.2 the reach check and its failing case, the reset check's failing cases, and for 1.3 the connection table, the equivalence proof, the base-layer comparison and its failing case and the reach of the free spares. Beside them, release 2.0 from its synthesis: the start check and its failing case, the whole sign-off, scan shift, four-state reset on RTL and netlist, reach and drive of the spares, arrival, area and reset order, each with its failing case, and the package with its read-back; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | rebuilds releases 1.0 to 2.0 from the 1.0 sources and the 2.0 synthesis and holds each finished DEF and netlist to its release checksums (`eco/start.sha256`, `eco/release_1_1.sha256` to `eco/release_1_3.sha256`, `eco/release_2_0_finish.sha256` and `eco/release_2_0.sha256` for the 2.0 finish and spare-cell layouts); beside that, release 3.0 from its synthesis: the whole sign-off of `echo_synthesizer_compact` and `make signoff-3x-checks` |
+| `make signoff-releases` | the sign-offs of releases 1.0 to 2.0 as the 2.0 release run made them: for 1.0, then 1.1, 1.2 and 1.3, the whole sign-off with the scan shift, four-state reset and read-back checks, the start checks on spoiled starts, for 1.2 the reach check and its failing case, the reset check's failing cases, and for 1.3 the connection table, the equivalence proof, the base-layer comparison and its failing case and the reach of the free spares; beside them, release 2.0 with the start check and its failing case, the whole sign-off, scan shift, four-state reset on RTL and netlist, reach and drive of the spares, arrival, area and reset order, each with its failing case, and the package with its read-back; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff-3x-checks` | the project's own 3.0 checks on the final layout: floorplan check and its failing case, scan shift, four-state reset on the 3.0 sources and the final netlist (reading every spare flop), reach and drive of the spares and both without a cluster, clock arrival report, reset order at the `data_open` gate with the `transfer_cut` window and the settle bound of a cut write, and its failing case, the package and its read-back |
+| `make compact-src`, `make compact-synth`, `make compact-bench` | the 3.0 copy of the 1.3 sources in `build/compact/src/`, its synthesis at 12.207 ns in `build/compact/synth/`, and the eleven bench runs |
+| `make compact-finish`, `make compact-spares` | the 3.0 layout in `build/compact/flow/`, and its spare cells in `build/compact/spares/`, the final layout |
+| `make compact-check-floorplan`, `make compact-check-floorplan-bad` | the slot's die, pin edges, layers and outline on the placed 3.0 layout, and a copy with `hsel` moved to the south edge, which must fail |
+| `make compact-handoff`, `make compact-read-back` | the 3.0 package in `build/compact/handoff/` and its read-back |
 | `make fast-src`, `make fast-synth`, `make fast-bench` | the 2.0 copy of the sources in `build/fast/src/`, its synthesis in `build/fast/synth/`, and the eleven bench runs at 10.172 ns |
 | `make fast-finish`, `make fast-spares` | the 2.0 layout in `build/fast/flow/`, and its spare cells in `build/fast/spares/`, the final layout |
 | `make fast-start`, `make fast-start-bad` | the 1.3 layout against its release checksums, and a start changed by one line, which must fail |
