@@ -704,4 +704,6 @@ the way the trials were judged.
      - ``make signoff`` rebuilds releases 1.0 to 2.0 and compares each layout with the checksums
        of its release, and signs off release 3.0 with its own checks. ``make signoff-releases``
        signs off the five earlier configurations.
-     - open: the release runs are not yet made
+     - R50 (``make release-checksums`` on a clean clone: twelve files of releases 1.0 to 2.0
+       carry their checksums, 1,619 s); open: the clean-checkout runs of ``make signoff`` and
+       ``make signoff-releases``, with their time and peak memory, are not yet made

@@ -514,6 +514,23 @@ by the review measure, 0.012 above release 1.3: 0.003 from the growth of the net
 through routing and 0.011 from the 7,383 um2 of spare cells in these sections, as foreseen from
 R46's reserved boxes (about 0.274).
 
+Releases 1.0 to 2.0 after the 3.0 changes (R50)
+-----------------------------------------------
+
+The 3.0 changes touch the stage scripts that every release runs, so the new target
+``make release-checksums`` rebuilt releases 1.0 to 2.0 on a clean clone of ``ed23f4e`` with an
+empty build folder, at the pinned eight threads, and held each finished DEF and netlist to its
+release checksums. It took 1,619 s and passed::
+
+   check_start: build/flow/6_finish.def is the release's
+   check_start: build/eco3/flow/6_final.v is the release's
+   check_start: build/fast/flow/6_finish.def is the release's
+   check_start: build/fast/spares/6_finish.def is the release's
+   check_start: build/fast/spares/6_final.v is the release's
+
+All twelve files (1.0 to 1.3, the 2.0 finish and the 2.0 spare cells, each DEF and netlist)
+matched. The sign-offs of those releases (``make signoff-releases``) were not run again.
+
 Not checked
 -----------
 

@@ -474,6 +474,15 @@ area counts standard cells without fill and taps.
      - 0
      - 510,716 (486,366 before the spares)
      - ``r16_compact_slot.rst``
+   * - R50 ``make release-checksums`` on a clean clone of ``ed23f4e``, empty build folder
+     - releases 1.0 to 2.0 rebuilt to GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r16_compact_slot.rst``: 12 of 12 files carry the release checksums, 1,619 s
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
