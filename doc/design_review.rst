@@ -707,3 +707,46 @@ the way the trials were judged.
      - R50 (``make release-checksums`` on a clean clone: twelve files of releases 1.0 to 2.0
        carry their checksums, 1,619 s); open: the clean-checkout runs of ``make signoff`` and
        ``make signoff-releases``, with their time and peak memory, are not yet made
+
+Rows L6 to L8 come from a second review of the plan and of R48's global-route map and layout,
+made by a reviewer with no part in the plan after the layout was finished and before its
+release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L6
+     - The zone table's capacity takes off the macros but not the power grid. Each met4 strap
+       with its via stacks blocks 2 met4 and 4 met2 tracks over the zone's height, so in the
+       north row of gap 45 the busiest cut keeps 5 met4 and 12 met2 tracks, not the 14 and 24
+       that the table gives, and the fabric zone has 196 met2 and 109 met4 tracks, not 220 and
+       123. The script's capacity is 16% to 30% above the router's own resource on every layer.
+     - moderate
+     - None yet. The route stage's global route, which counts the grid, is what the trials are
+       judged by (overflow 0 in R48); the zone table's margins are to be restated with the grid
+       taken off, zone edges taken from the macro boxes and cuts every 1 um.
+     - open; ``runs/r16_compact_slot.rst`` states the router's resource beside the script's
+   * - L7
+     - The double-mix spare zone ends at x = 1,275 um, the end of the north pin span, but 33 of
+       the AHB-Lite slave's 54 flops (its state, ``data_open`` and ``transfer_cut`` among them,
+       at x = 1,316 to 1,351 um) and 71 of the bridge's 137 flops lie east of it.
+     - minor
+     - None yet: spare flops stand 88 and 108 um from the slave's flops, against 84 and 88 um in
+       2.0, and the reach and drive checks pass. A later layout may hold the slave under its pins
+       with a region or extend the zone to about x = 1,360 um.
+     - open; ``make compact-spares-reach`` on R48
+   * - L8
+     - The window near an edge and the settle bound of a cut write were given only for 1.3 and
+       2.0, and the reset-order check prints the 3.0 figures without a bound of its own. R48's
+       window is 13.73 ns, above the 13.7 ns stated for 1.3.
+     - minor
+     - The interface specification gives the 3.0 figures (13.8 ns, 52 ns) from R48. The check
+       does not fail on a larger settle bound; the sign-off's crossing bound alone allows
+       11.837 + 4 x 12.207 = 60.7 ns.
+     - ``make compact-reset-order`` on R48; a bound in the check is open

@@ -398,19 +398,23 @@ that had crossed by then is performed, at the next core edge at the latest, and 
 dropped. Since the reset lasts at least 256 ns, the outcome is fixed before the slave
 takes its first transfer after the release.
 
-Release 2.0 follows the same rule with these figures:
+Releases 2.0 and 3.0 follow the same rule with these figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 38 38
 
    * - Figure
      - Release 2.0
+     - Release 3.0
    * - window near an edge
      - 13.05 ns: the 8.0 ns output budget plus 5.05 ns from ``fabric_rst_n`` to the later of
        ``hreadyout`` and ``hresp`` at the slow corner in the 2.0 layout (5.72 ns in release 1.3)
+     - 13.8 ns: the 8.0 ns output budget plus 5.73 ns in the 3.0 layout
    * - settle bound of a cut core-side write
      - within 51 ns after ``fabric_rst_n`` falls, by the same count of core edges at 98.304 MHz
+     - within 52 ns (51.62 ns in the 3.0 layout: 2.29 ns to the first stage of the core crossing
+       clear, 0.51 ns setup and four core periods)
 
 After a fabric reset, software recovers as follows:
 
