@@ -470,6 +470,13 @@ Notes and open points:
   the margin that L1 asked for is smaller than planned (`doc/plan.rst`, "Lanes").
 - Release 3.0: the reach-bad and drive-bad clusters (111 and 007) belong to the R48 layout; a
   new layout may need others, and the failing case then says so.
+- Release 3.0: 21 nets are not tapped by the spare cells (R48), for the reasons given for 2.0
+  (no wire budget for a buffer input, or no free site within it).
+- Release 3.0: review rows L6 to L8 are open. The zone table's capacity leaves out the power
+  grid, so its margins between the north macros are overstated (the route stage's global route,
+  which counts the grid, kept overflow 0); the double-mix spare zone misses part of the AHB-Lite
+  slave; the reset-order check prints the 3.0 settle bound (51.62 ns) without failing above the
+  52 ns that the interface specification states.
 
 ## Building and testing
 
