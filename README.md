@@ -504,7 +504,8 @@ steps took 1,026 s. With release 3.0 a fifth lane runs its placement, its lock, 
 checks, `--early` on its placed DEF and the floorplan check with its failing case
 (`make compact-check-floorplan-bad`, `hsel` moved to the south edge), and each lane has three
 sign-off cores. A clean clone of commit `8d3b0ab` with an empty HOME passed all 21 steps in
-838 s beside a 3.0 sign-off; the 3.0 lane took 474 s.
+838 s beside a 3.0 sign-off (the 3.0 lane took 474 s), and one of commit `294f40a` in 879 s
+beside another.
 
 Other targets:
 
