@@ -514,6 +514,17 @@ by the review measure, 0.012 above release 1.3: 0.003 from the growth of the net
 through routing and 0.011 from the 7,383 um2 of spare cells in these sections, as foreseen from
 R46's reserved boxes (about 0.274).
 
+Sign-off of R48 with its record rows (R49)
+------------------------------------------
+
+A whole sign-off of the R48 layout, run after the record rows were committed in ``ed23f4e``,
+passed every check in 4,704 s::
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS echo_synthesizer_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
 Releases 1.0 to 2.0 after the 3.0 changes (R50)
 -----------------------------------------------
 
@@ -536,8 +547,7 @@ Not checked
 
 - R46 was signed off without its spare cells, so its DRC and LVS failures say nothing of a
   release layout.
-- R48 is not signed off: its record check failed, and no run has been made since the rows of
-  ``ed23f4e``. DRC did not check density, which is left to the chip's fill, and DRC and LVS take
+- R48's own run failed its record check; R49 on the same layout passed. DRC did not check density, which is left to the chip's fill, and DRC and LVS take
   the SRAMs as black boxes. Power and IR drop are estimates, since the SRAMs have no
   characterized power.
 - The release runs of L5, ``make signoff`` on a clean checkout and ``make signoff-releases``, are

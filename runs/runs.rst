@@ -474,6 +474,15 @@ area counts standard cells without fill and taps.
      - 0
      - 510,716 (486,366 before the spares)
      - ``r16_compact_slot.rst``
+   * - R49 release 3.0, whole sign-off of R48's layout with the record rows of ``ed23f4e``
+     - SIGNOFF PASS, 31 passed
+     - +1.089
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 510,716
+     - ``r16_compact_slot.rst``, 4,704 s
    * - R50 ``make release-checksums`` on a clean clone of ``ed23f4e``, empty build folder
      - releases 1.0 to 2.0 rebuilt to GDS
      -

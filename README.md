@@ -305,7 +305,8 @@ The configuration `signoff/echo_synthesizer_compact.toml` has no frozen table (a
 runs the eleven fault patches of releases 1.1 and 1.3 against the 3.0 sources. Its whole sign-off
 on the final layout of R48 (commit `8d3b0ab`) passed every check but `record`, since the
 configuration had no row in `runs/signoff.csv` yet; the row was then written with `--record` on
-the same layout. The project's own 3.0 checks (`make signoff-3x-checks`) all passed on R48, and
+the same layout, and R49, a whole sign-off of the same layout on commit `ed23f4e`, gave SIGNOFF
+PASS (31 passed). The project's own 3.0 checks (`make signoff-3x-checks`) all passed on R48, and
 each failing case failed as it must. Release 3.0 is not yet declared: the clean-checkout runs of
 `make signoff`, `make signoff-releases` and `--release` are still to be made on a release commit.
 
@@ -349,7 +350,8 @@ release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release r
 `29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27) and are equal in
 R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 differs only in hold at ff, +0.096 ns.
 Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`) and are equal
-in R39, the release run on commit `bbfa019`. Release 3.0 is not yet signed off: its figures
+in R39, the release run on commit `bbfa019`. Release 3.0 is not yet declared: its layout gave
+SIGNOFF PASS in R49, but its release runs are not yet made. Its figures
 come from the sign-off of the R48 layout (commit `8d3b0ab`), which passed every check but the
 then missing record row, and from the project's 3.0 checks on the same layout. The run records
 are in `runs/`.
@@ -462,7 +464,7 @@ Notes and open points:
   not yet measured.
 - Release 3.0: the clean-checkout runs of `make signoff`, `make signoff-releases` and
   `signoff run signoff/echo_synthesizer_compact.toml --release` are not yet made, so the release
-  is not declared. A whole sign-off of R48 with the record row in place is the next run.
+  is not declared. R49, a whole sign-off of the R48 layout, gave SIGNOFF PASS.
 - Release 3.0 misses the plan's bound on the lanes' cell density in its finished layout: by the
   review's measure the lanes hold 0.261 at placement but 0.274 routed with the spare cells (R48),
   against 0.262 for the finished 1.3 lanes zone; the spare cells in the lanes' sections add 0.011.
