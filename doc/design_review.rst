@@ -77,7 +77,8 @@ it.
        and may take a register at the mouth of the column 4 to 5 gap.
      - placed timing
    * - M2
-     - L = 3 gains little, because two banks retire at most two updates a cycle.
+     - L = 3 is no faster than L = 2 and does not meet 2,048/3 + 3,000 cycles, so the block is
+       built with L = 2.
      - minor
      - L = 2, or 3 if trial synthesis puts it nearer the planned size.
      - first synthesis cell count; ``workload`` at the chosen L

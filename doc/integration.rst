@@ -104,8 +104,8 @@ are ``fabric_clk``, the scan clocks, the port budgets in ns, the supplies and th
 length. Software cannot tell the grades apart by ID, because the grade is a part number. The
 netlist and layout are new, closed from the RTL at the new period. For the chip:
 
-- ``core_clk`` runs at 98.304 MHz (10.172 ns). Echo samples leave at up to 12.288 MSa/s, and the
-  shortest ramp is 4,096 core cycles, 41.67 us.
+- ``core_clk`` runs at 98.304 MHz (10.172 ns). The playback block takes echo samples at
+  12.288 MSa/s, and the shortest ramp is 4,096 core cycles, 41.67 us.
 - The mean ``core_clk`` arrival at the block's registers, which the chip's tree is balanced
   against (section Clocks), is 4.255 ns at ss_100C_1v60 and 1.578 ns at ff_n40C_1v95 in the
   finished 2.0 layout (R36, the flow's clock report), within 0.03 ns of the 4.227 and 1.586 ns
@@ -124,8 +124,8 @@ netlist and layout are new, closed from the RTL at the new period. For the chip:
 - Static drop is 0.76% on ``vccd1`` and 0.69% on ``vssd1`` (R37, estimate), with the same 64 and
   66 feed points. The chip must then keep its own drop to the feed points within 2.24% on
   ``vccd1`` and 2.31% on ``vssd1``.
-- At the full ramp rate the DMA must give the tile stream at least 54% of the fabric cycles
-  between two scans, against 45% for release 1.x (plan, section Release 2.0 speed grade).
+- At the full ramp rate the DMA must give the tile stream at least 55% of the fabric cycles
+  between two scans, against 46% for release 1.x (plan, section Release 2.0 speed grade).
 - The window near an edge and the settle bound of a cut write follow the new layout and period:
   13.05 ns (8.0 ns output budget and 5.05 ns from ``fabric_rst_n`` to ``hresp`` at ss, R36) and
   51 ns. The interface specification, section Transfers cut by a fabric reset, gives them.
@@ -243,7 +243,7 @@ place of those in the sections on the outline, the clocks and power further down
   ``vccd1`` and 70 for ``vssd1``. The static drop is 0.44% on ``vccd1`` (7.96 mV) and 0.43% on
   ``vssd1`` (7.80 mV) with every one of them fed (R48, estimate), so the chip must keep its own
   drop to the feed points within 2.56% on ``vccd1`` and 2.57% on ``vssd1``.
-- At the full ramp rate the DMA must give the tile stream at least 45% of the fabric cycles
+- At the full ramp rate the DMA must give the tile stream at least 46% of the fabric cycles
   between two scans, as for release 1.x, because the core period is again 12.207 ns (plan,
   section Release 2.0 speed grade).
 - The ``transfer_cut`` rule is that of release 1.3 (interface specification, section Transfers

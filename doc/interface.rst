@@ -192,8 +192,9 @@ The slave answers every transfer the same way whatever its burst, protection or 
 HBURST, HPROT and HMASTLOCK are not ports.
 
 Release 2.0 is the 98.304 MHz speed grade of release 1.3. Its ``core_clk`` runs at 98.304 MHz,
-so echo samples leave at up to 12.288 MSa/s and the shortest ramp of 4,096 core cycles lasts
-41.67 us. Its ports, handshakes, register map and ID (0x4543_4833) are those of release 1.3.
+so the playback block takes echo samples at 12.288 MSa/s and the shortest ramp of 4,096 core
+cycles lasts 41.67 us. Its ports, handshakes, register map and ID (0x4543_4833) are those of
+release 1.3.
 
 Handshakes
 ----------
@@ -203,6 +204,10 @@ Handshakes
   while valid is high and ready is low. The block keeps ``echo_data`` stable while
   ``echo_valid`` is high and ``echo_ready`` is low, and never drops ``echo_valid`` without a
   transfer.
+- The playback block paces the echo stream with ``echo_ready``, one sample every eight core
+  cycles (10.24 MSa/s, 12.288 MSa/s in release 2.0). The block presents each sample as soon as
+  the previous one is taken, up to one a cycle. The 4,096-cycle playout and the echo slot assume
+  the playback block's pace.
 - ``ramp_ready`` is high when the front end is free, which is from the end of the previous
   ramp's spectrum pass, and after a core reset from the end of the histogram clear (256 core
   cycles after release).
@@ -240,7 +245,8 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - bit 2: 0
      - [0] core_ready: the core side is out of reset and its crossing is open (RO);
        [1] fifo_empty (RO); [2] transfer_cut, a transfer ended OKAY in a fabric reset (W1C,
-       release 1.3, section Transfers cut by a fabric reset)
+       release 1.3, section Transfers cut by a fabric reset). A read returns the bits as they
+       stand in the cycle of its address phase
    * - 0x010
      - CELL_SIZE
      - core
@@ -264,9 +270,10 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - core
      - RO, W1C
      - 0
-     - [0] tile_complete (RO); [1] tile_error (W1C); [2] step_error (W1C); [3] skip (W1C);
+     - [0] tile_complete (RO); [1] tile_error (W1C); [2] step_error, set at the second core
+       edge after the handshake of a descriptor with step 0 (W1C); [3] skip (W1C);
        [4] busy, a ramp in flight (RO); [5] table_write_busy (W1C, release 1.1);
-       [11:8] last_exponent (RO)
+       [11:8] last_exponent, of the ramp whose playout started last (RO)
    * - 0x024
      - RAMP_COUNT
      - core
@@ -335,21 +342,23 @@ is in flight. At the ports, with no other ramp in flight:
 Transfers cut by a fabric reset
 -------------------------------
 
-``fabric_rst_n`` resets the AHB-Lite slave asynchronously, and the slave stays in reset until
-two fabric cycles after the port rises. A master that is not reset with the block sees the
-following, as in every release:
+``fabric_rst_n`` resets the AHB-Lite slave asynchronously, and the slave leaves its reset
+through a two-stage synchronizer, from the third fabric edge after the port rises (section
+Resets). A master that is not reset with the block sees the following, as in every release:
 
 - A transfer in its data phase when the reset asserts is left at once. The slave's state is
   cleared, so ``hreadyout`` rises and ``hresp`` falls, and the data phase ends with OKAY at
   the next rising edge. A read then returns 0. This holds for a core-side access waiting on
   the bridge and for a transfer in its ERROR response alike. A transfer cut in the first
   cycle of its ERROR response thus shows ``hresp`` high with ``hreadyout`` low and then ends
-  OKAY, so a master must take the response at the end of the data phase as the final one.
+  OKAY, so a master must take the response at the end of the data phase as the final one. A
+  transfer that gets the ERROR response for an address phase taken in the two cycles after the
+  port rises keeps that response if the reset asserts again during it.
 - A transfer whose address phase is taken at the first rising edge of the reset gets a
   zero-wait OKAY. It is not performed, and a read returns 0.
-- A transfer whose address phase is taken at a later edge of the reset, or in the two cycles
-  after the port rises, gets the two-cycle ERROR response, with ``hreadyout`` low in its first
-  cycle.
+- A transfer whose address phase is taken at a later edge of the reset, or at the first or
+  second fabric edge after the port rises, gets the two-cycle ERROR response, with
+  ``hreadyout`` low in its first cycle.
 
 The first two kinds end with OKAY although the transfer may not have been performed. A cut
 core-side write may also have crossed to the core already, and is then performed there. The
@@ -465,7 +474,9 @@ Where requests meet
      - stored and used as any other tile; the word count starts at 0 after either reset
    * - register bridge
      - AHB access and a core reset
-     - an access pending at the reset ends with ERROR and changes no register; an access in
+     - an access pending when ``core_rst_n`` falls ends with ERROR, unless the core side
+       completed it before the fall; that access may end with OKAY up to the sixth fabric
+       edge after the fall, and the reset then clears what it wrote. An access in
        the first cycle after a reset ends is performed normally once the core side is open
        (``FABRIC_STATUS.core_ready``), and gets ERROR before that
    * - register bridge
@@ -521,7 +532,8 @@ the plan, section Resets. Summary for the ports:
      - AHB-Lite
      - Ramp and echo
    * - core reset alone
-     - ``tile_ready`` low within three fabric cycles, FIFO content discarded
+     - ``tile_ready`` low from the fourth or fifth fabric edge after ``core_rst_n`` falls,
+       whatever the time since the previous release; FIFO content discarded
      - core-side registers give ERROR until the core side is open again; fabric-side
        registers work
      - ``ramp_ready`` and ``echo_valid`` low; ramps in flight are dropped
@@ -535,9 +547,15 @@ the plan, section Resets. Summary for the ports:
      - see below
      - ``ramp_ready`` rises after the histogram clear
 
-The fabric reset is released through a two-stage synchronizer, so the slave stays in reset for
-up to two fabric cycles after ``fabric_rst_n`` rises. A transfer whose address phase falls in
-those cycles gets the ERROR response, to a fabric-side register too, rather than an OKAY for
-an access that never took place. A core-side register also gets ERROR until the crossing is
-open again, three to four fabric cycles after the later of the two resets is released.
-``FABRIC_STATUS.core_ready`` shows when core-side accesses will be performed.
+Each domain sees a reset through two synchronizer stages and a clear flop, one fabric edge
+later when the first stage misses the change:
+
+- After ``core_rst_n`` falls, ``tile_ready`` is low and ``FABRIC_STATUS.core_ready`` reads 0
+  from the fourth or fifth fabric edge, whatever the time since the previous release.
+- After the later of the two resets is released, a core-side access whose address phase is
+  taken at the first to third fabric edge gets ERROR, and one taken from the fourth or fifth
+  edge on is performed. ``core_ready`` reads 1 from that edge.
+- After ``fabric_rst_n`` rises, an address phase taken at the first or second fabric edge gets
+  the ERROR response, to a fabric-side register too, rather than an OKAY for an access that
+  never took place. A fall of ``fabric_rst_n`` before the slave leaves its reset starts no new
+  first edge, so an address phase taken then also gets ERROR.

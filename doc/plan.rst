@@ -30,7 +30,7 @@ Clocks and rates
    * - ``core_clk``
      - 81.92 MHz
      - 12.207 ns
-     - engine, eight cycles per echo sample
+     - engine, eight cycles per echo sample at the playback block's pace
    * - ``fabric_clk``
      - 62.5 MHz
      - 16.0 ns
@@ -192,7 +192,10 @@ Playout of a ramp starts only after the previous ramp's last sample has been acc
 cycle ``s`` in which playout takes the ramp's buffer is later than ``D``, the first
 ``k = min(512, ceil((s - D) / 8))`` samples are skipped, so the ramp after it starts on time
 again. A ramp within its slot presents all 512 samples. ``LAST_SKIP`` and ``SKIP_COUNT`` report
-``k`` and the running total, and ``STATUS.skip`` is sticky.
+``k`` and the running total, and ``STATUS.skip`` is sticky. The ramp's first kept sample is
+presented from the fifth core edge after ``s``. At the full ramp rate a ramp plays all 512
+samples when its scan stalls for at most 308 cycles (``STALL_COUNT``), because its first sample
+is then ready within 3,788 + 308 = 4,096 cycles.
 
 Without this rule one late ramp would delay every later echo by the same amount, because
 descriptors and playout both take 4,096 cycles and lost time is never made up.
@@ -216,7 +219,7 @@ With ``L`` geometry lanes (parameter ``LANES``, set to 2) the cycle budget per r
 
    * - Step
      - Cycles at L = 2
-   * - scan, 2,048 / L cells
+   * - scan, 1,024 cycles at L = 2 or 3 (two cells a cycle from the terrain port)
      - 1,024
    * - lane and histogram drain
      - at most 64
@@ -232,8 +235,8 @@ With ``L`` geometry lanes (parameter ``LANES``, set to 2) the cycle budget per r
 This is within the requirement of 2,048 / L + 3,000 = 4,024 cycles without bank contention.
 The fixed part (2,764 cycles) fits in 3,000 for every L. Playout alone takes 512 x 8 = 4,096
 cycles, so no L supports a ramp shorter than 4,096 cycles, which is the shortest 50 us ramp.
-L = 1 needs 4,812 cycles and cannot sustain it. L = 3 gains little, because the two
-histogram banks retire at most two updates a cycle.
+L = 1 needs 4,812 cycles and cannot sustain it. L = 3 is no faster than L = 2 and does not meet
+2,048/3 + 3,000 cycles, so the block is built with L = 2.
 
 Bank contention
 ~~~~~~~~~~~~~~~
@@ -241,7 +244,7 @@ Bank contention
 When the two cells of a word fall in different bins of the same parity, both updates go to
 one histogram bank. An update queue in front of each bank lets the banks retire updates
 independently, and the lanes stall only when a queue is full. On flat 64 x 32 tiles at 100 to
-1,000 m about half of the words contend, and the scan then takes about 1,030 to 1,130 cycles.
+1,000 m about half of the words contend, and the scan then takes at most 1,180 cycles.
 ``STALL_COUNT`` reports the stalled cycles of the last scan.
 
 Memories
@@ -338,8 +341,7 @@ through two-stage synchronizers, blocks every transfer at once, and clears the f
 the other domain samples (Gray pointers, request and acknowledge toggles) four cycles later.
 The other domain has then already blocked, so it never takes the change for a new request or
 new words. Held address and data and the FIFO storage have no reset. A reset of one domain
-therefore never changes a table or register of the other, and never completes an access with
-OKAY.
+therefore never changes a table or register of the other.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +362,10 @@ OKAY.
 
 No port accepts a transfer while the logic behind it is in reset. ``tile_ready``,
 ``ramp_ready`` and ``echo_valid`` stay low, and an AHB access to a core-side register ends
-with an ERROR response while the core side is in reset or its crossing is cleared, and so
-does an access that was pending when a core reset arrived. An error is returned rather than
+with an ERROR response while the core side is in reset or its crossing is cleared. An access
+pending when ``core_rst_n`` falls ends with ERROR, unless the core side completed it before the
+fall; that access may end with OKAY up to the sixth fabric edge after the fall, and the reset
+then clears what it wrote. An error is returned rather than
 wait states, because a wait would hold the fabric bus for as long as the core is held in
 reset. A fabric reset resets the slave itself, which then holds ``hreadyout`` high, so a
 pending transfer ends with OKAY for a master that is not reset with it, and a pending
@@ -1293,11 +1297,11 @@ releases 1.0 to 1.3 stay buildable with their checksums.
 Clock and rates
 ~~~~~~~~~~~~~~~
 
-``core_clk`` runs at 98.304 MHz (10.172 ns), still eight cycles per echo sample, so samples
-leave at 12.288 MSa/s. ``fabric_clk``, the scan shift clock, the corners, the uncertainties and
-the port budgets in ns are those of release 1.x. The ramp schedule counts core cycles, so its
-budget of 3,788 cycles and the 4,096 cycles of playout stand, and the shortest ramp the grade
-supports is 4,096 core cycles, 41.67 us. What follows from the shorter period:
+``core_clk`` runs at 98.304 MHz (10.172 ns), still eight cycles per echo sample, so the
+playback block takes samples at 12.288 MSa/s. ``fabric_clk``, the scan shift clock, the corners,
+the uncertainties and the port budgets in ns are those of release 1.x. The ramp schedule counts
+core cycles, so its budget of 3,788 cycles and the 4,096 cycles of playout stand, and the
+shortest ramp the grade supports is 4,096 core cycles, 41.67 us. What follows from the shorter period:
 
 - The crossing bound is the core period less its setup uncertainty, 10.172 - 0.37 = 9.802 ns.
   In mode ``func`` the reset ports take it as their reset bound. The 25.0 ns bound of the
@@ -1311,14 +1315,14 @@ supports is 4,096 core cycles, 41.67 us. What follows from the shorter period:
 
 The writer takes no word during a scan, nor while an unused tile waits, so at the full ramp rate
 the next tile must arrive between the end of one scan and the start of the next. With the scan
-at its flat-tile length of 1,130 cycles, the DMA must give the tile stream at least this share of
+at its flat-tile bound of 1,180 cycles, the DMA must give the tile stream at least this share of
 the fabric cycles in that time:
 
 .. code-block:: text
 
-   share = 1,024 x 16 ns / ((4,096 - 1,130) x core period)
+   share = 1,024 x 16 ns / ((4,096 - 1,180) x core period)
 
-That is 45% at 12.207 ns and 54% at 10.172 ns.
+That is 46% at 12.207 ns and 55% at 10.172 ns.
 
 Cut transfers
 ~~~~~~~~~~~~~

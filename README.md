@@ -361,7 +361,7 @@ are in `runs/`.
 | core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) | 10.172 ns: setup +0.896 ns, the playout's skip count into the ramp control's skip total (`runs/worst_paths_2_0.rst`) | setup +1.089 ns, a geometry lane's square root into its valid pipe (`runs/worst_paths_3_0.rst`) |
 | fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) | met, +3.431 ns | met, +2.899 ns |
 | hold | 0.05 ns uncertainty, slow and fast corners | +0.096 ns at ff_n40C_1v95 (a fabric input), +0.366 ns at ss_100C_1v60 | +0.096 ns at ff, +0.366 ns at ss | +0.097 ns at ff, +0.369 ns at ss | +0.097 ns at ff, +0.372 ns at ss | +0.095 ns at ff (a weight unit into the histogram), +0.416 ns at ss | +0.084 ns at ff (`scan_in[1]` into the butterfly), +0.288 ns at ss |
-| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns | setup +5.822 ns (the crossing bound follows the core period), hold +0.095 ns | setup +22.103 ns, hold +0.084 ns |
+| scan shift | both clocks at 50 ns | setup +8.147 ns, hold +0.096 ns | setup +8.147 ns, hold +0.096 ns | setup +8.140 ns, hold +0.097 ns | setup +8.138 ns, hold +0.097 ns | setup +5.822 ns (the crossing bound follows the core period), hold +0.095 ns | setup +8.241 ns, hold +0.084 ns |
 | port budgets | AHB 8.0/8.0, tile 7.2/7.2, ramp 4.9/4.9, echo 4.3/4.3 ns | met; port registers within 0.132 ns of the mean clock arrival | met; within 0.130 ns | met; within 0.132 ns | met; within 0.132 ns (core_clk) and 0.036 ns (fabric_clk, the new `data_open` flop among the port registers) | met; port registers within 0.218 ns of the mean clock arrival | met; port registers within 0.097 ns (core_clk) and 0.028 ns (fabric_clk) of the mean clock arrival |
 | clock trees | | core_clk mean arrival 4.227 ns at ss, 1.586 ns at ff, skew 0.321 ns; fabric_clk 1.138 and 0.446 ns; clock-pin slew 103 ps at tt (limit 150) | mean arrivals unchanged, skew 0.327 ns, clock-pin slew 107 ps at tt | 32 leaves +3 to +30 ps; skew 0.328 ns, clock-pin slew 117 ps at tt | unchanged (frozen check); clock-pin slew 117 ps at tt | core_clk mean arrival 4.311 ns at ss, 1.630 ns at ff (sign-off; 4.255 and 1.578 ns in the flow's report), skew 0.345 ns, clock-pin slew 147 ps at tt; one root buffer | core_clk mean arrival 4.140 ns at ss, 1.550 ns at ff (sign-off; 4.058 and 1.480 ns in the flow's report), fabric_clk 1.635 and 0.629 ns, skew 0.217 ns, clock-pin slew 129 ps at tt |
 | sustained ramp | one ramp per 4,096 core cycles | longest descriptor-to-first-sample latency 3,795 cycles (`FIGURE ramp_cycles`) | 3,795 cycles | 3,795 cycles | 3,795 cycles | 3,795 cycles | 3,795 cycles |
