@@ -1156,6 +1156,8 @@ COMPACT_DIR     := build/compact
 COMPACT_SRC     := $(COMPACT_DIR)/src
 COMPACT_PATCHES := $(sort $(wildcard eco/release_3_0/*.patch))
 COMPACT_RTL     := $(patsubst rtl/%,$(COMPACT_SRC)/rtl/%,$(RTL))
+COMPACT_BASE    := $(COMPACT_DIR)/base_src
+COMPACT_BASE_RTL := $(patsubst rtl/%,$(COMPACT_BASE)/rtl/%,$(RTL))
 COMPACT_SYNTH   := $(COMPACT_DIR)/synth
 COMPACT_NETLIST := $(COMPACT_SYNTH)/$(TOP).v
 COMPACT_FLOW    := $(COMPACT_DIR)/flow
@@ -1164,31 +1166,29 @@ compact_field    = $(shell python3 -c 'import json,sys; v=eval("d" + sys.argv[1]
 
 .PHONY: compact-src compact-synth compact-bench compact-floorplan compact-place compact-cts compact-route compact-finish
 
-$(eval $(call content_stamp,compact_src,$(ECO3_SRC)/sources.sha256 $(COMPACT_PATCHES)))
+# The layout was made from a copy of the 1.3 sources, before the seed reload fix, which the
+# layout takes in metal (mk/seed_fix.mk). The 3.0 sources of the bench and sign-off, COMPACT_SRC,
+# are the fixed sources with the patches in eco/release_3_0.
+$(eval $(call content_stamp,compact_base_src,$(ECO3_SRC)/sources.sha256))
 
 compact-src: $(COMPACT_SRC)/sources.sha256
 
-$(COMPACT_SRC)/sources.sha256: $(STAMPS)/compact_src.sha256
-	rm -rf $(COMPACT_SRC)
-	@mkdir -p $(COMPACT_SRC)
-	cd $(ECO3_SRC) && cp -r rtl tb model tests $(CURDIR)/$(COMPACT_SRC)/
-	for patch in $(COMPACT_PATCHES); do \
-	  patch -d $(COMPACT_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(COMPACT_SRC)/patch.log 2>&1 \
-	    || { cat $(COMPACT_SRC)/patch.log; echo "compact: $$patch does not apply"; exit 1; }; \
-	  ! grep -q -E "offset|fuzz" $(COMPACT_SRC)/patch.log || { cat $(COMPACT_SRC)/patch.log; echo "compact: $$patch applies only loosely"; exit 1; }; \
-	done
-	cd $(COMPACT_SRC) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
+$(COMPACT_BASE)/sources.sha256: $(STAMPS)/compact_base_src.sha256
+	rm -rf $(COMPACT_BASE)
+	@mkdir -p $(COMPACT_BASE)
+	cd $(ECO3_SRC) && cp -r rtl tb model tests $(CURDIR)/$(COMPACT_BASE)/
+	cd $(COMPACT_BASE) && find rtl tb model tests -type f | sort | xargs sha256sum > sources.sha256
 
-$(eval $(call content_stamp,compact_synth,$(COMPACT_SRC)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl tools/cells_by_unit.tcl $(KIT_DIR)/manifest.sha256))
+$(eval $(call content_stamp,compact_synth,$(COMPACT_BASE)/sources.sha256 $(CONSTRAINTS) tools/synth.tcl tools/cells_by_unit.tcl $(KIT_DIR)/manifest.sha256))
 
 compact-synth: $(COMPACT_NETLIST)
 
 $(COMPACT_NETLIST): $(STAMPS)/compact_synth.sha256
 	@mkdir -p $(COMPACT_SYNTH)
 	rm -rf $(COMPACT_SYNTH)/hints $(COMPACT_SYNTH)/units
-	KIT=$(KIT) SDC=$(SDC) RTL="$(COMPACT_RTL)" SYNTH_DIR=$(COMPACT_SYNTH) THREADS=$(SYNTH_THREADS) \
+	KIT=$(KIT) SDC=$(SDC) RTL="$(COMPACT_BASE_RTL)" SYNTH_DIR=$(COMPACT_SYNTH) THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_FLAT) > $(COMPACT_SYNTH)/flat.log 2>&1 || { tail -n 20 $(COMPACT_SYNTH)/flat.log; exit 1; }
-	KIT=$(KIT) SDC=$(SDC) RTL="$(COMPACT_RTL)" SYNTH_DIR=$(COMPACT_SYNTH) THREADS=$(SYNTH_THREADS) \
+	KIT=$(KIT) SDC=$(SDC) RTL="$(COMPACT_BASE_RTL)" SYNTH_DIR=$(COMPACT_SYNTH) THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_UNITS) > $(COMPACT_SYNTH)/units.log 2>&1 || { tail -n 20 $(COMPACT_SYNTH)/units.log; exit 1; }
 	$(UNIT_TABLE) $(TOP) $(COMPACT_SYNTH)/units/usage.txt $(COMPACT_SYNTH)/units/$(TOP).v $(COMPACT_SYNTH)/cells_by_unit.txt
 	scripts/check_no_512.sh $@
@@ -1210,7 +1210,7 @@ compact-bench: $(KIT_DIR)/manifest.sha256 $(COMPACT_SRC)/sources.sha256
 
 # Feed points of the power grid, and the configuration
 COMPACT_POWER_SOURCES := $(COMPACT_FLOW)/power_sources.toml
-COMPACT_LAYOUT        ?= $(COMPACT_DIR)/spares
+COMPACT_LAYOUT        ?= $(COMPACT_DIR)/fix
 COMPACT_SIGNOFF        = signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(COMPACT_FLOW) -D layout=$(COMPACT_LAYOUT) $(SIGNOFF_FLAGS)
 
 $(COMPACT_POWER_SOURCES): $(COMPACT_FLOW)/2_pdn.odb
@@ -1257,14 +1257,14 @@ compact-finish:    $(COMPACT_FLOW)/6_finish.odb
 
 # SIGN-OFF
 # make signoff rebuilds every release and holds each layout to the checksums of its release,
-# and beside that signs off release 3.0 with all its own checks. make signoff-releases signs off
-# the configurations of releases 1.0 to 2.0 again, the 1.x line beside the 2.0 line. The sign-off
-# runs side by side take at most 14 of the 15 cores, and every part runs: the target fails if any
-# part failed.
+# and beside that signs off the layouts with the seed reload fix, releases 1.4, 2.1 and 3.0, each
+# with its own checks. make signoff-releases signs off the configurations of releases 1.0 to 2.0
+# again, the 1.x line beside the 2.0 line. The sign-off runs side by side take at most 15 cores,
+# and every part runs: the target fails if any part failed.
 .PHONY: signoff signoff-releases release-checksums signoff-1x signoff-2x signoff-3x
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 2 release-checksums signoff-3x SIGNOFF_CORES=6
+	$(MAKE) --no-print-directory -k -j 3 release-checksums signoff-14 signoff-21 signoff-3x SIGNOFF_CORES=5
 
 signoff-releases:
 	$(MAKE) --no-print-directory -k -j 2 signoff-1x signoff-2x SIGNOFF_CORES=7

@@ -148,7 +148,9 @@ The speckle phase comes from a 16-bit Galois LFSR that shifts right and applies 
 0xB400 when the bit shifted out is one. It steps once per bin in bin order, and the phase of
 bin ``b`` is ``p = state[8:0]`` after that bin's step. The state carries over from ramp to
 ramp (512 steps per ramp). A core reset loads 0xACE1. A write to ``SPECKLE_SEED`` reloads
-the LFSR at the start of the next spectrum pass (a value of zero loads 0x0001).
+the LFSR at the start of the next spectrum pass (a value of zero loads 0x0001). The spectrum
+acknowledges the reload in the cycle of the load, so a write performed at the edge that starts a
+pass stays pending and is loaded at the next pass.
 
 For each bin:
 

@@ -244,9 +244,17 @@ foreach {inst function} $used {
   dict set functions [$inst getName] $function
 }
 set list_file [open $reports/spare_cells.tsv w]
-puts $list_file "[lindex $lines 0]\tuse"
+set marked [expr {[lindex [split [lindex $lines 0] "\t"] end] eq "use"}]
+puts $list_file [expr {$marked ? [lindex $lines 0] : "[lindex $lines 0]\tuse"}]
 foreach line [lrange $lines 1 end] {
   set name [lindex [split $line "\t"] 0]
+  if {$marked && ![dict exists $functions $name] && [lsearch -exact $tie_high_nets ${name}_high] < 0} {
+    puts $list_file $line
+    continue
+  }
+  if {$marked} {
+    set line [join [lrange [split $line "\t"] 0 end-1] "\t"]
+  }
   if {[dict exists $functions $name]} {
     set inst [find_inst $name]
     set connections [lmap iterm [$inst getITerms] {
@@ -255,7 +263,7 @@ foreach line [lrange $lines 1 end] {
     }]
     set fields [lrange [split $line "\t"] 0 4]
     puts $list_file [join [concat $fields [list [join $connections " "] "used: [dict get $functions $name]"]] "\t"]
-  } elseif {[string match *_tie $name] && [find_net ${name}_high] ne "NULL"} {
+  } elseif {[string match *_tie $name] && [lsearch -exact $tie_high_nets ${name}_high] >= 0} {
     puts $list_file "$line HI=${name}_high\tused"
   } else {
     puts $list_file "$line\tfree"

@@ -1,8 +1,8 @@
 # CHECKS AND HAND-OFF OF RELEASE 3.0
-# The project's own checks of release 2.0 on the slot's final layout, which is the spare-cell
-# stage's folder. With COMPACT_LAYOUT=$(COMPACT_FLOW) the targets take the finish stage instead,
-# which has no spare list and keeps its reports, logs and chain report elsewhere. Each location
-# can also be given on its own. The targets only read the layout folders and write everything
+# The project's own checks of release 2.0 on the slot's final layout, which is the seed reload
+# fix's folder. With COMPACT_LAYOUT=$(COMPACT_DIR)/spares the targets take the spare-cell stage,
+# and with COMPACT_LAYOUT=$(COMPACT_FLOW) the finish stage, which has no spare list and keeps its
+# reports, logs and chain report elsewhere. Each location can also be given on its own. The targets only read the layout folders and write everything
 # else under $(COMPACT_DIR).
 COMPACT_CHECKS         ?= $(COMPACT_DIR)/checks
 COMPACT_VIEWS          ?= $(COMPACT_DIR)/views
@@ -17,11 +17,19 @@ COMPACT_FINISH_LOG    ?= $(COMPACT_FLOW)/logs/6_finish.log
 COMPACT_FINAL_CHAINS  ?= $(COMPACT_FLOW)/reports/3_gpl/scan_chains.txt
 COMPACT_CHAINS_LOG    ?= $(COMPACT_FLOW)/logs/3_gpl.log
 COMPACT_SPARE_LIST    ?=
-else
+else ifeq ($(COMPACT_LAYOUT:/=),$(COMPACT_DIR)/spares)
 COMPACT_FINAL_NETLIST ?= $(COMPACT_LAYOUT)/6_finish.v
 COMPACT_FINAL_REPORTS ?= $(COMPACT_LAYOUT)/reports/fast_spares_finish
 COMPACT_CLOCK_REPORT  ?= $(COMPACT_FINAL_REPORTS)/clock_after.txt
 COMPACT_FINISH_LOG    ?= $(COMPACT_LAYOUT)/logs/fast_spares_finish.log
+COMPACT_FINAL_CHAINS  ?= $(COMPACT_FINAL_REPORTS)/scan_chains.txt
+COMPACT_CHAINS_LOG    ?= $(COMPACT_FINISH_LOG)
+COMPACT_SPARE_LIST    ?= $(COMPACT_LAYOUT)/spare_cells.tsv
+else
+COMPACT_FINAL_NETLIST ?= $(COMPACT_LAYOUT)/6_finish.v
+COMPACT_FINAL_REPORTS ?= $(COMPACT_LAYOUT)/reports/eco3_finish
+COMPACT_CLOCK_REPORT  ?= $(COMPACT_FINAL_REPORTS)/clock_after.txt
+COMPACT_FINISH_LOG    ?= $(COMPACT_LAYOUT)/logs/eco3_finish.log
 COMPACT_FINAL_CHAINS  ?= $(COMPACT_FINAL_REPORTS)/scan_chains.txt
 COMPACT_CHAINS_LOG    ?= $(COMPACT_FINISH_LOG)
 COMPACT_SPARE_LIST    ?= $(COMPACT_LAYOUT)/spare_cells.tsv
@@ -162,6 +170,10 @@ signoff-3x-checks:
 	@failed=0; \
 	$(COMPACT_MAKE) compact-check-floorplan || failed=1; \
 	$(COMPACT_MAKE) compact-check-floorplan-bad || failed=1; \
+	$(COMPACT_MAKE) compact-fix-start-bad || failed=1; \
+	$(COMPACT_MAKE) compact-fix-connections || failed=1; \
+	$(COMPACT_MAKE) compact-fix-equivalence || failed=1; \
+	$(COMPACT_MAKE) compact-fix-masks || failed=1; \
 	$(COMPACT_MAKE) compact-scan-shift || failed=1; \
 	$(COMPACT_MAKE) compact-reset-x || failed=1; \
 	$(COMPACT_MAKE) compact-reset-x-final || failed=1; \

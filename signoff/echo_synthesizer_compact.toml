@@ -1,16 +1,17 @@
 include = ["signoff/echo_synthesizer_compact.limits.toml", "$flow/power_sources.toml"]
 design = "$design"
 
-# Release 3.0 is the release 1.3 function in the 2,828 x 1,414 um slot of a second chip: the 1.3
-# RTL and bench, synthesized again at 12.207 ns and laid out anew with the fabric interface on the
-# north edge and the RF side on the east edge. It is a new chip, so nothing is frozen against an
-# earlier layout. The power grid's feed points come from the flow's folder, and
-# -D layout=build/compact/flow judges the finish stage before the spares.
+# Release 3.0 is the release 1.4 function in the 2,828 x 1,414 um slot of a second chip. The RTL
+# and bench are the fixed copy of the 1.3 sources with the patches of eco/release_3_0. The layout
+# was made from the 1.3 RTL, synthesized again at 12.207 ns, with the fabric interface on the
+# north edge and the RF side on the east edge, and takes the seed reload fix in metal as 1.4 does.
+# The power grid's feed points come from the flow's folder.
 [vars]
 flow = "build/compact/flow"
-layout = "build/compact/spares"
+spares = "build/compact/spares"
+layout = "build/compact/fix"
 design = "eco/release_3_0/design.json"
-synth = "build/compact/synth/echo_synthesizer.v"
+synth = "build/eco4/synth/echo_synthesizer.v"
 
 [files]
 synth = "$synth"
@@ -121,12 +122,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and chained after global placement"
 
-# DROP-IN
-# The grade takes the chip slot of release 1.3, so its ports, pin shapes, pin order and outline
-# must equal those of the checked 1.3 layout. Cells, wires and the clock tree are new.
+# FROZEN LAYOUT
+# A metal-only fix of the slot's layout with its spare cells: every cell stays in its place, fill
+# and spares included, and the clock tree with its sinks is unchanged.
+[frozen]
+start = "$spares/6_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["met5", "via4"]
+reason = "the gate that clears seed_pending takes the reload condition at the seed_taken flop's D pin instead of the flop's output. The fix routes on met1 to met4 and keeps off the grid's met5 and via4"
+
+# GOALS OF THE FIX
+# No cell added, removed, moved or resized, and only the net that the gate input leaves and the
+# net that it joins routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 2
+max = 2
+
 # FAULTS
-# The patches of releases 1.1 and 1.3 reach the 3.0 copy through the 1.1 and 1.3 copies that it
-# is made from, and the bench must fail on each. The release 1.0 ID fault of 1.1 edits the line
+# The patches of releases 1.1 and 1.3 reach the 3.0 copy through the copies that it is made from,
+# and the bench must fail on each, as on the acknowledge taken one cycle late. The release 1.0 ID fault of 1.1 edits the line
 # that the 1.3 patch rewrites, so it is planted in the 3.0 copy instead.
 [[fault]]
 patch = "tests/cases/faults/flag_set_without_busy.patch"
@@ -180,5 +211,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults_1_3/data_open_ignores_reset.patch"
+build = "make compact-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_4/late_acknowledge.patch"
 build = "make compact-src"
 fails = "bench"

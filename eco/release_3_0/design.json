@@ -85,7 +85,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=echo_backpressure",
       "+test=table_flag",
-      "+test=transfer_cut"
+      "+test=transfer_cut",
+      "+test=seed_reload"
     ]
   },
   "spec": "doc/plan.rst",
