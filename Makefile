@@ -1259,12 +1259,13 @@ compact-finish:    $(COMPACT_FLOW)/6_finish.odb
 # make signoff rebuilds every release and holds each layout to the checksums of its release,
 # and beside that signs off the layouts with the seed reload fix, releases 1.4, 2.1 and 3.0, each
 # with its own checks. make signoff-releases signs off the configurations of releases 1.0 to 2.0
-# again, the 1.x line beside the 2.0 line. The sign-off runs side by side take at most 15 cores,
-# and every part runs: the target fails if any part failed.
+# again, the 1.x line beside the 2.0 line. At most two sign-offs run side by side, since three
+# took 46.9 of the 48 GB while compiling their fault benches at once (R52). Every part runs: the
+# target fails if any part failed.
 .PHONY: signoff signoff-releases release-checksums signoff-1x signoff-2x signoff-3x
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 3 release-checksums signoff-14 signoff-21 signoff-3x SIGNOFF_CORES=5
+	$(MAKE) --no-print-directory -k -j 2 release-checksums signoff-14 signoff-21 signoff-3x SIGNOFF_CORES=6
 
 signoff-releases:
 	$(MAKE) --no-print-directory -k -j 2 signoff-1x signoff-2x SIGNOFF_CORES=7
@@ -1451,13 +1452,15 @@ tools-check:
 # the power feeds and the source copies that several steps share are made first, one at a time,
 # and then four lanes run side by side with four sign-off cores each, so that no two lanes make
 # the same file. Release 3.0 has a fifth lane, from its placement to its floorplan check, so each
-# lane gets three sign-off cores.
+# lane gets three sign-off cores. The checks of release 2.1 follow those of 2.0, whose power
+# feeds they share, and the bench checks of 1.3 and 1.4 go to the lanes with the most room.
 CI_PREP         := tools-check place ci-sources
 CI_LANE_MAIN    := signoff-ci mutants equivalence check-floorplan scan-shift reset-x check-512
-CI_LANE_EARLY   := early eco2-signoff-ci
+CI_LANE_EARLY   := early eco2-signoff-ci eco4-signoff-ci
 CI_LANE_ECO1    := eco1-signoff-ci eco1-mutants
-CI_LANE_LATER   := eco3-signoff-ci fast-signoff-ci
-CI_LANE_COMPACT := compact-place compact-signoff-ci compact-early compact-check-floorplan compact-check-floorplan-bad
+CI_LANE_LATER   := fast-signoff-ci fast-eco1-signoff-ci
+CI_LANE_COMPACT := compact-place compact-signoff-ci compact-early compact-check-floorplan compact-check-floorplan-bad \
+                   eco3-signoff-ci
 CI_DIR          := build/ci_scratch
 CI_LOG          := $(CI_DIR)/steps.txt
 CI_CORES        := 3
@@ -1504,7 +1507,7 @@ ci-lane-compact:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS) build/equivalence build/bench build/signoff build/views \
-	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/fast build/compact build/checks
+	  build/handoff build/read_back build/read_back_bad build/eco1 build/eco2 build/eco3 build/eco4 build/fast build/fast_eco1 build/compact build/checks
 
 # Release 3.0 checks and steps, each in a file of its own
 include $(sort $(wildcard mk/*.mk))

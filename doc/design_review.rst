@@ -751,3 +751,47 @@ release runs.
        does not fail on a larger settle bound; the sign-off's crossing bound alone allows
        11.837 + 4 x 12.207 = 60.7 ns.
      - ``make compact-reset-order`` on R48; a bound in the check is open
+
+Seed reload fix
+---------------
+
+A ``SPECKLE_SEED`` write performed at the edge that starts a spectrum pass was never loaded,
+against the interface specification's rule. The fix and its metal change on the three layouts
+were worked through in the same way, with every other request flag of the 1.3 RTL read for the
+same late acknowledge (``runs/r17_seed_fix.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - 0x7021 is written well before a ramp's pass, and 0x14C5 is performed at the core edge at
+       which that pass starts. The pass loads 0x7021 and the ``seed_taken`` flop rises; one
+       edge later it clears the ``seed_pending`` that the second write set. The next ramp's
+       speckle continues from 0x9C34 and 0x14C5 never reaches the LFSR.
+     - major
+     - ``seed_taken`` is the load condition itself, so the acknowledge falls in the cycle of
+       the load and the write wins. Releases 1.4, 2.1 and 3.0 move the one functional load of
+       the flop onto its D net in metal.
+     - bench case ``seed_reload`` and fault ``late_acknowledge`` in the sign-offs of 1.4, 2.1
+       and 3.0 (R52); equivalence of each fixed netlist to the fixed RTL (R51)
+   * - N2
+     - The ID stays 0x4543_4833, so software cannot tell a 1.4, 2.1 or 3.0 part from a 1.3 or
+       2.0 part and cannot know whether a seed written during a ramp is always loaded.
+     - minor
+     - None in the design: the fix adds no register. On every part a seed written while
+       ``STATUS.busy`` reads 0 is loaded, since no pass starts then; the integration notes say
+       so.
+     - ``doc/integration.rst``, "Releases 1.4 and 2.1"
+
+The review found no fault in the following. The rewired gate's new input net keeps its driver
+(``and2_4`` in 1.4, ``inv_8`` in 2.1, ``inv_2`` in 3.0) within its slew limit with one more pin.
+The flop that no longer acknowledges keeps its place, clock and scan link, so the chains and the
+clock tree are those of each start. The other request flags of the RTL each clear in the cycle
+of their consume condition with a new set winning, block a new request while they are high, or
+free a resource one cycle late, which loses nothing.

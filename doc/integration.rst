@@ -137,16 +137,38 @@ netlist and layout are new, closed from the RTL at the new period. For the chip:
   site, are listed apart; a fix that needs one of them rebuilds its driver from spare gates
   (plan, section Release 2.0 speed grade).
 
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 and 2.1 are releases 1.3 and 2.0 with the seed reload fixed in metal alone: a
+``SPECKLE_SEED`` write performed at the edge that starts a spectrum pass is now loaded at the
+next pass, as the interface specification states, where 1.3 and 2.0 never loaded it. The
+register map and ID 0x4543_4833 are unchanged, so software cannot tell a fixed part from an
+earlier one by ID. On a 1.3 or 2.0 part, a seed written while ``STATUS.busy`` reads 0 is always
+loaded, because no pass can start then. For the chip:
+
+- Only metal and via masks change, on two nets: the input of the gate that clears
+  ``seed_pending`` moves from the output of the ``seed_taken`` flop to the net at its D pin.
+  ``make eco4-masks`` and ``make fast-eco1-masks`` find no difference on the base layers, and
+  met5 and via4 (the grid) are unchanged. No cell is added, removed or moved, and no spare is
+  used.
+- The pins, the outline, the LEF, the clock trees and the scan chains (lengths and order) are
+  those of release 1.3 and 2.0.
+- The timing models keep every arc; the two nets touch no port path. Every view is new;
+  ``make eco4-handoff`` and ``make fast-eco1-handoff`` build them into ``build/eco4/handoff/``
+  and ``build/fast_eco1/handoff/``, whose manifests name releases 1.4 and 2.1.
+
 Release 3.0
 -----------
 
-Release 3.0 is the release 1.3 function laid out anew for the 2,828 x 1,414 um slot of a second
-chip, with the fabric interfaces on the north edge and the core interfaces on the east edge. The
-function, the register map and ID 0x4543_4833 are those of release 1.3, and so are both clocks
+Release 3.0 is the release 1.4 function laid out for the 2,828 x 1,414 um slot of a second chip,
+with the fabric interfaces on the north edge and the core interfaces on the east edge. The
+function, the register map and ID 0x4543_4833 are those of release 1.4, and so are both clocks
 (``core_clk`` at 81.92 MHz, ``fabric_clk`` at 62.5 MHz), the port budgets in ns, the supplies, the
-minimum reset length and the shift conditions. Software cannot tell release 3.0 from 1.3 or 2.0
-by ID. The sources are those of 1.3, synthesized again at 12.207 ns, and the netlist, the layout
-and every view are new (R48). For this release the outline, pins and figures below take the
+minimum reset length and the shift conditions. Software cannot tell release 3.0 from 1.3, 1.4,
+2.0 or 2.1 by ID. The layout was made from the 1.3 sources, synthesized again at 12.207 ns, and
+takes the seed reload fix in metal on two nets as 1.4 does; the netlist, the layout and every
+view are new (R48, with the fix of R51). For this release the outline, pins and figures below take the
 place of those in the sections on the outline, the clocks and power further down.
 
 - The die is 2,828.00 x 1,414.00 um, with the long edges east and west, and the core

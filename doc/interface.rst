@@ -236,7 +236,7 @@ transfers get a zero-wait OKAY. Writes to read-only bits are ignored, and unused
      - fabric
      - RO
      - 0x4543_4833
-     - identification: 0x4543_4833 in release 1.3, 0x4543_4832 in releases 1.1 and 1.2,
+     - identification: 0x4543_4833 from release 1.3 on, 0x4543_4832 in releases 1.1 and 1.2,
        0x4543_4831 in release 1.0
    * - 0x004
      - FABRIC_STATUS

@@ -2003,3 +2003,57 @@ edge.
 ``flow/5_route.tcl`` also writes the global-route guides with ``GRADE=compact``, for the zone
 figures. The change stages of releases 1.1 to 1.3 and the 1.2 spare stage keep the 1.x floorplan
 and do not run for 3.0.
+
+Seed reload fix
+---------------
+
+Releases 1.3 and 2.0 are with chip integration, and the 3.0 layout is signed off. Releases 1.4,
+2.1 and 3.0 take the seed reload rule of the interface specification (section Where requests
+meet, SPECKLE_SEED) into these three layouts, in metal and via layers alone. No cell is added,
+removed, moved or resized, no spare is used, and fill stays.
+
+Change in RTL
+~~~~~~~~~~~~~
+
+The patch ``eco/release_1_4/rtl.patch`` applies to the 1.3 copy. In ``u_spectrum`` the flop
+``seed_taken`` gives way to the load condition itself, ``start && !running && seed_pending``,
+which also selects the LFSR load. ``u_control_registers`` is unchanged: a seed write still wins
+over an acknowledge of its own cycle, which is now the cycle of the load. The 2.1 and 3.0 sources
+are copies of the result.
+
+Change in metal
+~~~~~~~~~~~~~~~
+
+In each netlist the flop's Q drives one gate of the ``seed_pending`` logic (an ``o21ai_0`` input)
+and the scan link to the next flop, and its D pin takes the net of the load condition. The gate
+input moves to the D net, and the flop keeps its place, clock and scan link with no functional
+load. The connection table is written from the start's DEF by
+``scripts/seed_fix_connections.py`` and read by the stage scripts of the 1.3 fix, which route the
+two touched nets with every other wire held. The goals of each configuration are no cell added,
+removed, moved or resized, two nets rerouted, and the base layers, placement, clock tree, met5
+and via4 of the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Start
+     - Gate input
+     - New net
+   * - 1.4
+     - 1.3, ``build/eco3/flow`` (``eco/release_1_3.sha256``)
+     - ``_56351_/A2``
+     - ``_05641_``
+   * - 2.1
+     - 2.0 with spares, ``build/fast/spares`` (``eco/release_2_0.sha256``)
+     - ``_61260_/A2``
+     - ``_13679_``
+   * - 3.0
+     - 3.0 with spares, ``build/compact/spares`` (``eco/release_3_0_spares.sha256``)
+     - ``_56536_/A2``
+     - ``_13359_``
+
+The new path runs from the load condition into ``seed_pending`` within one core cycle and is
+timed by the sign-off as any other. The 3.0 layout keeps its synthesis from a copy of the 1.3
+sources (``build/compact/base_src``), so that make rebuilds the signed-off spare-cell layout
+before the fix.

@@ -291,3 +291,6 @@ eco4-signoff-ci: $(POWER_SOURCES) $(ECO4_SRC)/sources.sha256
 
 fast-eco1-signoff-ci: $(FAST_POWER_SOURCES) $(FAST_ECO1_SRC)/sources.sha256
 	$(FAST_ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/fast_eco1_ci
+
+# The fixed copies are made before the lanes of CI start
+ci-sources: $(ECO4_SRC)/sources.sha256 $(FAST_ECO1_SRC)/sources.sha256

@@ -492,11 +492,30 @@ area counts standard cells without fill and taps.
      -
      -
      - ``r16_compact_slot.rst``: 12 of 12 files carry the release checksums, 1,619 s
+   * - R51 seed reload fix in metal on the 1.3, 2.0 and 3.0 spare-cell layouts (``8e3f2a7``)
+     - three finished layouts, two nets rerouted in each
+     - +0.982, +0.792, +0.926 (flow)
+     - 0
+     - +0.115, +0.113, +0.103 (flow)
+     -
+     - 0 router
+     - 487,242; 501,054; 510,716
+     - ``r17_seed_fix.rst``
+   * - R52 ``make signoff SIGNOFF_FLAGS=--record`` on ``8e3f2a7``, releases 1.4, 2.1 and 3.0
+     - SIGNOFF PASS for each, 31 passed
+     - +1.185, +0.896, +1.089
+     - 0
+     - +0.096, +0.095, +0.084
+     - 0
+     - 0
+     - 487,242; 501,054; 510,716
+     - ``r17_seed_fix.rst``, 5,088 s
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on
 R17's layout, with ``--record``), of R22 for release 1.2, of R28 for release 1.3, of R37 for release 2.0
-and, from commit ``ed23f4e``, those of release 3.0 on R48's layout. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
+and, from commit ``ed23f4e``, those of release 3.0 on R48's layout. R52 wrote the rows of
+releases 1.4 and 2.1 and renewed that of 3.0 on its fixed layout. ``runs/layout.png`` is drawn by ``make picture`` from R11's final DEF.
 ``runs/worst_paths.rst`` is written by ``make worst-paths`` from the last run named at its head.
 ``runs/eco1_layout.png``, ``eco1_status_region.png`` and ``eco1_id_region.png`` are drawn by
 ``make eco1-pictures`` from R16's final DEF, which R19 rebuilt byte for byte.
@@ -506,4 +525,5 @@ from R21's final DEF. ``runs/eco3_fix.png`` (the used spares filled and named, w
 the 56 rerouted nets) is drawn by ``make eco3-pictures`` from R30's final DEF.
 ``runs/fast_layout.png`` is drawn by ``make fast-picture`` from R36's final DEF,
 ``runs/worst_paths_2_0.rst`` by ``make fast-worst-paths`` from R37, and
-``runs/worst_paths_3_0.rst`` by ``make compact-worst-paths`` from R48.
+``runs/worst_paths_3_0.rst`` by ``make compact-worst-paths`` from R52, and
+``runs/compact_layout.png`` by ``make compact-picture`` from R51's final 3.0 DEF.

@@ -19,14 +19,14 @@ echo_synthesizer_compact,core_area_um2,3.92494e+06
 echo_synthesizer_compact,die_area_um2,3.99879e+06
 echo_synthesizer_compact,excepted_endpoints,6036
 echo_synthesizer_compact,exceptions,16
-echo_synthesizer_compact,hold_slack_ns,0.084087
+echo_synthesizer_compact,hold_slack_ns,0.084154
 echo_synthesizer_compact,max_delays_ns,36.837
 echo_synthesizer_compact,period_ns,12.207
-echo_synthesizer_compact,power_mw,150.033
+echo_synthesizer_compact,power_mw,150.034
 echo_synthesizer_compact,setup_slack_ns,1.08945
-echo_synthesizer_compact,synth_cells,34399
+echo_synthesizer_compact,synth_cells,34387
 echo_synthesizer_compact,timed_endpoints,36502
-echo_synthesizer_compact,wire_length_um,3.19154e+06
+echo_synthesizer_compact,wire_length_um,3.19155e+06
 echo_synthesizer_eco1,bench_ramp_cycles,3795
 echo_synthesizer_eco1,cell_area_um2,472955
 echo_synthesizer_eco1,core_area_um2,5.27832e+06
@@ -69,6 +69,20 @@ echo_synthesizer_eco3,setup_slack_ns,1.18483
 echo_synthesizer_eco3,synth_cells,34507
 echo_synthesizer_eco3,timed_endpoints,36502
 echo_synthesizer_eco3,wire_length_um,2.44956e+06
+echo_synthesizer_eco4,bench_ramp_cycles,3795
+echo_synthesizer_eco4,cell_area_um2,487242
+echo_synthesizer_eco4,core_area_um2,5.27832e+06
+echo_synthesizer_eco4,die_area_um2,5.32694e+06
+echo_synthesizer_eco4,excepted_endpoints,6036
+echo_synthesizer_eco4,exceptions,16
+echo_synthesizer_eco4,hold_slack_ns,0.096292
+echo_synthesizer_eco4,max_delays_ns,36.837
+echo_synthesizer_eco4,period_ns,12.207
+echo_synthesizer_eco4,power_mw,147.497
+echo_synthesizer_eco4,setup_slack_ns,1.18483
+echo_synthesizer_eco4,synth_cells,34387
+echo_synthesizer_eco4,timed_endpoints,36502
+echo_synthesizer_eco4,wire_length_um,2.44988e+06
 echo_synthesizer_fast,bench_ramp_cycles,3795
 echo_synthesizer_fast,cell_area_um2,501054
 echo_synthesizer_fast,core_area_um2,5.27832e+06
@@ -83,3 +97,17 @@ echo_synthesizer_fast,setup_slack_ns,0.895677
 echo_synthesizer_fast,synth_cells,36979
 echo_synthesizer_fast,timed_endpoints,36502
 echo_synthesizer_fast,wire_length_um,2.53003e+06
+echo_synthesizer_fast_eco1,bench_ramp_cycles,3795
+echo_synthesizer_fast_eco1,cell_area_um2,501054
+echo_synthesizer_fast_eco1,core_area_um2,5.27832e+06
+echo_synthesizer_fast_eco1,die_area_um2,5.32694e+06
+echo_synthesizer_fast_eco1,excepted_endpoints,6036
+echo_synthesizer_fast_eco1,exceptions,16
+echo_synthesizer_fast_eco1,hold_slack_ns,0.094589
+echo_synthesizer_fast_eco1,max_delays_ns,34.802
+echo_synthesizer_fast_eco1,period_ns,10.172
+echo_synthesizer_fast_eco1,power_mw,176.31
+echo_synthesizer_fast_eco1,setup_slack_ns,0.895529
+echo_synthesizer_fast_eco1,synth_cells,37198
+echo_synthesizer_fast_eco1,timed_endpoints,36502
+echo_synthesizer_fast_eco1,wire_length_um,2.53001e+06

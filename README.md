@@ -5,13 +5,16 @@ every FMCW ramp it takes a 64-bit descriptor, scans a 64 x 32 terrain tile, accu
 cell's backscatter into a 512-bin slant-range histogram, turns the histogram into a speckled
 beat-frequency spectrum, runs a 512-point inverse FFT and plays out 512 complex samples at
 10.24 MSa/s. It is one flat sky130hd block at 81.92 MHz with ten 256x32 SRAM macros, an
-AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock. Release 3.0, in progress,
-lays the release 1.3 function out for the 2,828 x 1,414 um slot of a second chip. Release 2.0 is a second
-speed grade of the same function at 98.304 MHz (12.288 MSa/s), a new netlist and layout for
-the same chip slot. Release 1.3, the current 81.92 MHz release, flags transfers cut by a fabric
-reset in `FABRIC_STATUS[2]`, made in metal on the spare cells of release 1.2. Release 1.2 added
-those spare cells to the layout of release 1.1, and release 1.1 added a table write flag to
-STATUS on the layout of release 1.0.
+AHB-Lite slave and a terrain tile stream on a 62.5 MHz fabric clock.
+
+The current parts are releases 1.4 and 2.1 in the first chip's slot, at 81.92 and 98.304 MHz,
+and release 3.0 at 81.92 MHz in the 2,828 x 1,414 um slot of a second chip, which is not yet
+declared. All three load a `SPECKLE_SEED` write made at the edge that starts a spectrum pass,
+which releases 1.3 and 2.0 lost; each takes that fix in metal on its layout. Release 2.0 is a
+second speed grade at 98.304 MHz (12.288 MSa/s), a new netlist and layout for the same slot as
+1.x. Release 1.3 flags transfers cut by a fabric reset in `FABRIC_STATUS[2]`, made in metal on
+the spare cells of release 1.2. Release 1.2 added those spare cells to the layout of release
+1.1, and release 1.1 added a table write flag to STATUS on the layout of release 1.0.
 
 ![Routed layout](runs/eco1_layout.png)
 
@@ -280,19 +283,69 @@ a report changed by 0.3 ns or 20%); the reset order at the `data_open` gate with
 clear arcs (reset ahead by 1.816 ns at ss and 0.611 ns at ff; fails with a 10 ns late reset
 wire); read-back of the 2.0 package, 5 of 5.
 
+## Releases 1.4 and 2.1
+
+Releases 1.4 and 2.1 are releases 1.3 and 2.0 with the seed reload fixed in metal. In 1.3 and
+2.0 a `SPECKLE_SEED` write that the register bridge performed at the core edge at which a
+spectrum pass starts was never loaded: that pass loaded the earlier value and its acknowledge,
+one edge late, cleared the reload that the new write had asked for. The spectrum now acknowledges
+the reload in the cycle of the load, so such a write is loaded at the next pass, as the interface
+specification states. Function, register map, ID 0x4543_4833, ports, pins and outline are
+otherwise those of 1.3 and 2.0, so software cannot tell the parts apart by ID (on every part a
+seed written while `STATUS.busy` reads 0 is always loaded).
+
+The RTL change and the new bench case `seed_reload` are patches in `eco/release_1_4/`, applied
+to a copy of the 1.3 sources (`build/eco4/src`), and release 2.1 takes a copy of the result.
+`make eco4` and `make fast-eco1` check the 1.3 and 2.0 layouts against their release checksums,
+write the connection table again from the start and compare it with `eco/release_1_4/` or
+`eco/release_2_1/connections.tsv`, and run the stage scripts of the 1.3 fix: the one gate input
+that the `seed_taken` flop drove moves to the net at the flop's D pin, the two touched nets are
+routed with every other wire held, and the layout is finished. The plan is in `doc/plan.rst`,
+section "Seed reload fix", the review rows N1 and N2 in `doc/design_review.rst`, what changes
+for the chip in `doc/integration.rst`, section "Releases 1.4 and 2.1", and the runs in
+`runs/r17_seed_fix.rst`. Release 3.0 takes the same fix on its own layout (section Release 3.0).
+
+The configurations `signoff/echo_synthesizer_eco4.toml` and `signoff/echo_synthesizer_fast_eco1.toml`
+include the limits of 1.x and 2.0 unchanged, hold the start frozen (ports, pins, pin order,
+outline, base layers, placement, clock tree, met5 and via4) with goals of no cell added,
+removed, moved or resized and two nets rerouted, and run the faults of 1.1 and 1.3 and the new
+fault `late_acknowledge` (the flop put back), which the bench must catch. R52, `make signoff
+SIGNOFF_FLAGS=--record` on commit `8e3f2a7` in the working build, gave SIGNOFF PASS for both
+(31 passed each, the record rows written) and passed every check of `make signoff-14` and `make
+signoff-21`, each failing case failing.
+
+| Change | Release 1.4 (from 1.3) | Release 2.1 (from 2.0) |
+|---|---|---|
+| gate input moved, new net | `_56351_/A2` to `_05641_` | `_61260_/A2` to `_13679_` |
+| cells added, removed, moved, resized; spares used | none (frozen check); none | none (frozen check); none |
+| nets rerouted | 2 | 2 |
+| base layers of the GDS | no difference from 1.3 (`make eco4-masks`) | no difference from 2.0 (`make fast-eco1-masks`) |
+| setup slack, func, ss | +1.185 ns, as 1.3 | +0.896 ns, as 2.0 |
+| hold slack, func, ff and ss | +0.096 ns, +0.375 ns | +0.095 ns, +0.416 ns, as 2.0 |
+| setup, shift, ss | +8.138 ns, as 1.3 | +5.822 ns, as 2.0 |
+| core_clk mean arrival, ss / ff (sign-off); skew; clock-pin slew at tt | 4.231 / 1.587 ns; 0.328 ns; 117 ps | 4.315 / 1.631 ns; 0.344 ns; 147 ps |
+| power, static IR drop | 147.5 mW, 0.64% (estimates), as 1.3 | 176.3 mW, 0.76% (estimates), as 2.0 |
+| scan chains | those of 1.3, every chain shifts | those of 2.0, every chain shifts |
+| faults caught by the bench | 6 of 6 | 12 of 12 |
+| equivalence of the layout netlist to the fixed RTL | proven (`make eco4-equivalence`) | proven (`make fast-eco1-equivalence`) |
+| read-back of the package | 5 passed | 5 passed |
+
 ## Release 3.0
 
-Release 3.0 is the release 1.3 function at 81.92 MHz in the 2,828.00 x 1,414.00 um slot of a
+Release 3.0 is the release 1.4 function at 81.92 MHz in the 2,828.00 x 1,414.00 um slot of a
 second chip, 24.9% smaller than the 1.x slot, with the fabric interface (AHB-Lite, terrain stream,
 `fabric_clk`, `fabric_rst_n`, chains 8 and 9) on the north edge and the RF side (ramp descriptor,
 echo stream, `core_clk`, `core_rst_n`, `scan_en`, `test_mode`, chains 0 to 7) on the east edge.
 The software sees the same block: function, register map, ID 0x4543_4833 and port budgets equal
-release 1.3's. The sources are a copy of the 1.3 sources (`eco/release_3_0/` holds no patch),
-synthesized again at 12.207 ns, and the layout runs the 1.x stage scripts with `GRADE=compact`.
+release 1.4's. The layout was made from a copy of the 1.3 sources, synthesized again at 12.207 ns,
+by the 1.x stage scripts with `GRADE=compact` (R48), and takes the seed reload fix in metal as
+1.4 does (`make compact-fix`, R51). Its bench and sign-off read the fixed sources
+(`build/compact/src`; `eco/release_3_0/` holds no patch).
 
 ![Release 3.0 layout](runs/compact_layout.png)
 
-The finished 3.0 layout with its spare cells, north up (`make compact-picture`, run R48). The
+The finished 3.0 layout with its spare cells and the fix, north up (`make compact-picture`, from
+R51's final DEF; the layout of R48 with two nets routed again). The
 ten macros keep five columns of two. The logic fills the channel and the outer strips; the
 120 um fabric zone between the terrain and histogram columns, below the north pins, carries the
 AHB-Lite and terrain traffic down to the channel, and the east pins enter level with the channel.
@@ -301,16 +354,18 @@ review finding L1; the review rows L1 to L5 are in `doc/design_review.rst`, the 
 `doc/integration.rst`, section "Release 3.0", the trials R40 to R48 in
 `runs/r16_compact_slot.rst`, and the worst paths in `runs/worst_paths_3_0.rst`.
 
-The configuration `signoff/echo_synthesizer_compact.toml` has no frozen table (a new chip) and
-runs the eleven fault patches of releases 1.1 and 1.3 against the 3.0 sources. Its whole sign-off
-on the final layout of R48 (commit `8d3b0ab`) passed every check but `record`, since the
-configuration had no row in `runs/signoff.csv` yet; the row was then written with `--record` on
-the same layout, and R49, a whole sign-off of the same layout on commit `ed23f4e`, gave SIGNOFF
-PASS (31 passed). The project's own 3.0 checks (`make signoff-3x-checks`) all passed on R48, and
-each failing case failed as it must. Release 3.0 is not yet declared: the clean-checkout runs of
-`make signoff`, `make signoff-releases` and `--release` are still to be made on a release commit.
+The configuration `signoff/echo_synthesizer_compact.toml` holds the spare-cell layout of R48 frozen
+for the fix (base layers, placement, clock tree, pins, met5 and via4) with goals of no cell
+changed and two nets rerouted, and runs the eleven fault patches of releases 1.1 and 1.3 and the
+fix's fault against the 3.0 sources. R49 gave SIGNOFF PASS (31 passed) on R48 before the fix.
+R52, `make signoff SIGNOFF_FLAGS=--record` on commit `8e3f2a7` in the working build, gave SIGNOFF
+PASS on the fixed layout (31 passed, the record row written again), and the project's own 3.0
+checks (`make signoff-3x-checks`) all passed on it, each failing case failing as it must. The
+figures below are those of R48 and R52, which agree to 2 ps. Release 3.0 is not yet declared:
+the clean-checkout runs of `make signoff`, `make signoff-releases` and `--release` are still to be
+made on a release commit.
 
-| Figure | Limit | Release 1.3 (R28, R30) | Release 3.0 (R48) |
+| Figure | Limit | Release 1.3 (R28, R30) | Release 3.0 (R48, R52) |
 |---|---|---|---|
 | die | 2,828.00 x 1,414.00 um (3.0); 5,326,000 to 5,327,000 um2 (1.x) | 3,988.66 x 1,335.52 um | 2,828.00 x 1,414.00 um, 3,998,792 um2 |
 | standard-cell area at the floorplan | 1.3 + 3% (3.0 guard) | 416,157.9 um2 | 416,157.9 um2 |
@@ -331,8 +386,11 @@ each failing case failed as it must. Release 3.0 is not yet declared: the clean-
 | faults of 1.1 and 1.3 | each fails the bench | 11 of 11 | 11 of 11 |
 | DRC, LVS, antenna, router | no marker | clean | clean |
 
-The project's 3.0 checks on R48: floorplan check 67 of 67 (and it fails with `hsel` on the south
-edge); scan shift 10 of 10 chains; four-state reset on the 3.0 sources and the final netlist,
+The project's 3.0 checks on the fixed layout in R52, as on R48 before the fix: floorplan check 67
+of 67 (and it fails with `hsel` on the south edge); the fix's start check against
+`eco/release_3_0_spares.sha256` (and it fails on a start with one line added), its connection
+table made again and equal, its netlist proven equal to the fixed RTL, and its base layers equal
+to those of R48; scan shift 10 of 10 chains; four-state reset on the 3.0 sources and the final netlist,
 reading all 44 spare flops; reach and drive of the spares (REACH PASS, DRIVE PASS; each fails
 without cluster 111 or 007); the reset order at the `data_open` gate (reset ahead by 0.655 ns;
 fails with a 10 ns late reset wire), which gives the `transfer_cut` window of 13.73 ns and the
@@ -350,13 +408,16 @@ release 1.2 come from R21 (commit `e05e126`) and are equal in R23, the release r
 `29ce5ab`, and R24; those of release 1.3 come from R28 (the layout of R27) and are equal in
 R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 differs only in hold at ff, +0.096 ns.
 Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`) and are equal
-in R39, the release run on commit `bbfa019`. Release 3.0 is not yet declared: its layout gave
-SIGNOFF PASS in R49, but its release runs are not yet made. Its figures
-come from the sign-off of the R48 layout (commit `8d3b0ab`), which passed every check but the
-then missing record row, and from the project's 3.0 checks on the same layout. The run records
-are in `runs/`.
+in R39, the release run on commit `bbfa019`. Releases 1.4 and 2.1, the seed reload fix on the
+1.3 and 2.0 layouts, and release 3.0 with the same fix gave SIGNOFF PASS in R52 (commit
+`8e3f2a7`, in the working build), with every project check passing. Releases 1.4 and 2.1 have
+the figures of 1.3 and 2.0 in the table below, within 1 ps of slack and 0.4 ps of hold, with the
+differences given in section Releases 1.4 and 2.1; no clean-checkout run of their commit has been
+made yet. Release 3.0 is not yet declared, since its release runs are not yet made. Its figures
+come from the sign-off of the R48 layout (commit `8d3b0ab`) and from R52 on the fixed layout,
+which agree to 2 ps, and from the project's 3.0 checks on both. The run records are in `runs/`.
 
-| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37, R39) | Release 3.0 (R48) |
+| Target | Requirement | Release 1.0 (R11) | Release 1.1 (R17) | Release 1.2 (R21) | Release 1.3 (R28, R30) | Release 2.0 (R37, R39) | Release 3.0 (R48, R52) |
 |---|---|---|---|---|---|---|---|
 | core_clk, mode func | 12.207 ns at ss_100C_1v60, 5% OCV, 0.37 ns setup uncertainty | setup slack +1.192 ns (worst of all modes and corners), a register-to-register path of the footprint scan into a geometry lane, through no SRAM pin | +1.190 ns, the same path (`runs/worst_paths.rst`) | +1.185 ns, the same path | +1.185 ns, the same path (`runs/worst_paths.rst`) | 10.172 ns: setup +0.896 ns, the playout's skip count into the ramp control's skip total (`runs/worst_paths_2_0.rst`) | setup +1.089 ns, a geometry lane's square root into its valid pipe (`runs/worst_paths_3_0.rst`) |
 | fabric_clk, mode func | 16.0 ns, 0.48 ns setup uncertainty | met, within the slack above | met, within the slack above | met | met; the new path from `hready` into `data_open` takes 1.2 ns of the margin (+3.777 to +2.557 ns in the layout stage's timing) | met, +3.431 ns | met, +2.899 ns |
@@ -459,9 +520,23 @@ Notes and open points:
   three hours. The 1.x line's four sign-offs run in a row and took 163 min alone on `1cb39d8`;
   in R39 they shared the 15 cores with the 2.0 line, the `--release` run and two CI runs. The
   time alone on the machine was not measured. `make signoff` now rebuilds and checksums the
-  earlier releases and signs off release 3.0, and `make signoff-releases` signs off the five
-  earlier configurations; the time and peak memory of each on an otherwise idle machine are
-  not yet measured.
+  earlier releases and signs off releases 1.4, 2.1 and 3.0 side by side, and `make
+  signoff-releases` signs off the five earlier configurations. In R52, with the earlier
+  releases already built and the three sign-offs side by side at five cores each, `make
+  signoff` took 1 h 25 min alone on the machine, and the memory in use peaked at 46.9 GB of
+  48 GB while the three compiled their fault benches at once. The target now runs at most two
+  sign-offs at a time, at six cores each. The time of a run from a clean checkout and of `make
+  signoff-releases` is not yet measured.
+- Releases 1.4, 2.1 and 3.0 keep ID 0x4543_4833, so software cannot tell whether a part loads a
+  seed written at the start of a pass (review row N2). A seed written while `STATUS.busy` reads
+  0 is loaded on every part.
+- The bench case `seed_reload` finds the edge that starts a pass by bisecting the write's lead
+  from the ports; that its identified write lands on that edge rests on the bridge being a
+  fixed pipeline in the simulation, which a monitor of internal signals confirmed in a copy of
+  the bench that the project does not keep.
+- Release 3.0: R48's own DEF checksums were not recorded, so the spare-cell layout that the fix
+  starts from (`eco/release_3_0_spares.sha256`) is known to be R48's by its figures alone
+  (timing, cells, clusters and utilization equal).
 - Release 3.0: the clean-checkout runs of `make signoff`, `make signoff-releases` and
   `signoff run signoff/echo_synthesizer_compact.toml --release` are not yet made, so the release
   is not declared. R49, a whole sign-off of the R48 layout, gave SIGNOFF PASS.
@@ -495,7 +570,8 @@ then applies the change's patches to a copy and runs the change's lock, design, 
 coverage checks and its mutants on it, for release 1.2 the lock and design checks of its
 configuration, for release 1.3 the lock, design and bench checks on the 1.3 copy, and for
 release 2.0 the lock, design and bench checks of its configuration, after the 2.0 synthesis and
-power grid that the configuration reads. The 1.3 and 2.0 coverage, mutants, faults and layout
+power grid that the configuration reads, and the same checks for releases 1.4 and 2.1 on the
+fixed copies. The 1.3 and 2.0 coverage, mutants, faults and layout
 checks run in `make signoff`. The steps that make the placement, the power feeds and the source
 copies run first, one at a time, and the rest then run in four lanes side by side with four
 sign-off cores each. Run one after the other, the fifteen steps took 1,735 s in CI on commit
@@ -520,11 +596,17 @@ Other targets:
 | `make read-back`, `make read-back-bad` | the read-back of the package, and its run on spoiled copies |
 | `make eco` | the scripted ECO stage on the finished layout |
 | `make bench` | the nine testbench runs in the four-state simulator |
-| `make signoff` | rebuilds releases 1.0 to 2.0 from the 1.0 sources and the 2.0 synthesis and holds each finished DEF and netlist to its release checksums (`eco/start.sha256`, `eco/release_1_1.sha256` to `eco/release_1_3.sha256`, `eco/release_2_0_finish.sha256` and `eco/release_2_0.sha256` for the 2.0 finish and spare-cell layouts); beside that, release 3.0 from its synthesis: the whole sign-off of `echo_synthesizer_compact` and `make signoff-3x-checks` |
+| `make signoff` | rebuilds releases 1.0 to 2.0 from the 1.0 sources and the 2.0 synthesis and holds each finished DEF and netlist to its release checksums (`eco/start.sha256`, `eco/release_1_1.sha256` to `eco/release_1_3.sha256`, `eco/release_2_0_finish.sha256` and `eco/release_2_0.sha256` for the 2.0 finish and spare-cell layouts); beside that, the seed reload fix on the 1.3, 2.0 and 3.0 layouts and the sign-offs of releases 1.4 (`make signoff-14`), 2.1 (`make signoff-21`) and 3.0 (`make signoff-3x`), each with its own checks |
+| `make signoff-14`, `make signoff-21` | for release 1.4 and for 2.1: the start check on a start that differs, which must fail, the connection table made again, the whole sign-off, the equivalence proof of the fixed netlist, the base layers against the start, scan shift, the four-state reset check on the fixed sources and the final netlist, and the package with its read-back |
 | `make signoff-releases` | the sign-offs of releases 1.0 to 2.0 as the 2.0 release run made them: for 1.0, then 1.1, 1.2 and 1.3, the whole sign-off with the scan shift, four-state reset and read-back checks, the start checks on spoiled starts, for 1.2 the reach check and its failing case, the reset check's failing cases, and for 1.3 the connection table, the equivalence proof, the base-layer comparison and its failing case and the reach of the free spares; beside them, release 2.0 with the start check and its failing case, the whole sign-off, scan shift, four-state reset on RTL and netlist, reach and drive of the spares, arrival, area and reset order, each with its failing case, and the package with its read-back; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
-| `make signoff-3x-checks` | the project's own 3.0 checks on the final layout: floorplan check and its failing case, scan shift, four-state reset on the 3.0 sources and the final netlist (reading every spare flop), reach and drive of the spares and both without a cluster, clock arrival report, reset order at the `data_open` gate with the `transfer_cut` window and the settle bound of a cut write, and its failing case, the package and its read-back |
+| `make signoff-3x-checks` | the project's own 3.0 checks on the final layout: floorplan check and its failing case, the fix's start check and its failing case, connection table, equivalence proof and base layers, scan shift, four-state reset on the 3.0 sources and the final netlist (reading every spare flop), reach and drive of the spares and both without a cluster, clock arrival report, reset order at the `data_open` gate with the `transfer_cut` window and the settle bound of a cut write, and its failing case, the package and its read-back |
 | `make compact-src`, `make compact-synth`, `make compact-bench` | the 3.0 copy of the 1.3 sources in `build/compact/src/`, its synthesis at 12.207 ns in `build/compact/synth/`, and the eleven bench runs |
-| `make compact-finish`, `make compact-spares` | the 3.0 layout in `build/compact/flow/`, and its spare cells in `build/compact/spares/`, the final layout |
+| `make compact-finish`, `make compact-spares`, `make compact-fix` | the 3.0 layout in `build/compact/flow/`, its spare cells in `build/compact/spares/`, and the seed reload fix in `build/compact/fix/`, the final layout |
+| `make eco4-src`, `make eco4-bench`, `make fast-eco1-src`, `make fast-eco1-bench` | the fixed copy of the 1.3 sources in `build/eco4/src/` with its twelve bench runs, and its 2.1 copy in `build/fast_eco1/src/` with the runs at 10.172 ns |
+| `make eco4`, `make fast-eco1` | the seed reload fix on the 1.3 layout in `build/eco4/flow/` and on the 2.0 layout with its spares in `build/fast_eco1/flow/` |
+| `make eco4-connections`, `make fast-eco1-connections`, `make compact-fix-connections` | each connection table made again from its start and compared with the committed one |
+| `make eco4-equivalence`, `make eco4-masks`, `make eco4-start-bad` (and the same for `fast-eco1` and `compact-fix`) | the proof of the fixed netlist against the fixed RTL, the base layers of the fixed GDS against the start, and the start check on a start that differs, which must fail |
+| `make eco4-handoff`, `make fast-eco1-handoff` | the 1.4 and 2.1 packages in `build/eco4/handoff/` and `build/fast_eco1/handoff/`; `-read-back` reads each back |
 | `make compact-check-floorplan`, `make compact-check-floorplan-bad` | the slot's die, pin edges, layers and outline on the placed 3.0 layout, and a copy with `hsel` moved to the south edge, which must fail |
 | `make compact-handoff`, `make compact-read-back` | the 3.0 package in `build/compact/handoff/` and its read-back |
 | `make fast-src`, `make fast-synth`, `make fast-bench` | the 2.0 copy of the sources in `build/fast/src/`, its synthesis in `build/fast/synth/`, and the eleven bench runs at 10.172 ns |
