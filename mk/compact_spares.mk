@@ -20,6 +20,14 @@ $(eval $(call content_stamp,compact_spares_layout,flow/fast_spares.tcl flow/fast
 
 compact-spares: $(COMPACT_SPARES_DIR)/6_finish.odb
 
+# Files that the floorplan and finish stages write beside their databases, which the spare stage
+# reads
+$(COMPACT_FLOW)/6_finish.def $(COMPACT_FLOW)/6_final_slow.spef $(COMPACT_FLOW)/6_final_fast.spef: $(COMPACT_FLOW)/6_finish.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(COMPACT_FLOW)/reports/1_floorplan/spare_reserve.txt: $(COMPACT_FLOW)/1_floorplan.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
 # Reserve removed, clusters placed, with the tie nets and leaves to route
 $(COMPACT_SPARES_DIR)/fast_spares_placed.odb: $(STAMPS)/compact_spares_layout.sha256 $(COMPACT_SPARES_START)/6_finish.odb
 	rm -rf $(COMPACT_SPARES_DIR)

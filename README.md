@@ -583,7 +583,9 @@ checks, `--early` on its placed DEF and the floorplan check with its failing cas
 (`make compact-check-floorplan-bad`, `hsel` moved to the south edge), and each lane has three
 sign-off cores. A clean clone of commit `8d3b0ab` with an empty HOME passed all 21 steps in
 838 s beside a 3.0 sign-off (the 3.0 lane took 474 s), and one of commit `294f40a` in 879 s
-beside another.
+beside another. With the bench checks of releases 1.4 and 2.1 in the lanes, a clean clone of
+commit `311bb2f` with an empty HOME passed all 23 steps in 592 s alone on the machine; the
+longest lane, the 1.1 change's tests and mutants, took 553 s.
 
 Other targets:
 
@@ -689,13 +691,14 @@ Two points matter when the chip times the block by its model:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench and the SRAM simulation model |
-| `tests/` | four-state reset check, scan shift simulation, and the fault patches of the release 1.1 change |
-| `eco/` | the release 1.1 change: patches on the 1.0 sources, its design description and the start checksums |
+| `tests/` | four-state reset check, scan shift simulation, and the fault patches of the later releases |
+| `eco/` | the changes of the later releases: patches, design descriptions, connection tables and the checksums of each start |
 | `constraints/` | timing constraints for modes `func` and `shift` |
 | `flow/` | layout scripts, one per stage, and their settings |
+| `mk/` | make includes of the release 3.0 steps and of the seed reload fix |
 | `pins/` | pin order |
 | `scripts/` | kit set-up and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | plan (the specification), interface specification, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures and the layout picture |
