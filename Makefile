@@ -1272,7 +1272,7 @@ signoff-releases:
 
 # Releases 1.0 to 1.3 build on each other, and release 2.0 on its own synthesis. Each finished
 # DEF and netlist must carry its release's checksums, those of 2.0 for the finish stage and for
-# the spare cells.
+# the spare cells, and those of the seed reload fix on 1.3 and 2.0 (releases 1.4 and 2.1).
 release-checksums: $(FLOW_DIR)/6_finish.odb $(ECO1_FLOW)/6_finish.odb $(ECO2_FLOW)/6_finish.odb $(ECO3_FLOW)/6_finish.odb \
                    $(FAST_FLOW)/6_finish.odb $(FAST_SPARES_DIR)/6_finish.odb
 	@failed=0; \
@@ -1282,6 +1282,8 @@ release-checksums: $(FLOW_DIR)/6_finish.odb $(ECO1_FLOW)/6_finish.odb $(ECO2_FLO
 	scripts/check_start.sh eco/release_1_3.sha256 $(ECO3_FLOW) || failed=1; \
 	scripts/check_start.sh eco/release_2_0_finish.sha256 $(FAST_FLOW) || failed=1; \
 	scripts/check_start.sh eco/release_2_0.sha256 $(FAST_SPARES_DIR) || failed=1; \
+	scripts/check_start.sh eco/release_1_4.sha256 $(ECO4_FLOW) || failed=1; \
+	scripts/check_start.sh eco/release_2_1.sha256 $(FAST_ECO1_FLOW) || failed=1; \
 	exit $$failed
 
 # Release 3.0: the configuration on the final layout with the spare cells, then the project's

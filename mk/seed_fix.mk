@@ -294,3 +294,6 @@ fast-eco1-signoff-ci: $(FAST_POWER_SOURCES) $(FAST_ECO1_SRC)/sources.sha256
 
 # The fixed copies are made before the lanes of CI start
 ci-sources: $(ECO4_SRC)/sources.sha256 $(FAST_ECO1_SRC)/sources.sha256
+
+# The fixed layouts of 1.3 and 2.0 are held to their checksums with the earlier releases
+release-checksums: $(ECO4_FLOW)/6_finish.odb $(FAST_ECO1_FLOW)/6_finish.odb
