@@ -223,3 +223,49 @@ five cores each. The memory in use, sampled every 20 s, peaked at 46.9 GB of 48 
 the runs, when the three compiled their fault benches at once, so ``make signoff`` now runs at
 most two sign-offs at a time. Not run here: a clean checkout of the commit, ``make
 signoff-releases`` and ``--release`` of any configuration.
+
+R53 and R54: from a clean checkout
+----------------------------------
+
+R53 was ``make clean; make signoff`` on a clean clone of ``311bb2f`` with an empty build folder,
+the two sign-offs at a time of that commit at six cores each. It rebuilt releases 1.0 to 2.0 with
+their release checksums (12 of 12 files), the 1.4 and 2.1 layouts byte for byte as in R51, and
+gave SIGNOFF PASS for ``echo_synthesizer_eco4`` and ``echo_synthesizer_fast_eco1``, 32 passed
+each with ``record`` now comparing their figures with the rows of R52. Every check of ``make
+signoff-14`` and ``make signoff-21`` passed, each failing case failing. It stopped short of 3.0::
+
+   make[1]: *** No rule to make target 'build/compact/flow/6_finish.def', needed by
+   'build/stamps/compact_spares_layout.sha256'.
+   make[1]: Target 'signoff-3x' not remade because of errors.
+
+The 3.0 spare stage's content stamp reads the finish stage's DEF and slow SPEF and the floorplan's
+reserve report, which no rule made; in the working build they had always been made by hand
+first. ``make`` exited 2 after 1 h 06 min 55 s, and the memory in use peaked at 39.9 GB.
+Commit ``e32f8b6`` gives each of those files a rule on the database that writes it, and
+``62fd1c0`` keeps the checksums of the 1.4 and 2.1 layouts (``eco/release_1_4.sha256``,
+``eco/release_2_1.sha256``) for ``make release-checksums``.
+
+R54 was ``make signoff-3x SIGNOFF_CORES=12`` in the same build folder after checking out
+``e32f8b6``. It built the 3.0 layout from its synthesis; the spare-cell layout carried the
+checksums of ``eco/release_3_0_spares.sha256``, the connection table was made again and equal,
+and the fixed layout came out byte for byte as in R51.
+The sign-off and the 3.0 checks then ran::
+
+   SIGNOFF PASS echo_synthesizer_compact: 32 passed; not applicable: rebuilt, levels
+   PASS  record       16 of 16 items passed
+   floorplan check: 67 checks, 0 failed
+   compact-fix-start-bad: the start check failed on a start that differs, as it must
+   Verdict: EQUIVALENT (exit 0)
+   mask_xor: PASS, 0 differing polygons on the base layers
+   scan_shift: PASS, 10 chains
+   reset_x: all 44 spare flops of build/compact/fix/spare_cells.tsv read
+   REACH PASS / DRIVE PASS, and each fails without cluster 111 or 007
+   reset_order: pass, margin 0.655 ns
+   read_back: 5 passed (manifest kit pins timing gds), 0 failed (none)
+
+``make signoff-3x`` exited 0 after 51 min 0 s with one sign-off at twelve cores, and the memory in
+use peaked at 30.9 GB. Together R53 and R54 rebuilt every layout from committed files and signed
+off releases 1.4, 2.1 and 3.0, but not in one ``make signoff`` of one commit: the 3.0 part ran on
+``e32f8b6``, whose only change of the build is the three rules, and ``62fd1c0`` adds the two
+checksum lines to ``make release-checksums``, which no clean run has executed yet. Not run:
+``make signoff-releases`` and ``--release`` of any configuration.

@@ -510,6 +510,25 @@ area counts standard cells without fill and taps.
      - 0
      - 487,242; 501,054; 510,716
      - ``r17_seed_fix.rst``, 5,088 s
+   * - R53 ``make clean; make signoff`` on a clean clone of ``311bb2f``, empty build folder
+     - releases 1.0 to 2.1 rebuilt with checksums; SIGNOFF PASS for 1.4 and 2.1, 32 passed each;
+       3.0 not made (no rule for the finish DEF)
+     - +1.185, +0.896
+     - 0
+     - +0.096, +0.095
+     - 0
+     - 0
+     - 487,242; 501,054
+     - ``r17_seed_fix.rst``, 4,015 s, exit 2
+   * - R54 ``make signoff-3x`` in R53's build folder at ``e32f8b6``
+     - 3.0 built from its synthesis, byte for byte as R51; SIGNOFF PASS, 32 passed
+     - +1.089
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 510,716
+     - ``r17_seed_fix.rst``, 3,060 s
 
 ``runs/signoff.csv`` is written by the sign-off command with ``--record`` and holds the figures
 of R11 for release 1.0, of R17 for release 1.1 (a run of the checks that give them, on

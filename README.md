@@ -312,7 +312,18 @@ removed, moved or resized and two nets rerouted, and run the faults of 1.1 and 1
 fault `late_acknowledge` (the flop put back), which the bench must catch. R52, `make signoff
 SIGNOFF_FLAGS=--record` on commit `8e3f2a7` in the working build, gave SIGNOFF PASS for both
 (31 passed each, the record rows written) and passed every check of `make signoff-14` and `make
-signoff-21`, each failing case failing.
+signoff-21`, each failing case failing. R53, `make clean; make signoff` on a clean checkout of
+commit `311bb2f`, rebuilt both layouts byte for byte as in R51 and gave SIGNOFF PASS for both
+again (32 passed each, `record` within its 2% of R52), with every check of `make signoff-14` and
+`make signoff-21` passing; the release runs are recorded in `runs/r17_seed_fix.rst`. The
+finished DEF and netlist of each carry these checksums, which `make release-checksums` checks:
+
+| File | SHA-256 |
+|---|---|
+| `build/eco4/flow/6_finish.def` (1.4) | `e2ece617be68bca3d5de4ee5284dd6e316699c99a4267ef9dd78bed479484c15` |
+| `build/eco4/flow/6_final.v` (1.4) | `9f0c16f97e97968b5c2fd60e32d257990bdf31fc14418d8706967476d87199e4` |
+| `build/fast_eco1/flow/6_finish.def` (2.1) | `bde8d066443bec095be85940bcbd27d2daa6cb0fce6324e01bd701a726f58b6e` |
+| `build/fast_eco1/flow/6_final.v` (2.1) | `a70d1c94b69f7142f4f6cf6750056fcc9dce1f4554bd478daf8a445056ed1159` |
 
 | Change | Release 1.4 (from 1.3) | Release 2.1 (from 2.0) |
 |---|---|---|
@@ -360,8 +371,13 @@ changed and two nets rerouted, and runs the eleven fault patches of releases 1.1
 fix's fault against the 3.0 sources. R49 gave SIGNOFF PASS (31 passed) on R48 before the fix.
 R52, `make signoff SIGNOFF_FLAGS=--record` on commit `8e3f2a7` in the working build, gave SIGNOFF
 PASS on the fixed layout (31 passed, the record row written again), and the project's own 3.0
-checks (`make signoff-3x-checks`) all passed on it, each failing case failing as it must. The
-figures below are those of R48 and R52, which agree to 2 ps. Release 3.0 is not yet declared:
+checks (`make signoff-3x-checks`) all passed on it, each failing case failing as it must. From a
+clean checkout, `make signoff` of `311bb2f` (R53) stopped before the 3.0 layout for want of a
+make rule, which commit `e32f8b6` adds; `make signoff-3x` on that commit in the same build folder
+(R54) then built the 3.0 layout from its synthesis, the spare-cell layout with the checksums of
+`eco/release_3_0_spares.sha256` and the fixed layout byte for byte as in R51, and gave SIGNOFF
+PASS (32 passed, `record` within its 2% of R52) with every 3.0 check passing. The figures below
+are those of R48 and R52, which agree to 2 ps. Release 3.0 is not yet declared:
 the clean-checkout runs of `make signoff`, `make signoff-releases` and `--release` are still to be
 made on a release commit.
 
@@ -410,10 +426,11 @@ R29, the release run of commit `4a440d6`, and in R30 (commit `0605fb5`); R30 dif
 Those of release 2.0 come from R37 on the layout of R36 (commit `52e5d25`) and are equal
 in R39, the release run on commit `bbfa019`. Releases 1.4 and 2.1, the seed reload fix on the
 1.3 and 2.0 layouts, and release 3.0 with the same fix gave SIGNOFF PASS in R52 (commit
-`8e3f2a7`, in the working build), with every project check passing. Releases 1.4 and 2.1 have
-the figures of 1.3 and 2.0 in the table below, within 1 ps of slack and 0.4 ps of hold, with the
-differences given in section Releases 1.4 and 2.1; no clean-checkout run of their commit has been
-made yet. Release 3.0 is not yet declared, since its release runs are not yet made. Its figures
+`8e3f2a7`, in the working build), with every project check passing, and again from a clean
+checkout: 1.4 and 2.1 in R53 (`make clean; make signoff` of `311bb2f`), 3.0 in R54 (`make
+signoff-3x` of `e32f8b6` in R53's build folder, since R53 stopped before the 3.0 layout for want
+of a make rule). Releases 1.4 and 2.1 have the figures of 1.3 and 2.0 in the table below, within
+1 ps of slack and 0.4 ps of hold, with the differences given in section Releases 1.4 and 2.1. Release 3.0 is not yet declared, since its release runs are not yet made. Its figures
 come from the sign-off of the R48 layout (commit `8d3b0ab`) and from R52 on the fixed layout,
 which agree to 2 ps, and from the project's 3.0 checks on both. The run records are in `runs/`.
 
@@ -525,8 +542,11 @@ Notes and open points:
   releases already built and the three sign-offs side by side at five cores each, `make
   signoff` took 1 h 25 min alone on the machine, and the memory in use peaked at 46.9 GB of
   48 GB while the three compiled their fault benches at once. The target now runs at most two
-  sign-offs at a time, at six cores each. The time of a run from a clean checkout and of `make
-  signoff-releases` is not yet measured.
+  sign-offs at a time, at six cores each. From a clean checkout of `311bb2f` (R53) it rebuilt
+  every layout and signed off 1.4 and 2.1 in 1 h 07 min with a peak of 39.9 GB, but stopped
+  before 3.0 for want of a make rule; `make signoff-3x` then took 51 min at twelve cores, with a
+  peak of 30.9 GB (R54). One whole `make signoff` of one commit from a clean checkout has not
+  been run since, so its time is not measured, and neither is that of `make signoff-releases`.
 - Releases 1.4, 2.1 and 3.0 keep ID 0x4543_4833, so software cannot tell whether a part loads a
   seed written at the start of a pass (review row N2). A seed written while `STATUS.busy` reads
   0 is loaded on every part.
